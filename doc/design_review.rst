@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. The review worked concrete cases through the plan and kept only
+faults that it could show with a failing case. Each was fixed in the plan and
+is covered by the test or run in the last column. Tests are testbench runs
+(``+test=NAME``), and the two Murphi models are the pipeline model and the
+message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two requests miss on one line in consecutive cycles. The second looks
+       for a fill entry before the first has made one, so the line is fetched
+       and installed twice, and a stale copy can be read or written back.
+     - critical
+     - The fill-buffer match moves to cycle 3 and includes the entry that the
+       operation one ahead allocates in the same cycle. An entry is released
+       only once its tag and valid bit are visible to the next lookup.
+     - Pipeline model, ``+test=hazards``
+   * - DR-2
+     - A write one cycle behind a miss read the tags before the miss
+       invalidated its dirty victim. It hits the victim after the eviction
+       has read it, and the acknowledged write is lost at install.
+     - critical
+     - Valid and dirty live in flops, read in cycle 3 and updated at its end.
+       A way reserved for a fill never hits. Misses are queued with
+       evictions in cycle 5, in pipeline order.
+     - Pipeline model, ``+test=hazards``
+   * - DR-3
+     - A buffered write to a line is kept from draining by a read stream to
+       its macro. The line is evicted and another installed in its way, and
+       the late drain overwrites the new line. A flush fails the same way.
+     - critical
+     - A way's buffered words are dropped after they are forwarded into its
+       eviction or flush. An entry older than 16 cycles, or a full buffer,
+       forces a drain.
+     - Pipeline model assertion, ``+test=hazards``
+   * - DR-4
+     - With every sector in one half of the line and three reads to a write,
+       one data macro needs 1.25 accesses a lookup, and tag writes for dirty
+       bits and invalidations have no slot. The cache reaches 3,200 lookups per
+       kcycle against the goal of 3,960.
+     - high
+     - Valid and dirty in flops, so tags are written only at install.
+       Sectors are spread over the two macros by ``sector[0] ^ set[0] ^
+       way[0]``. The one-macro worst case, about 0.8 per bank, is stated.
+     - ``+test=workload``, ``+test=same_macro``
+   * - DR-5
+     - A read misses and a later write from the same port to that sector
+       joins the fill. The write is merged before install, and the read
+       returns the later value, unlike the same pair on a hit.
+     - medium
+     - Waiting requests are applied in arrival order, each read returning
+       the sector as it stood when it joined. The interface states the
+       outcome wherever requests meet.
+     - ``+test=hazards``
+   * - DR-6
+     - An instance writes a line, is disabled, gets a smaller range and is
+       enabled again. Its old dirty line lies outside the range that a later
+       clear walks, and the next tenant of the instance number hits it.
+     - critical
+     - A range write is refused unless the instance is disabled and has been
+       cleared since it was last enabled. The walker latches the range at
+       the start of a clear.
+     - ``+test=ranges``
+   * - DR-7
+     - Fill reads are outstanding at a core reset. After it the read tags
+       restart at 0, and an old response with a reused tag is installed as
+       a new line.
+     - high
+     - After a core reset the writeback partition sends a fence read with a
+       reserved tag, discards every response until it returns and issues no
+       fill before then.
+     - ``+test=core_reset``
+   * - DR-8
+     - One line of a pair has a double-bit error. The other line is evicted,
+       every codeword of the word is recomputed, and the bad data later
+       returns with a good status.
+     - high
+     - Only the codewords that a write changes are recomputed, the others go
+       back corrected or unchanged. A sector write into an uncorrectable
+       codeword leaves it unchanged and reports it. An uncorrectable fill is
+       not installed.
+     - ``+test=ecc``
+   * - DR-9
+     - An APB reset leaves the table toggle where the core saw it last, so
+       the core keeps instances enabled that software sees disabled. A core
+       reset during a clear never answers it, so the APB side stays busy.
+     - high
+     - Each domain's reset crosses to the other as a level. An APB reset
+       forces the core's table copy to its reset value. A core reset ends a
+       running clear as aborted, and the table is sent again after it. Each
+       receiver reloads its last-seen toggle in reset.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_in_clear``,
+       ``+test=ranges`` in part
+   * - DR-10
+     - The ingress band and the spine together had 27 um, while their 430 and
+       600 east-west wires need about 17 and 24 um at 70% of the M4 and M6
+       tracks.
+     - high
+     - The far banks' buses run through the bottom corner regions into the
+       writeback partition's west and east edges. The ingress band gets
+       about 18 um, and the outline stays near 350 x 190 um.
+     - Global route of the top with the congestion map, floorplan check
+       script
+   * - DR-11
+     - The 1,192 backing-store wires enter under the writeback partition,
+       where the top has only M7, and had to reach registers beside it,
+       needing 49 um of band or 91% of the partition's edge tracks.
+     - high
+     - The backing-store registers sit in a strip between the writeback
+       partition's south edge and the pins, so the wires run only north and
+       south.
+     - Floorplan check script (pin sides), global route of the top
+
+The review also recomputed, without finding a fault, the 6-cycle hit path
+against the bound of 9, the cycle-3 compare (about 600 of 943 ps at the slow
+corner with the derated macro), cycles 2, 4 and 5 (about 550 ps), the far
+banks' bus paths (350 to 450 ps), the 380 and 470 ps port budgets, the macro
+count and tag word, the park buffer entry width, the read-modify-write
+interlock and refill order, the freedom from deadlock with a full park buffer,
+the IR split, the synchronous resets and the clock-gate test enable in shift.
+
+
+Second review
+-------------
+
+A second reading of the fixed plan found six more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - An APB reset alone loses the set ranges while the core keeps the
+       lines, so a new range can strand them outside any later clear.
+     - critical
+     - A core-side range-lost flag per instance is set by an APB reset
+       alone. While it is set, enable and range writes of the instance are
+       refused, and its clear walks all 256 sets.
+     - ``+test=apb_reset``
+   * - SR-2
+     - An acknowledged write can still be on its way to the park buffer when
+       the clear completes, so it is never replayed.
+     - critical
+     - After HOLD each bank sends a MARKER behind its last PARK. The clear
+       completes only with all four markers, an empty park buffer and every
+       replay done.
+     - ``+test=clear``, message model
+   * - SR-3
+     - A request joins an outstanding fill of the same line for another
+       instance and is served that instance's data.
+     - critical
+     - Fill-buffer entries match on owner and line.
+     - ``+test=hazards``
+   * - SR-4
+     - A core reset too short for the ``pclk`` domain to see (four ``clk``
+       cycles are less than one ``pclk`` cycle) leaves the table unsent.
+     - high
+     - A core-side flag set by the reset is cleared only by an acknowledge
+       from the ``pclk`` domain after it has resent the table.
+       ``reqP_ready`` stays low until then.
+     - ``+test=core_reset``
+   * - SR-5
+     - A dirty line whose tag has a parity error is written back under its
+       corrupted tag, over a different line.
+     - high
+     - A way with bad parity is never written back. It is invalidated
+       whatever its owner, and a sticky ERROR bit is set.
+     - ``+test=ecc``
+   * - SR-6
+     - At the planned size of two lines, neither Murphi model can ever
+       replace a line, so no replacement hazard is checked.
+     - medium
+     - A third line in the same bank and set. Both models run at two
+       instances, one set of two ways and three lines.
+     - Pipeline and message models

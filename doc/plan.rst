@@ -1,0 +1,786 @@
+Plan of porpoise-cmc
+====================
+
+porpoise-cmc is the compression-metadata cache of one L2 slice, built in
+ASAP7 for a 1.06 GHz core clock. It holds the 4-bit comptag of every 128-byte
+sector, 256 bits per 8 KB line, for up to eight GPU instances. The top level,
+``cmc_top``, contains four copies of the hardened bank partition ``cmc_bank``
+(``u_bank0`` to ``u_bank3``), one hardened writeback partition
+``cmc_writeback`` (``u_writeback``) and the top's own logic. The three module
+names are also the sign-off level names.
+
+A request goes to the bank that ``line[1:0]`` selects. The bank looks it up
+against the lines that the requesting instance owns, and answers a hit after
+six cycles. A miss is fetched from the backing store through the writeback
+partition. The writeback partition also clears an instance. It walks the
+instance's sets, writes its dirty lines back and invalidates them, while the
+other instances keep working. What is seen at the ports and registers is
+specified in Interface of cmc_top. This document specifies how it is built.
+
+Every size in this document is an estimate until it is measured. The first
+synthesis fills in `Measured sizes`_.
+
+
+Design overview
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Level
+     - Cells (estimate)
+     - Contents
+   * - ``cmc_bank``, four placed
+     - 20,000 each
+     - 64 sets of 4 ways, 4 tag macros, 2 data macros, pipeline, fill
+       buffer, write buffer, valid and dirty flops
+   * - ``cmc_writeback``
+     - 20,000
+     - Evict intake, read-modify-write, SEC-DED, fill return, clear walker,
+       park buffer macro
+   * - Top logic
+     - 12,000
+     - Request ports and crossbar, response merge, backing-store registers,
+       fill and evict bus wiring, APB registers, clock-domain crossings
+
+That is 52,000 unique cells, about 112,000 as placed, and 25 macros.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - Tag, one per way
+     - ``fakeram7_64x28``
+     - 4 per bank
+     - ``[27]`` parity, ``[26]`` dirty, ``[25]`` valid, ``[24:22]`` owner,
+       ``[21:0]`` tag, indexed by set
+   * - Data
+     - ``fakeram_256x128``
+     - 2 per bank
+     - 32 sectors of one line, indexed by ``{set, way}``
+   * - Park buffer
+     - ``fakeregfile_64x64``
+     - 1
+     - One parked operation
+
+Each macro is used only behind its wrapper (``cmc_tag_ram``, ``cmc_data_ram``,
+``cmc_park_ram``), which the RTL, the testbench and the flow share. The macros
+are single-port (the park buffer has one read and one write port) and have no
+write mask, so a sector write is a read-modify-write of one 128-bit word.
+Their Liberty is typical only, so every timing figure on a macro path is an
+estimate and carries a 10% derate.
+
+Tag parity is even over owner and tag, ``parity = ^{owner, tag}``. Valid and
+dirty are written into the tag word at install, but only the flops are used
+(512 per bank). The tag word is written only at install, so a lookup never
+waits for a tag write.
+
+A line at ``{set, way}`` occupies that word of both data macros. Sector s is
+in macro ``s[0] ^ set[0] ^ way[0]``, at bits ``4*s[5:1] +: 4``, so sector
+streams and strided lines spread over both macros.
+
+
+Partitions and their interfaces
+-------------------------------
+
+Every partition runs on ``clk`` and the top's synchronized core reset
+``rst_n``. Every partition output is driven from a flop, and every partition
+input reaches a flop through a few gates, so no combinational path crosses a
+partition. Flow control between levels is by credits. A sender sends only with
+a credit, and the receiver returns one credit with a one-cycle pulse. The port
+lists of ``cmc_bank``, ``cmc_writeback`` and ``cmc_top`` are fixed.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Group
+     - Signals
+     - Wires
+   * - ``cfg_``
+     - ``cfg_bank_id`` (tied in the top), ``cfg_enable[7:0]``,
+       ``cfg_base[63:0]``, ``cfg_size[31:0]`` (the core's copy of the
+       instance table), ``cfg_inject_parity``, ``cfg_parity_error`` out
+     - 108
+   * - ``req_``
+     - ``valid``, ``port``, ``op``, ``inst``, ``id``, ``wdata``, ``sector``,
+       ``line[21:0]`` (``line[23:2]``), ``req_credit`` out
+     - 49
+   * - ``rsp_``
+     - ``valid``, ``port``, ``id``, ``status``, ``ctag``, out, no credit
+     - 19
+   * - ``fill_``
+     - ``valid``, ``bank``, ``op``, ``entry``, ``err``, ``inst``, ``set``,
+       ``way``, ``port``, ``id``, ``sector``, ``wdata``, ``read``,
+       ``data[255:0]``, ``fill_credit`` out
+     - 299
+   * - ``evict_``
+     - ``valid``, ``kind``, ``line``, ``entry``, ``set``, ``way``, ``port``,
+       ``id``, ``sector``, ``wdata``, ``read``, ``data[255:0]`` out,
+       ``evict_credit`` in
+     - 315
+   * - Scan
+     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 5
+
+.. list-table:: Writeback ports
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Group
+     - Signals
+   * - ``cfg_``
+     - ``cfg_clear_start`` with ``inst``, ``base`` and ``size`` in, and
+       ``cfg_clear_busy`` (level), ``cfg_clear_done``, ``cfg_fill_error`` and
+       ``cfg_write_error`` (one-cycle pulses) out
+   * - ``req_``
+     - Backing-store request: ``valid``, ``write``, ``addr[22:0]``,
+       ``tag[5:0]``, ``data[575:0]`` out, ``req_credit`` in
+   * - ``rsp_``
+     - Backing-store response: ``valid``, ``tag``, ``data[575:0]`` in,
+       ``rsp_credit`` out
+   * - ``fill_``
+     - The fill bus out, one copy for all four banks, ``fill_credit[3:0]`` in
+   * - ``evict_``
+     - Four evict buses in, slice b from bank b, ``evict_credit[3:0]`` out
+   * - Scan
+     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+
+.. list-table:: Credits after reset
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Link
+     - Receiver storage
+     - Credits at the sender
+   * - Top crossbar to bank ``req_``
+     - Bank input queue, 4 entries, bypassed when empty
+     - 4 per bank, in the top
+   * - Bank ``evict_`` to writeback
+     - Writeback intake, 4 entries per bank
+     - 4, in each bank
+   * - Writeback FLUSH and REPLAY to bank ``fill_``
+     - Bank operation queue, 2 entries
+     - 2 per bank, in the writeback
+   * - Writeback ``req_`` to the top's backing-store stage
+     - Top request stage, 2 entries
+     - 2, in the writeback
+   * - Top backing-store response stage to writeback ``rsp_``
+     - Writeback response intake, 2 entries
+     - 2, in the top
+
+The counts are partition parameters, and the top never overrides them. The
+top may add one pipeline register on each bus where the floorplan shows it is
+needed. The loops above still cover such a register, except on the request
+link, where four credits cover the loop only without one.
+
+The bank returns a request credit when the request leaves its input queue
+into cycle 2. It returns one response per request on ``rsp_``, at most one per
+cycle, with no back-pressure. It pulses ``fill_credit`` when one of its two
+operation slots frees.
+
+Fill bus
+~~~~~~~~
+
+The fill bus runs from the writeback partition to all four banks. A bank acts
+on a beat when ``fill_valid`` is high and ``fill_bank`` equals its
+``cfg_bank_id``, or when the operation is a broadcast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 28 49
+
+   * - Op
+     - Name
+     - Fields
+     - Bank action
+   * - 0
+     - FILL
+     - bank, entry, err, data
+     - Line data for fill-buffer entry ``entry``, ``err`` = 1 when
+       uncorrectable. It needs no credit, since the FETCH allocated the entry.
+   * - 1
+     - FLUSH
+     - bank, set, inst
+     - Flush instance ``inst`` from the set (credit)
+   * - 2
+     - REPLAY
+     - bank, set, way, sector, wdata, read, port, id
+     - A parked operation (credit)
+   * - 3
+     - CLEAR_BEGIN
+     - inst, broadcast
+     - Start the clear of ``inst``
+   * - 4
+     - HOLD
+     - broadcast
+     - The walk has finished. Hold requests, then send MARKER.
+   * - 5
+     - RELEASE
+     - broadcast
+     - The clear is done. Clear the pins, end the clearing state and take
+       requests again.
+
+Evict bus
+~~~~~~~~~
+
+Each bank has its own evict bus, one ordered channel, into slice b of the
+writeback partition. The writeback takes one beat per cycle from the four,
+round-robin. The full line address at the writeback is ``{evict_line, b}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 28 49
+
+   * - Kind
+     - Name
+     - Fields
+     - Writeback action
+   * - 0
+     - FETCH
+     - line, entry
+     - Read pair ``{line, b}[23:1]``, send FILL with the corrected half and
+       ``err``
+   * - 1
+     - WRITEBACK
+     - line, data
+     - Read-modify-write of the line's 256 bits into its pair word
+   * - 2
+     - WRITE
+     - line, sector, wdata
+     - Read-modify-write of one sector, for a write with no replaceable way
+   * - 3
+     - PARK
+     - set, way, sector, wdata, read, port, id
+     - Append to the park buffer
+   * - 4
+     - MARKER
+     - none
+     - Every PARK of this bank before it has been delivered (answer to HOLD)
+
+
+Bank
+----
+
+A bank takes one lookup per cycle. Requests come from the top through the
+input queue. Fill installs, FLUSH and REPLAY operations enter the same
+pipeline ahead of requests, so every access to the arrays is ordered by the
+pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Level
+     - Work
+   * - 0
+     - top
+     - Request accepted into the port register
+   * - 1
+     - top
+     - Bank select, round-robin arbitration per bank, crossbar, into the
+       bank's input register
+   * - 2
+     - bank
+     - Set index from the instance range, tag read issued to all four ways
+   * - 3
+     - bank
+     - Parity, owner and tag compare with the valid flops, fill-buffer match,
+       hit-way encode, victim choice, into a register
+   * - 4
+     - bank
+     - Data read issued at ``{set, hit way}``
+   * - 5
+     - bank
+     - Write-buffer forward, sector select or merge, into the bank's response
+       register
+   * - 6
+     - top
+     - Per-port response merge into the response port register
+
+The response port register loads six cycles after the request is accepted,
+against the specification's bound of 9. The three spare cycles may be spent
+only on wire stages that placed timing shows are needed, never on logic depth.
+Cycle 3 holds the critical compare after the tag macro's clock-to-output of
+about 220 ps. It comes to about 600 of the 943 ps at the slow corner with the
+derated macro, and cycles 2, 4 and 5 to about 550 ps.
+
+The following rules hold in the pipeline.
+
+* Cycle 3 reads the valid and dirty flops and updates them at its end, so the
+  lookup one cycle behind already sees a victim's invalidation or a write's
+  dirty bit.
+* A fill-buffer entry holds owner, line and the requests waiting on it. A
+  request matches an entry only on owner and line. The match is made in cycle
+  3 and includes the entry that the operation one ahead allocates in the same
+  cycle. A way reserved for a fill never reports a hit. An entry is released
+  only when the installed tag and valid bit are visible to the next lookup.
+* A request enters cycle 2 only if an entry could be allocated for it. An
+  entry holds up to four waiting requests. The number of entries is the
+  parameter ``FILL_ENTRIES``, planned at 4 and allowed from 2 to 6. It is set
+  once, at the first synthesis, to bring the bank nearest 20,000 cells.
+* At install the waiting requests are applied in arrival order, and each read
+  returns the sector as it stood when that read joined. A write that missed is
+  acknowledged when it is applied.
+* The victim is an invalid way if there is one, else the pseudo-LRU way among
+  the requester's own ways. Pinned ways, ways reserved by another fill and
+  other instances' ways are never chosen. With no replaceable way, a read is
+  served by a FETCH whose fill answers the read and installs nothing, and a
+  write goes out as WRITE and is acknowledged at once.
+* A victim is invalidated when it is chosen. If it is dirty, it is read in
+  cycle 4 of the same pass and sent as WRITEBACK ahead of the miss's FETCH.
+  Misses and evictions are queued in cycle 5, in pipeline order, on the one
+  ordered evict channel, so a refill always follows its own writeback.
+* A lookup that finds a valid way with bad parity invalidates every such way
+  of the set, whatever its owner, writes none of them back, pulses
+  ``cfg_parity_error`` and answers ``ERR_TAG_PARITY``.
+* A write merges its sector into the word read in cycle 5 and goes into a
+  write buffer of four entries with its set and way. It is acknowledged when it
+  enters the buffer. The buffer drains into a data macro in a cycle with no
+  read of that macro. An entry older than 16 cycles, or a full buffer, holds
+  one request for a cycle to force a drain.
+* Reads and later writes to a buffered word take the buffered value, and an
+  eviction or flush read of a line forwards from the buffer too. When a way is
+  invalidated, its buffered words are dropped after that forward, so they can
+  never drain into the next line.
+* Requests to one sector take effect in the order in which they enter the
+  pipeline.
+
+With accesses spread over both data macros, the bank sustains one lookup per
+cycle. When every access falls in one macro, a read costs one access and a
+write two, so three reads and a write cost 1.25 macro cycles per lookup and
+the bank sustains about 0.8 lookups per cycle.
+
+
+Writeback partition and clear
+-----------------------------
+
+The writeback partition owns the backing store. It takes FETCH, WRITEBACK,
+WRITE, PARK and MARKER beats from the four evict intakes and sends FILL, FLUSH,
+REPLAY and the broadcasts on the fill bus.
+
+* Fill data is decoded and corrected by SEC-DED before it goes to a bank. A
+  FILL carries only the requesting bank's 256 bits. If one of their four
+  codewords is uncorrectable, the FILL carries ``err`` = 1 and
+  ``cfg_fill_error`` pulses.
+* Every write to the backing store is a read-modify-write of the 576-bit word.
+  A WRITEBACK gives its line's four codewords new check bits, and a WRITE
+  gives new check bits to the codeword of its sector. Every other codeword
+  goes back corrected, or unchanged when uncorrectable. A WRITE into an
+  uncorrectable codeword leaves it unchanged and pulses ``cfg_write_error``.
+* Up to four read-modify-writes are in flight, never two to one pair address.
+  A FETCH of a pair waits while a read-modify-write of that pair has not
+  issued its write.
+* Read tags 0 to 62 are used for ordinary reads. After every core reset the
+  partition first issues a fence read with tag 63, discards every response
+  until the fence returns, and issues no fill before then.
+
+A clear of instance D runs as follows.
+
+1. On ``cfg_clear_start`` the walker latches D, base and size, raises busy and
+   broadcasts CLEAR_BEGIN(D). Each bank marks D as clearing. New requests of D
+   get ``ERR_CLEARING``. D's outstanding fills are not installed, so the
+   requests waiting on them get ``ERR_CLEARING`` too.
+2. The walker sends FLUSH(set, D) for each global set g of the range in
+   ascending order (bank ``g[1:0]``, set ``g[7:2]``), paced by the fill
+   credits. The bank reads the set's tags in its pipeline. It sends each of D's
+   dirty lines as WRITEBACK in way order, with data forwarded from the write
+   buffer, and invalidates every line of D. A valid way with bad parity is
+   invalidated whatever its owner and never written back.
+3. While the walk runs, a write of another instance that hits is not written
+   to the data array. The bank sends it as PARK with its set and hit way,
+   acknowledges it and pins the line. A read that hits a pinned line is parked
+   behind it. A request enters a bank's pipeline only with a park credit, 16
+   per bank per clear, which share out the 64 entries of the park buffer. A
+   full share stops requests and nothing else, because FLUSH and REPLAY never
+   wait for requests.
+4. After the last FLUSH the walker broadcasts HOLD. Each bank stops taking
+   requests and, once every operation already in its pipeline has passed,
+   sends MARKER behind its last PARK. When all four markers have arrived, the
+   walker replays the park buffer in order as REPLAY beats. A replayed write
+   writes its sector into ``{set, way}`` without a tag compare and gets no
+   second response. A replayed read returns its response.
+5. When all four markers have arrived, the park buffer is empty, every replay
+   has passed and every writeback of the walk has been written to the backing
+   store, the walker broadcasts RELEASE, drops busy and pulses
+   ``cfg_clear_done``. The banks clear their pins, end the clearing state and
+   take requests again.
+
+The markers close the gap between a write's acknowledgement and its arrival in
+the park buffer. Without them a clear could complete while an acknowledged
+PARK was still on its way.
+
+A parked operation carries its hit way, so the replay writes the array without
+a second tag compare. This follows the one-way access of "Low-Power 2-level
+Cache Architectures for Embedded System", section 3.2, in which each
+write-buffer entry keeps the way of the line that it updates.
+
+
+Top logic
+---------
+
+The top holds:
+
+* the four request ports with their skid registers and the bank crossbar,
+  with four request credits for each bank,
+* the per-port response merge and the response port registers,
+* the backing-store port registers, a request stage of two entries and a
+  response stage,
+* the wiring and at most one pipeline register of the fill bus (broadcast)
+  and of each evict bus,
+* the APB registers and the clock-domain crossings.
+
+The instance table lives in the ``pclk`` domain. The table and the clear
+command cross to ``clk`` by a toggle handshake, with the data held stable until
+it is acknowledged, and status crosses back the same way. The core's copy of
+the table is registered in the top and drives ``cfg_enable``, ``cfg_base`` and
+``cfg_size`` of every bank. For a range-lost instance the top starts the clear
+with base 0 and size 8. Every synchronizer is a ``cmc_sync`` of two stages.
+
+Each domain's synchronized reset also crosses to the other domain as a level,
+and each handshake receiver reloads its last-seen toggle while in reset. Two
+core-side flags make the resets safe:
+
+* A flag set by a core reset is cleared only by an acknowledge from the
+  ``pclk`` domain after it has sent the whole table again. ``reqP_ready`` stays
+  low until then, so a core reset too short for ``pclk`` to see still gets the
+  table resent.
+* A range-lost flag per instance is set by an APB reset that begins while the
+  core is out of reset, and cleared by a core reset or by a completed clear
+  of that instance that walked all 256 sets. While it is set, enable and range
+  writes of the instance are refused.
+
+The register map and every write rule are in Interface of cmc_top, section
+Registers. The rule that a range changes only after a clear follows the
+partitioned cache of "Low-Power Data Cache Architecture and
+Microarchitecture-level Management Policy for Multimedia Application",
+section 3, which writes back a partition's dirty data before its address range
+changes.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps, with 5% OCV. Setup is signed off at the slow corner (SS,
+0.63 V, 100 C), and hold at the slow and fast corners. The cells are LVT, with
+SLVT on at most 32% of them.
+
+``rst_n`` and ``preset_n`` are each synchronized in their own domain and used
+synchronously, because ASAP7's scan flops have no asynchronous reset. Each
+must be held low for at least four cycles of its clock.
+
+
+Clock gating and scan
+---------------------
+
+Clock gates are ASAP7 ICG cells behind the wrapper ``cmc_clock_gate``, with
+the test enable on ``scan_en``. They gate the wide registers: the fill-buffer
+lines, the write buffer, the evict data and the backing-store data registers.
+
+Every flop is a scan flop. Chains stay inside one partition and one clock
+domain, are stitched by placement and are balanced within a partition. The
+scan ports are declared in the partitions' RTL, where ``scan_out`` is tied
+low and ``scan_in`` unused, and the chains are inserted by the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Level
+     - Chains
+     - Top ports
+   * - ``u_bank0`` to ``u_bank3``
+     - 2 each
+     - 2b and 2b+1 for bank b
+   * - ``u_writeback``
+     - 2
+     - 8 and 9
+   * - Top, ``clk``
+     - 5
+     - 10 to 14
+   * - Top, ``pclk``
+     - 1
+     - 15
+
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Estimate
+   * - Bank
+     - 20,000 cells, about 2,200 um2 of cells and 3,160 um2 of macros,
+       9,600 um2 at 56%, about 80 x 122 um
+   * - Writeback partition
+     - 20,000 cells and the park buffer, 4,400 um2 at 56%, about 125 x 36 um
+   * - Top logic
+     - 12,000 cells, about 1,700 um2
+   * - Top outline
+     - about 350 x 190 um, near 2:1
+
+The macro area comes from the macro abstracts. Four tag macros of 14.63 x
+6.0 um (88 um2 each) and two data macros of 16.72 x 84.0 um (1,404 um2 each)
+make 3,160 um2. With 2,200 um2 of cells the bank holds 5,360 um2, which at 56%
+needs 9,570 um2. At 80 x 122 um (9,760 um2) it is drawn at 55%. The writeback
+partition holds about 2,200 um2 of cells and the 8.36 x 28.0 um park buffer
+(234 um2), 2,430 um2 in all, which needs 4,350 um2 at 56%. At 125 x 36 um
+(4,500 um2) it is drawn at 54%.
+
+::
+
+    north: req/rsp pins, port p above bank p
+   +----------------------------------------------------------+
+   | ingress and egress band (top logic), 18 um               |
+   +--------+  +--------+  +--------+  +--------+             |
+   | bank 0 |  | bank 1 |  | bank 2 |  | bank 3 |  10 um       |
+   | tags N |  |        |  |        |  |        |  channels    |
+   | data S |  |        |  |        |  |        |              |
+   +--------+  +--------+  +--------+  +--------+             |
+   |            spine: bus drops and registers                |
+   +-------------+------------------------+-------------------+
+   | APB, cfg,   | writeback partition    | bank 3 buses      |
+   | bank 0      +------------------------+                   |
+   | buses       | backing-store registers|                   |
+   +-------------+------------------------+-------------------+
+    west: APB            south: backing-store pins under the writeback
+
+.. list-table:: Regions (estimates, origin at the south-west corner)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Banks 0 to 3
+     - 0, 90, 180, 270, each 80 wide
+     - 50 to 172
+   * - Ingress and egress band
+     - 0 to 350
+     - 172 to 190
+   * - Writeback partition
+     - 112.5 to 237.5
+     - 5 to 41
+   * - Backing-store register strip
+     - 112.5 to 237.5
+     - 0 to 5
+   * - Spine
+     - 112.5 to 237.5
+     - 41 to 50
+   * - West and east corner regions
+     - 0 to 112.5, 237.5 to 350
+     - 0 to 50
+
+Four banks of 80 um and three channels of 10 um make the 350 um width. Banks
+1 and 2 are the near contexts and banks 0 and 3 the far ones.
+
+Bands and tracks
+~~~~~~~~~~~~~~~~
+
+In ASAP7 the horizontal layers are M2, M4 and M6, and M7 is vertical.
+Partitions route M1 to M6, so the top can cross a partition only on M7. Every
+east-west top wire therefore runs in a band of top logic, and the bands are
+sized from their track count, not from cell area. M4 (48 nm pitch) gives 20.8
+tracks per um of height and M6 (64 nm) 15.6, 36.5 together, of which about
+70% (25.5 per um) can be used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Wires
+     - Count
+     - Derivation
+   * - Ingress band at its middle
+     - about 430
+     - Crossbar, responses and the instance table, 16.9 um needed, 18 um
+       planned
+   * - One bank's buses
+     - 614
+     - Fill 298 and its credit, evict 314 and its credit
+   * - Backing store
+     - 1,192
+     - Request 608 (valid, ready, write, 23 address, 6 tag, 576 data) and
+       response 584 (valid, ready, 6 tag, 576 data)
+
+The writeback partition is centered under banks 1 and 2, whose evict buses
+drop straight into its north edge through the spine. The evict buses of banks
+0 and 3 run down into the bottom corner regions and enter the writeback
+partition on its west and east edges, so no band carries the evict buses of
+more than one bank. In each corner region the far bank's evict bus and fill
+branch need about 24 um of the 50 um height.
+
+The fill bus leaves the writeback partition once, on its north edge, and is a
+broadcast. Its branches to banks 0 and 3 run east and west through the spine
+before they turn into the corner regions, so the spine carries about 300
+east-west wires and needs about 12 um. Under the banks the outline leaves
+50 um, of which the writeback partition takes 36 um and the register strip
+about 5 um, which leaves the spine 9 um. The first floorplan must settle these
+3 um before RTL freeze fixes the outline. M2 in the sparsely placed spine, the
+bank at exactly 9,600 um2 (80 x 120 um) and a taller outline are the means at
+hand.
+
+The top's backing-store registers lie in a strip directly under the writeback
+partition, between its south edge and the pins, so the 1,192 wires run only
+north and south. About 1,190 scan flops of 1.35 x 0.27 um fill about 435 um2,
+which at 70% is a strip of about 5 um over the 125 um width. On the south edge
+of the writeback partition the 1,192 pins use 46% of the 2,600 M5 tracks. Its
+north edge takes the evict buses of banks 1 and 2 and the fill bus, about 930
+pins, 36% of its M5 tracks. Its west and east edges each take one evict bus,
+315 pins, 24% of the M4 and M6 tracks of the 36 um edge.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge of the top
+     - Pins
+   * - North
+     - ``reqP_*`` and ``rspP_*``, port p above bank p, 83 pins per port
+   * - South
+     - ``bs_*``, under the writeback partition
+   * - West
+     - ``apb_*``, ``pclk``, ``preset_n``
+
+The macros block M1 to M4 and have their pins on their west edge on M4. In
+the bank the two data macros stand at the south corners, the west one mirrored
+so that both pin edges face the middle. The four tag macros stand at the
+north, two on each side, pins inward. Between the data macros a column of
+about 46 um is left for the logic. Request, response and configuration pins
+(about 180) are on the bank's north edge. The fill and evict pins (614) are on
+its south edge, toward the spine, where they use 37% of the 1,670 M5 tracks
+over the 80 um and can cross the data macros on M5 and M6.
+
+
+Power grid
+----------
+
+Partitions have M1 and M2 rails and M5 and M6 straps, and their supply pins
+are on M6. The M5 straps reach the macros' M4 supply pins. The top adds M7
+straps, which also reach the partitions' M6 pins, and an M8 and M9 mesh. For
+static IR drop the top is fed at a bump array, VDD and VSS each on a 50 um
+grid (about 7 x 4 bumps of each over the outline), on the M9 straps under each
+bump.
+
+The specification allows 3% per rail. Because the drops of the two levels
+add, it is shared out as 2.4% for the top and 0.6% for each partition, about
+15.1 mV and 3.8 mV at 0.63 V. Macros are taken at 3 mW for each data macro and
+0.5 mW for each smaller one, so a bank's macros draw 8 mW, the park buffer
+0.5 mW, and all 25 macros 32.5 mW. The cell power comes from the activity of
+the ``workload`` run.
+
+
+Budgets
+-------
+
+The top's port budgets are the specification's, all against the mean clock
+arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Outside
+     - Left inside the 943 ps, after 30 ps uncertainty
+   * - ``reqP_*``, ``rspP_*``
+     - 380 ps
+     - 533 ps
+   * - ``bs_*``
+     - 470 ps
+     - 443 ps
+   * - ``apb_*``
+     - 4 ns
+     - 5.97 ns of the 10 ns ``pclk`` period
+
+The port registers stand next to their pins (the ingress band under the north
+pins, the strip over the south pins), so the inside share is a short wire and
+the register.
+
+One constraint set for ``cmc_bank`` must hold in all four placed contexts.
+The bank's port budgets start from the floorplan. A bank input is given the
+arrival of the top register that drives it in the farthest context, and an
+output the same share. For the fill and evict buses the farthest context is
+bank 0 or 3, whose paths are estimated at 350 to 450 ps from register to
+register. After the first flat timing with extracted parasitics of both
+levels, the bank's ports are rebudgeted once, from the worst of the four
+contexts, and closed again with that one set. The budget record gives each
+bank port's budget against its flat arrival in all four contexts, before and
+after the rebudget.
+
+
+Protocol models
+---------------
+
+The ordering and replay rules of the fill, evict and clear messages, and the
+bank pipeline that reads and writes the line state, are model-checked in
+Murphi before their RTL is written. ``make model`` runs both models outside CI
+with rumur, compiling its C with ``-O2 -mcx16``. Idle fields are left
+undefined to keep the state count down. A model that runs past five minutes is
+cut down, and this section then says what it leaves out.
+
+* The message model covers a bank, the writeback partition and the backing
+  store, with misses, fills, evictions, read-modify-writes, clears, parks, markers
+  and replays. A message that a state does not expect is an error.
+* The pipeline model covers the bank pipeline cycle by cycle, with its fill
+  buffer, write buffer, pins and park credits, and only the stalls and
+  bypasses that this plan states.
+
+Both check ownership, data, order and deadlock. They run at two instances, one
+set of two ways and three lines. Two of the lines share that set, so it can
+fill and a line must be replaced, and the third sits in the adjacent bank and
+shares a backing word with one of them. At two lines neither model could ever
+replace a line. Each counterexample becomes a testbench case.
+
+The models have not been run yet. Their findings, the decisions taken in
+writing them and anything that a cut-down model leaves out will be recorded
+here.
+
+
+Verification
+------------
+
+The testbench is self-checking at the top level, against a transaction-level
+reference model, and is written from Interface of cmc_top alone. Its runs
+include ``workload`` (sustained throughput and the activity for power),
+``same_macro`` (the one-macro worst case), ``hazards``, ``ranges``,
+``clear``, ``ecc``, ``core_reset``, ``apb_reset`` and ``reset_in_clear``.
+Design review lists which of them covers each fault that the review found.
+
+
+Measured sizes
+--------------
+
+The first synthesis fills in this section with the measured cells, areas and
+chain lengths, and ``FILL_ENTRIES`` as set then. Until then every size above is
+an estimate.
