@@ -1,0 +1,32 @@
+# Bank partition settings
+
+set design cmc_bank
+set rtl_files [concat [glob rtl/cmc_bank*.v] rtl/cmc_tag_ram.v rtl/cmc_data_ram.v rtl/cmc_clock_gate.v rtl/cmc_sync.v]
+set macro_cells {fakeram7_64x28 fakeram_256x128}
+set blackboxes {}
+set partitions {}
+
+# floorplan
+set utilization 0.56
+set aspect 1.525
+set core_margin 2.16
+set macro_halo 2.16
+set min_layer M2
+set max_layer M6
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M3}
+
+# Pins by edge: bus pattern, slice of four (or *), edge. The first rule that matches wins.
+set pin_rules {
+  {fill_*  * bottom}
+  {evict_* * bottom}
+  {*       * top}
+}
+
+# placement
+set place_density 0.70
+set setup_margin_ps 0
+set hold_margin_ps 10
+set scan_chains {
+  clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+}

@@ -1,0 +1,48 @@
+# Top level settings
+
+set design cmc_top
+set rtl_files [concat [glob rtl/cmc_top*.v] rtl/cmc_clock_gate.v rtl/cmc_sync.v]
+set macro_cells {}
+set blackboxes {rtl/cmc_bank.v rtl/cmc_writeback.v}
+set partitions {cmc_bank cmc_writeback}
+
+# floorplan: the planned outline, near 2:1, and the bands of top logic (heights in um)
+set planned_outline {350.0 190.0}
+set utilization 0.0
+set core_margin 2.16
+set macro_halo 2.16
+set min_layer M2
+set max_layer M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+set ingress_band 18.0
+set channel 8.0
+set spine_band 10.0
+set store_strip 10.0
+set side_band 5.0
+
+# Pins by edge: request and response port p above bank p, the backing store under the
+# writeback partition, APB and the rest on the west edge. Spans come from the plan.
+set pin_rules {
+  {req0* * top {$bank_from(0)} {$bank_to(0)}}
+  {rsp0* * top {$bank_from(0)} {$bank_to(0)}}
+  {req1* * top {$bank_from(1)} {$bank_to(1)}}
+  {rsp1* * top {$bank_from(1)} {$bank_to(1)}}
+  {req2* * top {$bank_from(2)} {$bank_to(2)}}
+  {rsp2* * top {$bank_from(2)} {$bank_to(2)}}
+  {req3* * top {$bank_from(3)} {$bank_to(3)}}
+  {rsp3* * top {$bank_from(3)} {$bank_to(3)}}
+  {bs_*  * bottom {$store_from} {$store_to}}
+  {*     * left}
+}
+
+# placement
+set place_density 0.70
+set setup_margin_ps 0
+set hold_margin_ps 10
+set scan_chains {
+  clk  {{scan_in[10] scan_out[10]} {scan_in[11] scan_out[11]} {scan_in[12] scan_out[12]}
+        {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}
+  pclk {{scan_in[15] scan_out[15]}}
+}

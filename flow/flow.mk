@@ -1,0 +1,99 @@
+# Implementation flow: synthesis to placement for each level
+
+FLOW_LEVELS := cmc_bank cmc_writeback cmc_top
+FLOW_PARTITIONS := cmc_bank cmc_writeback
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
+export FLOW_HOME ?= /opt/orfs/flow
+export QT_QPA_PLATFORM ?= offscreen
+
+# Inputs of each level's synthesis
+FLOW_RTL_cmc_bank := $(wildcard rtl/cmc_bank*.v) rtl/cmc_tag_ram.v rtl/cmc_data_ram.v rtl/cmc_clock_gate.v rtl/cmc_sync.v
+FLOW_RTL_cmc_writeback := $(wildcard rtl/cmc_writeback.v rtl/cmc_wb_*.v) rtl/cmc_park_ram.v rtl/cmc_clock_gate.v rtl/cmc_sync.v
+FLOW_RTL_cmc_top := $(wildcard rtl/cmc_top*.v) rtl/cmc_bank.v rtl/cmc_writeback.v rtl/cmc_clock_gate.v rtl/cmc_sync.v
+FLOW_COMMON := flow/config/common.tcl flow/load.tcl
+
+# The top is placed on the partitions' abstracts
+FLOW_VIEWS_cmc_top := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p).ss.lib build/$(p)/$(p).ff.lib)
+
+# Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+define flow_level
+build/$(1)/1_synth.stamp: FORCE $$(FLOW_RTL_$(1)) flow/synth.tcl flow/config/common.tcl flow/config/$(1).tcl
+	$$(flow_stamp)
+build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
+	@echo "flow: synthesis of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(YOSYS) -c flow/synth.tcl > build/$(1)/1_synth.log 2>&1 || (tail -20 build/$(1)/1_synth.log; exit 1)
+	@grep -E " cells$$$$|Chip area" build/$(1)/1_synth.stat.rpt | head -1
+
+build/$(1)/2_floorplan.stamp: FORCE build/$(1)/1_synth.v $$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/plan/$(1).tcl flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
+	$$(flow_stamp)
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
+	@echo "flow: floorplan of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/floorplan.tcl > build/$(1)/2_floorplan.log 2>&1 || (grep -v STA-1212 build/$(1)/2_floorplan.log | tail -20; exit 1)
+
+build/$(1)/3_pdn.stamp: FORCE build/$(1)/2_floorplan.odb flow/pdn.tcl flow/plan/$(1).pdn.tcl $$(FLOW_COMMON) flow/config/$(1).tcl
+	$$(flow_stamp)
+build/$(1)/3_pdn.odb: build/$(1)/3_pdn.stamp
+	@echo "flow: power grid of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/pdn.tcl > build/$(1)/3_pdn.log 2>&1 || (grep -v STA-1212 build/$(1)/3_pdn.log | tail -20; exit 1)
+
+build/$(1)/4_1_global.stamp: FORCE build/$(1)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+	$$(flow_stamp)
+build/$(1)/4_1_global.odb: build/$(1)/4_1_global.stamp
+	@echo "flow: global placement of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/global_place.tcl > build/$(1)/4_1_global.log 2>&1 || (grep -v STA-1212 build/$(1)/4_1_global.log | tail -20; exit 1)
+
+build/$(1)/4_place.stamp: FORCE build/$(1)/4_1_global.odb flow/place.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+	$$(flow_stamp)
+build/$(1)/4_place.odb: build/$(1)/4_place.stamp
+	@echo "flow: placement of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/place.tcl > build/$(1)/4_place.log 2>&1 || (grep -v STA-1212 build/$(1)/4_place.log | tail -20; exit 1)
+	@grep -E "^PLACE:|overflow" build/$(1)/4_place.log | tail -3
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) check-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+global-$(1): build/$(1)/4_1_global.odb
+place-$(1): build/$(1)/4_place.odb
+check-$(1): build/$(1)/4_place.odb
+	@LEVEL=$(1) DB=$$< $$(OPENROAD_RUN) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep check_floorplan build/$(1)/check_floorplan.log; exit $$$$status
+	@DB=$$< $$(OPENROAD_RUN) scripts/count_slvt.tcl > build/$(1)/count_slvt.log 2>&1; \
+	  status=$$$$?; grep count_slvt build/$(1)/count_slvt.log; exit $$$$status
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Abstracts of a placed partition: LEF, and Liberty written one corner a session
+define flow_abstract
+build/$(1)/$(1).lef: build/$(1)/4_place.odb flow/abstract.tcl
+	@echo "flow: abstract of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) CORNER=ss $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ss.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ss.log | tail -20; exit 1)
+	@LEVEL=$(1) OUT=build/$(1) CORNER=ff $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ff.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ff.log | tail -20; exit 1)
+build/$(1)/$(1).ss.lib build/$(1)/$(1).ff.lib: build/$(1)/$(1).lef
+	@test -f $$@
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/$(1).lef
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract,$(level))))
+
+# CI: the bank through global placement, failing on unconstrained endpoints, unmatched
+# constraints, illegal macros or unconnected supplies
+.PHONY: ci-flow
+ci-flow: build/cmc_bank/4_1_global.odb
+	@for mode in func; do \
+	  LEVEL=cmc_bank OUT=build/cmc_bank MODE=$$mode DB=$< $(OPENROAD_RUN) scripts/check_design.tcl > build/cmc_bank/check_design.$$mode.log 2>&1; \
+	  status=$$?; grep check_design build/cmc_bank/check_design.$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+	@LEVEL=cmc_bank DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl > build/cmc_bank/check_floorplan.log 2>&1; \
+	  status=$$?; grep check_floorplan build/cmc_bank/check_floorplan.log; exit $$status
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,146 @@
+# Scan swap and stitch on the database
+
+# Swap every plain flop for its scan twin, with the enable on scan_en and SI left open
+proc scan_swap {} {
+  global scan_swap
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [$block findNet scan_en]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $enable
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $scan_swap $name]} continue
+    # The scan twin has more pins, so odb can't swap the master in place: rebuild the instance
+    set master [$db findMaster [dict get $scan_swap $name]]
+    set inst_name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $inst_name]
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $enable
+    incr count
+  }
+  utl::info FLW 101 "Swapped $count flops for scan flops."
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match DFF* $name]} {
+      utl::error FLW 102 "Flop [$inst getName] ($name) has no scan twin."
+    }
+  }
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach input {CLK A} {
+      set found [$inst findITerm $input]
+      if {$found ne "NULL"} { set iterm $found; break }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+
+# Move an output port onto the net of a chain's last flop, and drop the tie that held it
+proc drive_port {bterm iterm} {
+  set block [ord::get_db_block]
+  set old [$bterm getNet]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $iterm connect $net
+  }
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    foreach other [$old getITerms] {
+      if {[llength [$old getITerms]] == 1 && [$other isOutputSignal]} {
+        odb::dbInst_destroy [$other getInst]
+        break
+      }
+    }
+  }
+}
+
+# Stitch scan flops of each clock into chains, in serpentine order of their placed locations
+proc scan_stitch {chains_by_clock} {
+  set block [ord::get_db_block]
+  set band [expr {[$block micronsToDbu 5.4]}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [clock_root [$inst findITerm CLK]]
+    dict lappend flops $clock $inst
+  }
+  foreach clock [dict keys $flops] {
+    if {![dict exists $chains_by_clock $clock]} {
+      utl::error FLW 103 "Flops on clock '$clock' have no scan chain."
+    }
+  }
+  dict for {clock chains} $chains_by_clock {
+    set members [dict get $flops $clock]
+    set ordered {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend ordered [list $row $key $inst]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set total [llength $ordered]
+    set count [llength $chains]
+    set first 0
+    set index 0
+    foreach chain $chains {
+      set last [expr {($total * ($index + 1)) / $count - 1}]
+      set links [lrange $ordered $first $last]
+      lassign $chain scan_in scan_out
+      set source [$block findBTerm $scan_in]
+      set net [$source getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $scan_in]
+        $source connect $net
+      }
+      # Keep a synchronizer's first stage off the chain end
+      set tail [lindex $links end 2]
+      if {[string match *stage1* [$tail getName]] && [llength $links] > 1} {
+        set links [linsert [lrange $links 0 end-2] end [lindex $links end] [lindex $links end-1]]
+      }
+      foreach link $links {
+        set inst [lindex $link 2]
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$inst getName]_scan"]
+          [$inst findITerm QN] connect $net
+        }
+      }
+      drive_port [$block findBTerm $scan_out] [[lindex $links end 2] findITerm QN]
+      utl::info FLW 104 "Chain $scan_in to $scan_out on $clock: [llength $links] flops."
+      set first [expr {$last + 1}]
+      incr index
+    }
+  }
+}

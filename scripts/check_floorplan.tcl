@@ -1,0 +1,287 @@
+# Floorplan and scan check
+
+set level $::env(LEVEL)
+set db_file $::env(DB)
+source flow/config/common.tcl
+source flow/config/$level.tcl
+puts "check_floorplan: $level, reading $db_file"
+read_db $db_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "check_floorplan: FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "check_floorplan: ok   $message"
+}
+proc microns {dbu} {
+  return [expr {$dbu / 1000.0}]
+}
+
+# Utilization at sizing and as placed
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set placed_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} { lappend macros $inst }
+}
+set sized [odb::dbDoubleProperty_find $block flow_cell_area]
+set macro_area [odb::dbDoubleProperty_find $block flow_macro_area]
+if {$sized eq "NULL" || $macro_area eq "NULL"} {
+  fail "the database has no sizing record from the floorplan stage"
+} else {
+  set start [expr {100 * ([$sized getValue] + [$macro_area getValue]) / $core_area}]
+  set planned [expr {100 * $utilization}]
+  if {abs($start - $planned) > 1.5} {
+    fail [format "starting utilization %.1f%% is not the planned %.0f%%" $start $planned]
+  } else {
+    pass [format "starting utilization %.1f%% (planned %.0f%%)" $start $planned]
+  }
+}
+set now [expr {100 * $placed_area / $core_area}]
+if {$now > 100 * $place_density} {
+  fail [format "utilization as placed %.1f%% is above the placement density %.0f%%" $now [expr {100 * $place_density}]]
+} else {
+  pass [format "utilization as placed %.1f%% (cells, taps and macros over the core)" $now]
+}
+
+# Macros: inside the core, fixed, apart, with their pins toward the middle and on the M4 tracks
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set m4_pitch 48
+set m4_offset 12
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [string compare [$other getName] $name] <= 0} continue
+    set them [$other getBBox]
+    if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+      fail "macros $name and [$other getName] overlap"
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum [expr {$sum + $x}]
+    incr count
+    if {([expr {int($y)}] - $m4_offset) % $m4_pitch != 0 && $count == 1} {
+      fail "macro $name has pins off the M4 tracks"
+    }
+  }
+  set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set side [expr {$center < $middle ? "west" : "east"}]
+  set pins [expr {$count ? $sum / $count : $center}]
+  set inward [expr {$side eq "west" ? $pins > $center : $pins < $center}]
+  if {abs($center - $middle) < 0.25 * [$core dx]} {
+    pass "macro $name stands in the middle ([$inst getOrient])"
+  } elseif {!$inward} {
+    fail "macro $name on the $side side has its pins away from the middle ([$inst getOrient])"
+  } else {
+    pass "macro $name on the $side side faces the middle ([$inst getOrient])"
+  }
+}
+
+# Keep-outs: no standard cell within the halo of a macro, once cells sit on rows
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {($y - [$core yMin]) % $row_height} { incr off_rows }
+}
+set halo [$block micronsToDbu $macro_halo]
+set intruders 0
+foreach inst [expr {$off_rows ? {} : [$block getInsts]}] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+        [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+      if {$intruders < 5} { fail "cell [$inst getName] lies in the keep-out of [$macro getName]" }
+      incr intruders
+    }
+  }
+}
+if {$off_rows} {
+  puts "check_floorplan: note $off_rows cells are not legalized yet, so keep-outs are judged on the rows only"
+} elseif {$intruders == 0} {
+  pass [format "no cell within %.2f um of a macro" $macro_halo]
+}
+
+# Pin sides, by the flow's rules
+set die [$block getDieArea]
+set widths {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} { dict incr widths $bus }
+}
+set misplaced 0
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr ports
+  set name [$bterm getName]
+  set bus $name
+  set slice 0
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    set width [dict get $widths $bus]
+    set slice [expr {$width % 4 == 0 ? $bit / ($width / 4) : 0}]
+  }
+  set edge ""
+  foreach rule $pin_rules {
+    lassign $rule pattern part side
+    if {[string match $pattern $bus] && ($part eq "*" || $part == $slice)} { set edge $side; break }
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} { fail "port $name has no pin"; incr misplaced; continue }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set at [expr {[$box yMax] >= [$die yMax] ? "top" : [$box yMin] <= [$die yMin] ? "bottom" :
+                [$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" : "inside"}]
+  if {$at ne $edge} {
+    if {$misplaced < 5} { fail "port $name is on the $at edge, the plan says $edge" }
+    incr misplaced
+  }
+}
+if {$misplaced == 0} { pass "$ports ports on the edges their rules give" }
+
+# Routing layers: the flow's top layer is the specification's, and nothing lies above it
+set limits [open signoff/$level.limits.toml]
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> limit_layer
+close $limits
+if {$max_layer ne $limit_layer} {
+  fail "the flow routes up to $max_layer, the specification's top layer is $limit_layer"
+}
+set top_level [[$tech findLayer $max_layer] getRoutingLevel]
+set above 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr above }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [odb::getWireShapes $wire] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr above; break }
+  }
+}
+if {$above} {
+  fail "$above pins or nets use layers above $max_layer"
+} else {
+  pass "pins and wires stay on $min_layer to $max_layer"
+}
+
+# Scan chains, once stitched: each runs from its input to its output on one clock
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        foreach input {CLK A} {
+          set found [$inst findITerm $input]
+          if {$found ne "NULL"} { set next $found; break }
+        }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+# The next link of a chain from a net: a scan input, or the chain's output port, through buffers
+proc chain_step {net scan_out} {
+  set queue [list $net]
+  for {set depth 0} {$depth < 64 && [llength $queue]} {incr depth} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $scan_out} { return [list port ""] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+      if {[string match {BUF*} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend queue $next }
+      }
+    }
+  }
+  return [list none ""]
+}
+set flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lappend flops $inst
+  if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched == 0} {
+  puts "check_floorplan: note scan chains are not stitched yet ([llength $flops] scan flops)"
+} else {
+  set seen {}
+  dict for {clock chains} $scan_chains {
+    set lengths {}
+    foreach chain $chains {
+      lassign $chain scan_in scan_out
+      set net [[$block findBTerm $scan_in] getNet]
+      set length 0
+      set ended 0
+      while {$net ne "NULL" && $length <= [llength $flops]} {
+        lassign [chain_step $net $scan_out] kind inst
+        if {$kind eq "port"} { set ended 1; break }
+        if {$kind eq "none"} break
+        if {[dict exists $seen [$inst getName]]} { fail "flop [$inst getName] is on two chains" }
+        dict set seen [$inst getName] 1
+        set root [clock_root [$inst findITerm CLK]]
+        if {$root ne $clock} { fail "chain $scan_in reaches [$inst getName] on clock '$root'" }
+        incr length
+        set net [[$inst findITerm QN] getNet]
+      }
+      if {!$ended} { fail "chain $scan_in does not reach $scan_out" }
+      lappend lengths $length
+      puts "check_floorplan: chain $scan_in to $scan_out on $clock has $length flops"
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - $shortest > 1 + 0.02 * $longest} {
+      fail "chains on $clock are unbalanced ($shortest to $longest flops)"
+    }
+  }
+  if {[dict size $seen] != [llength $flops]} {
+    fail "[expr {[llength $flops] - [dict size $seen]}] scan flops are on no chain"
+  } else {
+    pass "every one of [llength $flops] scan flops is on a balanced chain"
+  }
+}
+
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures problems)"
+  exit 1
+}
+puts "check_floorplan: PASS"
