@@ -420,11 +420,13 @@ Where requests meet
        From the end of the walk until the clear completes, every bank holds
        its requests, so ``reqP_ready`` can stay low.
    * - Requests of the instance being cleared
-     - Requests accepted after the CLEAR write has completed get
+     - Requests that reach their bank while the clear runs get
        ``ERR_CLEARING``, and so do requests waiting on one of its fills when
-       the clear starts. The instance is disabled before its clear, so a
-       request close to the CLEAR write gets ``ERR_DISABLED`` or
-       ``ERR_CLEARING``, and the order is free.
+       the clear starts. Because every bank holds its requests from the end of
+       the walk until the clear completes, a request accepted during the clear
+       can reach its bank only after completion and then gets
+       ``ERR_DISABLED``. Either answer is allowed for a request accepted
+       while the clear runs, and nothing is done for it.
    * - Requests and an INST write that changes the instance
      - Requests accepted after the APB transfer has completed see the new
        value. For requests in flight when it completes, the order is free.

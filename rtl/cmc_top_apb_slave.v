@@ -33,7 +33,7 @@ module cmc_top_apb_slave (
 );
 
   localparam [31:0] ID_VALUE = 32'h434D_4301;
-  localparam [31:0] SIZE_RESET = {8{4'd2}};
+  localparam [31:0] SIZE_RESET = {8{4'd8}};
 
   localparam [1:0] IDLE = 2'd0;
   localparam [1:0] TABLE_WAIT = 2'd1;

@@ -38,7 +38,7 @@ module cmc_top_core_config (
   input          cfg_write_error
 );
 
-  localparam [31:0] SIZE_RESET = {8{4'd2}};
+  localparam [31:0] SIZE_RESET = {8{4'd8}};
 
   wire apb_up_sync;
   wire table_req_sync;
@@ -54,6 +54,7 @@ module cmc_top_core_config (
   reg         inject_q;
   reg         apb_down_last;
   reg [7:0]   range_lost;
+  reg         full_walk_q;
   reg         busy_q;
   reg         clear_start_q;
   reg [2:0]   clear_inst_q;
@@ -171,12 +172,22 @@ module cmc_top_core_config (
   // lines, which it can only after its table has arrived
   assign apb_reset_begins = apb_down & ~apb_down_last & ~core_wait_q;
 
+  // Only a walk of all 256 sets that no APB reset interrupted restores a lost range
+  always @(posedge clk) begin
+    if (!rst_n)
+      full_walk_q <= 1'b0;
+    else if (apb_reset_begins)
+      full_walk_q <= 1'b0;
+    else if (clear_take)
+      full_walk_q <= clear_lost | (size_q[4 * clear_inst +: 4] == 4'd8);
+  end
+
   always @(posedge clk) begin
     if (!rst_n)
       range_lost <= 8'd0;
     else if (apb_reset_begins)
       range_lost <= 8'hFF;
-    else if (cfg_clear_done)
+    else if (cfg_clear_done & full_walk_q)
       range_lost[clear_inst_q] <= 1'b0;
   end
 

@@ -1,0 +1,23 @@
+include = "signoff/cmc_bank.limits.toml"
+design = "designs/cmc_bank.json"
+
+[files]
+synth = "build/cmc_bank/1_synth.v"
+odb = "build/cmc_bank/6_final.odb"
+gds = "build/cmc_bank/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/cmc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/cmc_bank.shift.sdc"]

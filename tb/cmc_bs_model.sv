@@ -1,0 +1,228 @@
+// Backing store model
+
+`timescale 1ns/1ps
+
+module cmc_bs_model (
+  input                clk,
+  input                in_reset,
+  input                req_valid,
+  output logic         req_ready,
+  input                req_write,
+  input        [22:0]  req_addr,
+  input        [5:0]   req_tag,
+  input        [575:0] req_data,
+  output logic         rsp_valid,
+  input                rsp_ready,
+  output logic [5:0]   rsp_tag,
+  output logic [575:0] rsp_data
+);
+
+  import cmc_tb_pkg::*;
+
+  typedef struct {
+    bit [5:0]   tag;
+    bit [22:0]  addr;
+    bit [575:0] data;
+    longint     due;
+  } read_entry_t;
+
+  // sparse contents, only pairs that were written or planted
+  bit [575:0]  store [bit [22:0]];
+  bit [22:0]   stored_pairs [$];
+  int unsigned read_count [bit [22:0]];
+  int unsigned write_count [bit [22:0]];
+  bit [575:0]  flip_next_read [bit [22:0]];
+  read_entry_t pending [$];
+
+  // knobs set by the tests
+  int unsigned ready_percent = 100;
+  int unsigned latency_min = 6;
+  int unsigned latency_max = 6;
+  bit          hold = 0;
+  bit          verbose = 0;
+
+  // counters and checks
+  longint      cycle = 0;
+  int          errors = 0;
+  int unsigned reads_total = 0;
+  int unsigned writes_total = 0;
+  int unsigned fences_seen = 0;
+  longint      last_due = 0;
+  int          reset_cycles = 0;
+  bit          fence_outstanding = 0;
+  bit          first_read_after_reset = 0;
+  bit          fence_required = 0;
+
+  bit          stalled = 0;
+  bit          stalled_write = 0;
+  bit [22:0]   stalled_addr = '0;
+  bit [5:0]    stalled_tag = '0;
+  bit [575:0]  stalled_data = '0;
+
+  initial begin
+    req_ready = 1'b0;
+    rsp_valid = 1'b0;
+    rsp_tag = '0;
+    rsp_data = '0;
+  end
+
+  function automatic bit [575:0] default_word(bit [22:0] addr);
+    return pair_encode({initial_line({addr, 1'b1}), initial_line({addr, 1'b0})});
+  endfunction
+
+  function automatic bit [575:0] peek_word(bit [22:0] addr);
+    if (store.exists(addr))
+      return store[addr];
+    return default_word(addr);
+  endfunction
+
+  function automatic void put_word(bit [22:0] addr, bit [575:0] word);
+    if (!store.exists(addr))
+      stored_pairs.push_back(addr);
+    store[addr] = word;
+  endfunction
+
+  // corrected contents of one line and the worst state of its codewords
+  function automatic void peek_line(input bit [23:0] line, output bit [255:0] data, output int state);
+    bit [511:0] pair;
+    int state_even;
+    int state_odd;
+    pair_decode(peek_word(line[23:1]), pair, state_even, state_odd);
+    data = line[0] ? pair[511:256] : pair[255:0];
+    state = line[0] ? state_odd : state_even;
+  endfunction
+
+  function automatic void flip_stored(bit [22:0] addr, int position);
+    bit [575:0] word;
+    word = peek_word(addr);
+    word[position] = ~word[position];
+    put_word(addr, word);
+  endfunction
+
+  function automatic void flip_returned(bit [22:0] addr, bit [575:0] mask);
+    flip_next_read[addr] = mask;
+  endfunction
+
+  function automatic int unsigned reads_of(bit [22:0] addr);
+    if (read_count.exists(addr))
+      return read_count[addr];
+    return 0;
+  endfunction
+
+  function automatic int unsigned writes_of(bit [22:0] addr);
+    if (write_count.exists(addr))
+      return write_count[addr];
+    return 0;
+  endfunction
+
+  function automatic void report_error(string message);
+    $display("ERROR %0t backing store: %s", $time, message);
+    errors++;
+  endfunction
+
+  always @(posedge clk) begin
+    read_entry_t entry;
+    int unsigned latency;
+
+    cycle = cycle + 1;
+
+    // track the reset for the port checks and the fence
+    if (in_reset) begin
+      reset_cycles = reset_cycles + 1;
+      first_read_after_reset = 1;
+      stalled = 0;
+      if (reset_cycles > 4 && req_valid)
+        report_error("bs_req_valid high during core reset");
+      if (reset_cycles > 4 && rsp_ready)
+        report_error("bs_rsp_ready high during core reset");
+    end else begin
+      reset_cycles = 0;
+    end
+
+    // response handshake
+    if (rsp_valid && rsp_ready) begin
+      if (pending[0].tag == FENCE_TAG)
+        fence_outstanding = 0;
+      pending.pop_front();
+    end
+
+    // request must hold while stalled
+    if (stalled && !in_reset) begin
+      if (!req_valid)
+        report_error("bs_req_valid dropped before bs_req_ready");
+      else if (req_write != stalled_write || req_addr != stalled_addr || req_tag != stalled_tag ||
+               (req_write && req_data != stalled_data))
+        report_error("bs_req payload changed while stalled");
+    end
+
+    // request handshake
+    stalled = 0;
+    if (req_valid && req_ready) begin
+      if (req_write) begin
+        put_word(req_addr, req_data);
+        if (write_count.exists(req_addr))
+          write_count[req_addr]++;
+        else
+          write_count[req_addr] = 1;
+        writes_total++;
+        if (verbose)
+          $display("%0t backing store: write pair %h", $time, req_addr);
+      end else begin
+        if (req_tag == FENCE_TAG) begin
+          if (!first_read_after_reset)
+            report_error("read with the fence tag outside a reset fence");
+          fence_outstanding = 1;
+          fences_seen++;
+        end else begin
+          if (fence_outstanding)
+            report_error($sformatf("read of pair %h issued before the fence returned", req_addr));
+          if (first_read_after_reset && fence_required)
+            report_error("first read after a core reset is not the fence");
+          if (read_count.exists(req_addr))
+            read_count[req_addr]++;
+          else
+            read_count[req_addr] = 1;
+        end
+        first_read_after_reset = 0;
+        fence_required = 0;
+        entry.tag = req_tag;
+        entry.addr = req_addr;
+        entry.data = peek_word(req_addr);
+        if (flip_next_read.exists(req_addr)) begin
+          entry.data = entry.data ^ flip_next_read[req_addr];
+          flip_next_read.delete(req_addr);
+        end
+        latency = latency_min + rnd(latency_max - latency_min + 1);
+        entry.due = cycle + latency;
+        if (entry.due < last_due)
+          entry.due = last_due;
+        last_due = entry.due;
+        pending.push_back(entry);
+        reads_total++;
+        if (verbose)
+          $display("%0t backing store: read pair %h tag %0d", $time, req_addr, req_tag);
+      end
+    end else if (req_valid && !in_reset) begin
+      stalled = 1;
+      stalled_write = req_write;
+      stalled_addr = req_addr;
+      stalled_tag = req_tag;
+      stalled_data = req_data;
+    end
+
+    // back-pressure
+    req_ready <= chance(ready_percent);
+
+    // present the oldest due response, held until taken
+    if (rsp_valid && !rsp_ready) begin
+      rsp_valid <= 1'b1;
+    end else if (pending.size() > 0 && !hold && pending[0].due <= cycle) begin
+      rsp_valid <= 1'b1;
+      rsp_tag <= pending[0].tag;
+      rsp_data <= pending[0].data;
+    end else begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1785 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module cmc_tb;
+
+  import cmc_tb_pkg::*;
+  import cmc_ref_pkg::*;
+
+  // clocks
+  real  period_ns = 0.943;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // resets, both asserted at power-up
+  logic rst_n = 1'b0;
+  logic preset_n = 1'b0;
+
+  // request and response ports
+  logic [3:0]  req_valid = 4'd0;
+  logic [63:0] req_data [4];
+  wire  [3:0]  req_ready;
+  wire  [3:0]  rsp_valid;
+  wire  [15:0] rsp_data [4];
+
+  // backing store
+  wire         bs_req_valid;
+  wire         bs_req_ready;
+  wire         bs_req_write;
+  wire [22:0]  bs_req_addr;
+  wire [5:0]   bs_req_tag;
+  wire [575:0] bs_req_data;
+  wire         bs_rsp_valid;
+  wire         bs_rsp_ready;
+  wire [5:0]   bs_rsp_tag;
+  wire [575:0] bs_rsp_data;
+
+  // APB
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [11:0] apb_addr = 12'd0;
+  logic [31:0] apb_wdata = 32'd0;
+  wire  [31:0] apb_rdata;
+  wire         apb_ready;
+  wire         apb_slverr;
+
+  // scan held off
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  wire  [15:0] scan_out;
+
+  initial begin
+    for (int p = 0; p < 4; p++)
+      req_data[p] = 64'd0;
+  end
+
+  cmc_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .preset_n   (preset_n),
+    .req0_valid (req_valid[0]),
+    .req0_ready (req_ready[0]),
+    .req0_data  (req_data[0]),
+    .req1_valid (req_valid[1]),
+    .req1_ready (req_ready[1]),
+    .req1_data  (req_data[1]),
+    .req2_valid (req_valid[2]),
+    .req2_ready (req_ready[2]),
+    .req2_data  (req_data[2]),
+    .req3_valid (req_valid[3]),
+    .req3_ready (req_ready[3]),
+    .req3_data  (req_data[3]),
+    .rsp0_valid (rsp_valid[0]),
+    .rsp0_data  (rsp_data[0]),
+    .rsp1_valid (rsp_valid[1]),
+    .rsp1_data  (rsp_data[1]),
+    .rsp2_valid (rsp_valid[2]),
+    .rsp2_data  (rsp_data[2]),
+    .rsp3_valid (rsp_valid[3]),
+    .rsp3_data  (rsp_data[3]),
+    .bs_req_valid (bs_req_valid),
+    .bs_req_ready (bs_req_ready),
+    .bs_req_write (bs_req_write),
+    .bs_req_addr  (bs_req_addr),
+    .bs_req_tag   (bs_req_tag),
+    .bs_req_data  (bs_req_data),
+    .bs_rsp_valid (bs_rsp_valid),
+    .bs_rsp_ready (bs_rsp_ready),
+    .bs_rsp_tag   (bs_rsp_tag),
+    .bs_rsp_data  (bs_rsp_data),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_addr   (apb_addr),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  cmc_bs_model u_bs (
+    .clk       (clk),
+    .in_reset  (!rst_n),
+    .req_valid (bs_req_valid),
+    .req_ready (bs_req_ready),
+    .req_write (bs_req_write),
+    .req_addr  (bs_req_addr),
+    .req_tag   (bs_req_tag),
+    .req_data  (bs_req_data),
+    .rsp_valid (bs_rsp_valid),
+    .rsp_ready (bs_rsp_ready),
+    .rsp_tag   (bs_rsp_tag),
+    .rsp_data  (bs_rsp_data)
+  );
+
+  // run state
+  cmc_ref      model;
+  string       test_name = "workload";
+  int          seed = 1;
+  int          errors = 0;
+  longint      cyc = 0;
+  bit          checks_on = 0;
+
+  // port state
+  cmc_request  queue_tx [4][$];
+  cmc_request  offered [4];
+  cmc_request  outstanding [4][256];
+  bit          id_used [4][256];
+  bit [7:0]    next_id [4];
+  cmc_request  accept_order [$];
+  int          outstanding_count = 0;
+
+  // counters
+  longint      accepted_total = 0;
+  longint      responses_total = 0;
+  longint      status_count [16];
+  longint      window_accepts = 0;
+  bit          measuring = 0;
+  longint      last_progress = 0;
+  longint      held_cycles = 0;
+
+  // core reset sequencing, applied on a clock edge by the port process
+  bit          core_reset_assert = 0;
+  bit          core_reset_release = 0;
+  int          core_reset_cycles = 0;
+  int          edges_since_release = 100;
+  int          apb_reset_cycles = 0;
+  int          pclk_edges_since_release = 100;
+
+  // automatic traffic
+  bit          auto_on [4];
+  bit [26:0]   pool [4][$];
+  int unsigned write_percent = 25;
+  int unsigned bad_op_percent = 0;
+  int unsigned idle_percent = 0;
+  bit          rotate_banks = 1;
+  bit          parity_fixed = 0;
+  bit          parity_value = 0;
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      offered[p] = null;
+      next_id[p] = 8'd0;
+      auto_on[p] = 0;
+      for (int i = 0; i < 256; i++) begin
+        outstanding[p][i] = null;
+        id_used[p][i] = 0;
+      end
+    end
+    for (int s = 0; s < 16; s++)
+      status_count[s] = 0;
+  end
+
+  // errors end the run after a few
+  function automatic void fail(string message);
+    $display("ERROR %0t cycle %0d: %s", $time, cyc, message);
+    errors++;
+    if (errors >= 20) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cyc, test_name, message);
+  endfunction
+
+  // request construction
+  function automatic bit [7:0] take_id(int port);
+    bit [7:0] id;
+    for (int n = 0; n < 256; n++) begin
+      id = next_id[port] + n[7:0];
+      if (!id_used[port][id]) begin
+        id_used[port][id] = 1;
+        next_id[port] = id + 8'd1;
+        return id;
+      end
+    end
+    fail($sformatf("port %0d has no free id", port));
+    return 8'd0;
+  endfunction
+
+  function automatic cmc_request make(int port, bit [1:0] op, bit [2:0] inst, bit [23:0] line,
+                                      bit [5:0] sector, bit [3:0] wdata);
+    cmc_request request;
+    request = new();
+    request.port = port;
+    request.op = op;
+    request.inst = inst;
+    request.line = line;
+    request.sector = sector;
+    request.wdata = op == OP_WRITE ? wdata : 4'd0;
+    request.id = take_id(port);
+    return request;
+  endfunction
+
+  function automatic cmc_request auto_request(int port);
+    int bank;
+    bit [26:0] target;
+    bit [1:0] op;
+    bit [5:0] sector;
+    if (idle_percent != 0 && chance(idle_percent))
+      return null;
+    bank = rotate_banks ? int'((port + cyc) % 4) : rnd(4);
+    for (int n = 0; n < 4 && pool[bank].size() == 0; n++)
+      bank = (bank + 1) % 4;
+    if (pool[bank].size() == 0)
+      return null;
+    target = pool[bank][rnd(pool[bank].size())];
+    op = chance(write_percent) ? OP_WRITE : OP_READ;
+    if (bad_op_percent != 0 && chance(bad_op_percent))
+      op = 2'd2 + rnd(2);
+    sector = rnd(64);
+    if (parity_fixed)
+      sector[0] = parity_value;
+    return make(port, op, target[26:24], target[23:0], sector, rnd(16));
+  endfunction
+
+  function automatic void update_oldest();
+    while (accept_order.size() > 0 && (accept_order[0].resp >= 0 || accept_order[0].dropped))
+      void'(accept_order.pop_front());
+    model.oldest_accept = accept_order.size() > 0 ? accept_order[0].accept : NEVER;
+  endfunction
+
+  function automatic void take_response(int port, bit [15:0] data);
+    cmc_request request;
+    string problem;
+    request = outstanding[port][data[15:8]];
+    if (request == null) begin
+      fail($sformatf("response on port %0d with id %0d that has no request outstanding (status %s)",
+                     port, data[15:8], status_name(data[7:4])));
+      return;
+    end
+    request.resp = cyc;
+    request.status = data[7:4];
+    request.ctag = data[3:0];
+    outstanding[port][data[15:8]] = null;
+    id_used[port][data[15:8]] = 0;
+    outstanding_count--;
+    responses_total++;
+    status_count[data[7:4]]++;
+    last_progress = cyc;
+    update_oldest();
+    problem = model.check_response(request);
+    if (problem != "")
+      fail(problem);
+  endfunction
+
+  // Everything in flight is lost in a core reset
+  function automatic void drop_outstanding();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 256; i++)
+        if (outstanding[p][i] != null) begin
+          outstanding[p][i].dropped = 1;
+          outstanding[p][i] = null;
+          id_used[p][i] = 0;
+        end
+    outstanding_count = 0;
+    accept_order.delete();
+    model.oldest_accept = NEVER;
+  endfunction
+
+  function automatic void resync_backing();
+    bit [22:0] addr;
+    bit [255:0] data;
+    int state;
+    foreach (u_bs.stored_pairs[n]) begin
+      addr = u_bs.stored_pairs[n];
+      for (int half = 0; half < 2; half++) begin
+        u_bs.peek_line({addr, half[0]}, data, state);
+        model.set_backing({addr, half[0]}, data);
+      end
+    end
+  endfunction
+
+  // ports, one edge at a time
+  always @(posedge clk) begin
+    cmc_request request;
+
+    cyc = cyc + 1;
+
+    // reset bookkeeping and the rules of the ports around a core reset
+    if (!rst_n) begin
+      core_reset_cycles++;
+      edges_since_release = 0;
+    end else begin
+      core_reset_cycles = 0;
+      if (edges_since_release < 100)
+        edges_since_release++;
+    end
+    if (checks_on && core_reset_cycles > 4) begin
+      if (req_ready != 4'd0)
+        fail($sformatf("req_ready %b during core reset", req_ready));
+      if (rsp_valid != 4'd0)
+        fail($sformatf("rsp_valid %b during core reset", rsp_valid));
+    end
+    if (checks_on && rst_n && edges_since_release <= 2 && req_ready != 4'd0)
+      fail($sformatf("req_ready %b in edge %0d after core reset release", req_ready, edges_since_release));
+    // requests taken at this edge
+    for (int p = 0; p < 4; p++) begin
+      if (req_valid[p] && req_ready[p] === 1'b1) begin
+        request = offered[p];
+        request.accept = cyc;
+        model.on_accept(request);
+        outstanding[p][request.id] = request;
+        accept_order.push_back(request);
+        outstanding_count++;
+        accepted_total++;
+        if (measuring)
+          window_accepts++;
+        offered[p] = null;
+      end else if (req_valid[p] && measuring) begin
+        held_cycles++;
+      end
+    end
+
+    // responses sampled at this edge
+    if (checks_on)
+      for (int p = 0; p < 4; p++)
+        if (rsp_valid[p] === 1'b1)
+          take_response(p, rsp_data[p]);
+
+    // Drop what was in flight once the reset has taken hold; responses may still appear
+    // until then
+    if (checks_on && core_reset_cycles == 4) begin
+      drop_outstanding();
+      model.core_reset(cyc, cyc);
+      resync_backing();
+    end
+
+    if (checks_on && outstanding_count > 0 && cyc - last_progress > 40000) begin
+      fail($sformatf("%0d requests outstanding and no response for 40000 cycles", outstanding_count));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (outstanding_count == 0)
+      last_progress = cyc;
+
+    // core reset requests from the test
+    if (core_reset_assert) begin
+      rst_n <= 1'b0;
+      core_reset_assert = 0;
+    end
+    if (core_reset_release) begin
+      rst_n <= 1'b1;
+      core_reset_release = 0;
+    end
+
+    // next offers; a request stays on the port until it is taken
+    for (int p = 0; p < 4; p++) begin
+      if (offered[p] == null) begin
+        request = null;
+        if (queue_tx[p].size() > 0)
+          request = queue_tx[p].pop_front();
+        else if (auto_on[p])
+          request = auto_request(p);
+        offered[p] = request;
+        if (request != null) begin
+          req_valid[p] <= 1'b1;
+          req_data[p] <= request.encode();
+        end else begin
+          req_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // APB reset rules
+  always @(posedge pclk) begin
+    if (!preset_n) begin
+      apb_reset_cycles++;
+      pclk_edges_since_release = 0;
+    end else begin
+      apb_reset_cycles = 0;
+      if (pclk_edges_since_release < 100)
+        pclk_edges_since_release++;
+    end
+    if (checks_on && apb_reset_cycles > 3 && apb_ready === 1'b1)
+      fail("apb_ready high during APB reset");
+    if (checks_on && preset_n && pclk_edges_since_release <= 2 && apb_ready === 1'b1 && apb_sel)
+      fail($sformatf("apb_ready high in pclk edge %0d after APB reset release", pclk_edges_since_release));
+  end
+
+  // test helpers on the clock
+  task automatic tick(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic send(cmc_request request);
+    queue_tx[request.port].push_back(request);
+  endtask
+
+  task automatic wait_answer(cmc_request request, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (request.resp < 0 && !request.dropped && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (request.resp < 0 && !request.dropped)
+      fail($sformatf("no response to %s", request.text()));
+  endtask
+
+  task automatic access(int port, bit [1:0] op, bit [2:0] inst, bit [23:0] line, bit [5:0] sector,
+                        bit [3:0] wdata, output cmc_request request);
+    request = make(port, op, inst, line, sector, wdata);
+    send(request);
+    wait_answer(request);
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++)
+      if (queue_tx[p].size() > 0 || offered[p] != null)
+        return 0;
+    return outstanding_count == 0;
+  endfunction
+
+  task automatic auto_off();
+    for (int p = 0; p < 4; p++)
+      auto_on[p] = 0;
+  endtask
+
+  task automatic auto_all();
+    for (int p = 0; p < 4; p++)
+      auto_on[p] = 1;
+  endtask
+
+  task automatic quiesce(int limit = 60000);
+    int waited;
+    auto_off();
+    waited = 0;
+    while (!ports_idle() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!ports_idle())
+      fail($sformatf("ports not idle after %0d cycles: %0d outstanding", limit, outstanding_count));
+    tick(4);
+  endtask
+
+  function automatic bit instance_idle(int inst);
+    for (int p = 0; p < 4; p++) begin
+      if (offered[p] != null && offered[p].inst == inst)
+        return 0;
+      foreach (queue_tx[p][n])
+        if (queue_tx[p][n].inst == inst)
+          return 0;
+      for (int i = 0; i < 256; i++)
+        if (outstanding[p][i] != null && outstanding[p][i].inst == inst)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_instance_idle(int inst);
+    int waited;
+    waited = 0;
+    while (!instance_idle(inst) && waited < 60000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!instance_idle(inst))
+      fail($sformatf("instance %0d still has requests in flight", inst));
+  endtask
+
+  // traffic pools
+  task automatic pool_clear();
+    for (int b = 0; b < 4; b++)
+      pool[b].delete();
+  endtask
+
+  task automatic pool_add(bit [2:0] inst, bit [23:0] line);
+    pool[line[1:0]].push_back({inst, line});
+  endtask
+
+  task automatic pool_remove_instance(bit [2:0] inst);
+    for (int b = 0; b < 4; b++)
+      for (int n = pool[b].size() - 1; n >= 0; n--)
+        if (pool[b][n][26:24] == inst)
+          pool[b].delete(n);
+  endtask
+
+  // APB master
+  longint apb_start_cycle = 0;
+  longint apb_end_cycle = 0;
+
+  // One process drives every APB transfer, so that the transfer code exists once
+  bit          apb_go = 0;
+  bit          apb_done = 0;
+  bit          apb_job_write = 0;
+  bit [11:0]   apb_job_addr = 12'd0;
+  bit [31:0]   apb_job_wdata = 32'd0;
+  bit          apb_job_immediate = 0;
+  bit [31:0]   apb_job_rdata = 32'd0;
+  bit          apb_job_slverr = 0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_go);
+      if (!apb_job_immediate)
+        @(negedge pclk);
+      apb_start_cycle = cyc;
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = apb_job_write;
+      apb_addr = apb_job_addr;
+      apb_wdata = apb_job_wdata;
+      @(negedge pclk);
+      apb_enable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_ready === 1'b1)
+          break;
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("APB transfer to %h never completed", apb_job_addr));
+          break;
+        end
+      end
+      apb_job_rdata = apb_rdata;
+      apb_job_slverr = apb_slverr === 1'b1;
+      apb_end_cycle = cyc + 1;
+      @(negedge pclk);
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_write = 1'b0;
+      apb_go = 0;
+      apb_done = 1;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit slverr, input bit immediate = 0);
+    apb_job_write = write;
+    apb_job_addr = addr;
+    apb_job_wdata = wdata;
+    apb_job_immediate = immediate;
+    apb_done = 0;
+    apb_go = 1;
+    wait (apb_done);
+    rdata = apb_job_rdata;
+    slverr = apb_job_slverr;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] value);
+    bit slverr;
+    apb_transfer(0, addr, 32'd0, value, slverr);
+    if (slverr)
+      fail($sformatf("APB read of %h answered with slverr", addr));
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] value, bit refused);
+    bit [31:0] rdata;
+    bit slverr;
+    apb_transfer(1, addr, value, rdata, slverr);
+    if (slverr != refused)
+      fail($sformatf("APB write of %h to %h: slverr %0d, expected %0d", value, addr, slverr, refused));
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", addr, value, expected, mask));
+  endtask
+
+  function automatic bit [31:0] inst_word(bit enable, bit [7:0] base, bit [3:0] size);
+    return {12'd0, size, base, 7'd0, enable};
+  endfunction
+
+  // error bits cross from the core, so they may take a few pclk cycles to appear
+  task automatic error_wait(bit [31:0] expected, bit [31:0] mask);
+    bit [31:0] value;
+    int reads;
+    reads = 0;
+    reg_read(REG_ERROR, value);
+    while ((value & mask) != (expected & mask) && reads < 20) begin
+      reg_read(REG_ERROR, value);
+      reads++;
+    end
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("ERROR reads %h, expected %h under mask %h", value, expected, mask));
+  endtask
+
+  task automatic inst_write(int inst, bit enable, bit [7:0] base, bit [3:0] size);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit refused;
+    bit slverr;
+    value = inst_word(enable, base, size);
+    refused = model.inst_refused(inst, value);
+    apb_transfer(1, REG_INST + 12'(4 * inst), value, rdata, slverr);
+    if (slverr != refused)
+      fail($sformatf("INST[%0d] write %h: slverr %0d, expected %0d", inst, value, slverr, refused));
+    if (!slverr)
+      model.inst_apply(inst, value, apb_start_cycle, apb_end_cycle);
+  endtask
+
+  task automatic inst_check(int inst);
+    reg_expect(REG_INST + 12'(4 * inst), model.inst_value(inst));
+  endtask
+
+  // read INST after a reset and take its base and size as the reset values
+  task automatic inst_learn(int inst);
+    bit [31:0] value;
+    reg_read(REG_INST + 12'(4 * inst), value);
+    if (value != 32'h0008_0000)
+      fail($sformatf("INST[%0d] reads %h after reset, expected 00080000", inst, value));
+    model.base[inst] = value[15:8];
+    model.size[inst] = value[19:16];
+    model.enable[inst] = 0;
+  endtask
+
+  task automatic program_instance(int inst, bit [7:0] base, bit [3:0] size);
+    inst_write(inst, 0, base, size);
+    inst_write(inst, 1, base, size);
+    inst_check(inst);
+  endtask
+
+  task automatic disable_instance(int inst);
+    inst_write(inst, 0, model.base[inst], model.size[inst]);
+  endtask
+
+  task automatic status_check();
+    reg_expect(REG_STATUS, model.status_value(), 32'h0001_FF77);
+  endtask
+
+  task automatic commit_instance(int inst);
+    bit [23:0] lines [$];
+    bit [255:0] data;
+    int state;
+    string problem;
+    model.lines_of(inst, lines);
+    foreach (lines[n]) begin
+      if (model.poisoned.exists(lines[n]))
+        continue;
+      u_bs.peek_line(lines[n], data, state);
+      if (state == 2)
+        fail($sformatf("backing line %h uncorrectable after the clear of instance %0d", lines[n], inst));
+      problem = model.commit_line(inst, lines[n], data);
+      if (problem != "")
+        fail(problem);
+    end
+    model.forget_instance(inst);
+  endtask
+
+  task automatic clear_start(int inst, output bit started);
+    bit [31:0] rdata;
+    bit refused;
+    bit slverr;
+    refused = model.clear_refused(inst, !rst_n);
+    apb_transfer(1, REG_CLEAR, 32'(inst), rdata, slverr);
+    if (slverr != refused)
+      fail($sformatf("CLEAR of instance %0d: slverr %0d, expected %0d", inst, slverr, refused));
+    started = !slverr;
+    if (started)
+      model.clear_started(inst, apb_start_cycle, apb_end_cycle);
+  endtask
+
+  task automatic clear_poll(output bit [31:0] status);
+    int polls;
+    polls = 0;
+    reg_read(REG_STATUS, status);
+    while (status[0] && polls < 3000) begin
+      repeat (4) @(negedge pclk);
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[0])
+      fail("clear still busy after 3000 polls");
+  endtask
+
+  // wait for the running clear, check its status and the cleared instance's backing lines
+  task automatic clear_wait();
+    bit [31:0] status;
+    int inst;
+    inst = model.last_inst;
+    clear_poll(status);
+    model.clear_finished(cyc, 0);
+    if ((status & 32'h0001_FF77) != (model.status_value() & 32'h0001_FF77))
+      fail($sformatf("STATUS %h after the clear of instance %0d, expected %h", status, inst,
+                     model.status_value()));
+    commit_instance(inst);
+  endtask
+
+  task automatic clear_instance(int inst);
+    bit started;
+    note($sformatf("clear instance %0d", inst));
+    clear_start(inst, started);
+    if (started)
+      clear_wait();
+  endtask
+
+  // read every sector that the model holds for the instances in the mask
+  task automatic sweep(bit [7:0] instances);
+    longint keys [$];
+    cmc_request request;
+    int port;
+    foreach (model.sectors[key])
+      if (instances[key[32:30]])
+        keys.push_back(key);
+    note($sformatf("sweep reads %0d sectors", keys.size()));
+    port = 0;
+    foreach (keys[n]) begin
+      request = make(port, OP_READ, keys[n][32:30], keys[n][29:6], keys[n][5:0], 0);
+      send(request);
+      port = (port + 1) % 4;
+      if (queue_tx[port].size() > 60)
+        while (queue_tx[port].size() > 20)
+          @(negedge clk);
+    end
+    quiesce();
+  endtask
+
+  // compare every stored backing word with the model where no instance holds the line
+  task automatic check_backing_all();
+    bit [22:0] addr;
+    bit [23:0] line;
+    bit [255:0] data;
+    int state;
+    int checked;
+    checked = 0;
+    foreach (u_bs.stored_pairs[n]) begin
+      addr = u_bs.stored_pairs[n];
+      for (int half = 0; half < 2; half++) begin
+        line = {addr, half[0]};
+        if (model.line_in_use(line) || model.poisoned.exists(line))
+          continue;
+        u_bs.peek_line(line, data, state);
+        if (state == 2)
+          fail($sformatf("backing line %h is uncorrectable", line));
+        else if (data != model.backing_line(line))
+          fail($sformatf("backing line %h holds %h, expected %h", line, data, model.backing_line(line)));
+        checked++;
+      end
+    end
+    note($sformatf("backing store checked, %0d lines", checked));
+  endtask
+
+  // core reset; the requests given are offered in the first cycle after release
+  task automatic core_reset_pulse(int cycles, cmc_request first [$]);
+    note($sformatf("core reset for %0d cycles", cycles));
+    @(negedge clk);
+    core_reset_assert = 1;
+    u_bs.fence_required = 1;
+    tick(cycles);
+    foreach (first[n])
+      send(first[n]);
+    core_reset_release = 1;
+    @(negedge clk);
+  endtask
+
+  task automatic core_reset_start();
+    note("core reset asserted");
+    @(negedge clk);
+    core_reset_assert = 1;
+    u_bs.fence_required = 1;
+    @(negedge clk);
+  endtask
+
+  task automatic core_reset_finish(cmc_request first [$]);
+    @(negedge clk);
+    foreach (first[n])
+      send(first[n]);
+    core_reset_release = 1;
+    @(negedge clk);
+    note("core reset released");
+  endtask
+
+  // APB reset; a STATUS read starts in the first pclk cycle after release
+  task automatic apb_reset_pulse(int pclk_cycles, output bit [31:0] status);
+    bit slverr;
+    note($sformatf("APB reset for %0d pclk cycles", pclk_cycles));
+    @(negedge pclk);
+    preset_n = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    model.apb_reset(cyc);
+    repeat (pclk_cycles) @(negedge pclk);
+    model.apb_reset_done(cyc + 2);
+    preset_n = 1'b1;
+    apb_transfer(0, REG_STATUS, 32'd0, status, slverr, 1);
+    if (slverr)
+      fail("STATUS read after APB reset answered with slverr");
+    note($sformatf("STATUS after APB reset %h", status));
+  endtask
+
+  // power-up with both resets
+  task automatic power_up();
+    int waited;
+    bit [31:0] value;
+    note("power-up reset");
+    u_bs.fence_required = 1;
+    preset_n = 1'b0;
+    repeat (6) @(negedge pclk);
+    checks_on = 1;
+    preset_n = 1'b1;
+    core_reset_release = 1;
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready != 4'hF)
+      fail($sformatf("req_ready %b after power-up", req_ready));
+    note($sformatf("request ports ready %0d cycles after reset", waited));
+    reg_expect(REG_ID, ID_VALUE);
+    status_check();
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+  endtask
+
+  task automatic finish_run();
+    quiesce();
+    errors = errors + u_bs.errors;
+    note($sformatf("%0d requests, %0d responses, %0d reads and %0d writes checked, %0d error answers",
+                   accepted_total, responses_total, model.reads_checked, model.writes_checked,
+                   model.errors_answered));
+    note($sformatf("%0d reads had more than one allowed value", model.reads_ambiguous));
+    note($sformatf("backing store: %0d reads, %0d writes, %0d fences", u_bs.reads_total,
+                   u_bs.writes_total, u_bs.fences_seen));
+    $display("FIGURE cycles %0d", cyc);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // line layouts
+  function automatic bit [23:0] line_of(int inst, int tag, int index);
+    return 24'(((inst + 1) << 16) | (tag << 8) | index);
+  endfunction
+
+  // four instances on disjoint sixteen-set ranges, 32 lines each, one line per set
+  task automatic setup_four(int lines_per_instance = 32);
+    for (int i = 0; i < 4; i++)
+      program_instance(i, 8'(64 * i), 4'd6);
+    pool_clear();
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < lines_per_instance; n++)
+        pool_add(i, line_of(i, 0, n));
+  endtask
+
+  // read every pooled line once so that later traffic hits
+  task automatic warm_up();
+    cmc_request request;
+    int port;
+    port = 0;
+    for (int b = 0; b < 4; b++)
+      foreach (pool[b][n]) begin
+        request = make(port, OP_READ, pool[b][n][26:24], pool[b][n][23:0], rnd(64), 0);
+        send(request);
+        port = (port + 1) % 4;
+      end
+    quiesce();
+    note("warm-up done");
+  endtask
+
+  task automatic clear_all_instances(int count);
+    for (int i = 0; i < count; i++)
+      if (model.enable[i])
+        disable_instance(i);
+    for (int i = 0; i < count; i++)
+      clear_instance(i);
+  endtask
+
+  // measure one uncontended hit on each port
+  task automatic measure_latency(output int worst);
+    cmc_request request;
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      quiesce();
+      tick(30);
+      access(p, OP_READ, 0, line_of(0, 0, p), 6'(3 + p), 0, request);
+      if (request.resp - request.accept > worst)
+        worst = int'(request.resp - request.accept);
+    end
+  endtask
+
+  task automatic measure_window(int cycles, output longint per_kcycle);
+    window_accepts = 0;
+    held_cycles = 0;
+    @(negedge clk);
+    measuring = 1;
+    tick(cycles);
+    measuring = 0;
+    per_kcycle = window_accepts * 1000 / cycles;
+    note($sformatf("%0d requests taken in %0d cycles, %0d port-cycles held", window_accepts, cycles,
+                   held_cycles));
+  endtask
+
+  // run: workload
+  task automatic test_workload();
+    int latency;
+    longint rate;
+    setup_four();
+    warm_up();
+    measure_latency(latency);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    write_percent = 25;
+    rotate_banks = 1;
+    auto_all();
+    tick(400);
+    measure_window(4000, rate);
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    if (rate < 3960)
+      note($sformatf("%0d lookups per kcycle, below the goal of 3960", rate));
+    if (latency > 9)
+      note($sformatf("hit latency %0d cycles, above the bound of 9", latency));
+    quiesce();
+    clear_all_instances(4);
+    check_backing_all();
+  endtask
+
+  // run: same_macro, one line per bank and even sectors only
+  task automatic test_same_macro();
+    longint rate;
+    for (int i = 0; i < 4; i++)
+      program_instance(i, 8'(64 * i), 4'd6);
+    pool_clear();
+    for (int b = 0; b < 4; b++)
+      pool_add(b, line_of(b, 1, b));
+    warm_up();
+    write_percent = 25;
+    parity_fixed = 1;
+    parity_value = 0;
+    rotate_banks = 1;
+    auto_all();
+    tick(400);
+    measure_window(4000, rate);
+    $display("FIGURE same_macro_lookups_per_kcycle %0d", rate);
+    if (rate < 3960)
+      note($sformatf("%0d lookups per kcycle with every access in one macro (stated about 3200)", rate));
+    quiesce();
+    parity_fixed = 0;
+    clear_all_instances(4);
+    check_backing_all();
+  endtask
+
+  // run: core_reset
+  task automatic test_core_reset();
+    cmc_request first [$];
+    cmc_request request;
+    cmc_request stale [$];
+    bit [23:0] line_a;
+    bit [23:0] line_b;
+    bit started;
+    longint release_cycle;
+    setup_four(16);
+    warm_up();
+    write_percent = 40;
+    auto_all();
+    tick(800);
+
+    // hold two fills in the backing store across the reset
+    line_a = line_of(0, 2, 8);
+    line_b = line_of(1, 2, 13);
+    u_bs.hold = 1;
+    request = make(0, OP_READ, 0, line_a, 5, 0);
+    send(request);
+    stale.push_back(request);
+    request = make(1, OP_READ, 1, line_b, 9, 0);
+    send(request);
+    stale.push_back(request);
+    while (u_bs.pending.size() < 2 || u_bs.reads_of(line_a[23:1]) == 0 || u_bs.reads_of(line_b[23:1]) == 0)
+      @(negedge clk);
+    tick(3);
+    note("two fills held in the backing store");
+
+    // reset in mid-traffic; instance 4 is enabled and CLEAR is refused while the core is in reset
+    core_reset_start();
+    auto_off();
+    tick(40);
+    reg_expect(REG_STATUS, 32'h0001_0000, 32'h0001_0000);
+    program_instance(4, 8'd0, 4'd2);
+    clear_start(5, started);
+    tick(20);
+    foreach (stale[n])
+      if (!stale[n].dropped && stale[n].resp < 0)
+        fail($sformatf("held fill %s was not dropped", stale[n].text()));
+
+    // first cycle after release: a read of a dropped line, a read of the new instance, and the two held lines
+    first.push_back(make(0, OP_READ, 1, line_b, 9, 0));
+    first.push_back(make(1, OP_READ, 0, line_a, 5, 0));
+    first.push_back(make(2, OP_READ, 4, line_of(4, 0, 2), 7, 0));
+    first.push_back(make(3, OP_WRITE, 3, line_of(3, 0, 3), 1, 4'hD));
+    core_reset_finish(first);
+    release_cycle = cyc;
+    tick(30);
+    u_bs.hold = 0;
+    foreach (first[n]) begin
+      wait_answer(first[n]);
+      note($sformatf("request offered at release taken %0d cycles later", first[n].accept - release_cycle));
+    end
+    if (u_bs.fences_seen == 0)
+      fail("no fence read after the core reset");
+    status_check();
+
+    // traffic again, then every line read back
+    pool_add(4, line_of(4, 0, 0));
+    pool_add(4, line_of(4, 0, 1));
+    pool_add(4, line_of(4, 0, 2));
+    pool_add(4, line_of(4, 0, 3));
+    auto_all();
+    tick(1000);
+
+    // SR-4: a core reset of the minimum four cycles, shorter than one pclk cycle
+    auto_off();
+    first.delete();
+    first.push_back(make(0, OP_READ, 4, line_of(4, 0, 0), 1, 0));
+    first.push_back(make(1, OP_READ, 0, line_of(0, 0, 1), 2, 0));
+    first.push_back(make(2, OP_WRITE, 2, line_of(2, 0, 2), 5, 4'h6));
+    first.push_back(make(3, OP_READ, 3, line_of(3, 0, 3), 1, 0));
+    core_reset_pulse(4, first);
+    release_cycle = cyc;
+    foreach (first[n]) begin
+      wait_answer(first[n]);
+      note($sformatf("request offered at release taken %0d cycles later", first[n].accept - release_cycle));
+    end
+    status_check();
+    auto_all();
+    tick(600);
+    quiesce();
+    sweep(8'h1F);
+    clear_all_instances(5);
+    check_backing_all();
+  endtask
+
+  // run: apb_reset
+  task automatic test_apb_reset();
+    bit [31:0] status;
+    bit [31:0] value;
+    setup_four(16);
+    warm_up();
+    write_percent = 50;
+    auto_all();
+    tick(600);
+
+    // APB reset in mid-traffic; the core keeps its lines and answers with ERR_DISABLED
+    apb_reset_pulse(6, status);
+    if (status[15:8] != 8'hFF)
+      fail($sformatf("range lost %h after APB reset, expected ff", status[15:8]));
+    if (status[0])
+      fail("clear busy after APB reset with no clear running");
+    tick(200);
+    quiesce();
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+    status_check();
+
+    // SR-1: a range-lost instance cannot be enabled or moved
+    inst_write(0, 1, model.base[0], model.size[0]);
+    inst_check(0);
+    inst_write(1, 0, 8'd64, 4'd6);
+    inst_check(1);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // a clear walks every set, writes back the lines kept through the reset, then permits the instance
+    for (int i = 0; i < 4; i++) begin
+      clear_instance(i);
+      status_check();
+      program_instance(i, 8'(64 * i), 4'd6);
+    end
+    sweep(8'h0F);
+    write_percent = 30;
+    auto_all();
+    tick(600);
+    quiesce();
+    clear_all_instances(4);
+    for (int i = 4; i < 8; i++)
+      clear_instance(i);
+    status_check();
+    check_backing_all();
+  endtask
+
+  // run: reset_in_clear
+  task automatic test_reset_in_clear();
+    bit [31:0] status;
+    bit started;
+    cmc_request first [$];
+    setup_four(32);
+    warm_up();
+    write_percent = 60;
+    auto_all();
+    tick(500);
+
+    // slow backing store so that the clear of instance 0 lasts
+    pool_remove_instance(0);
+    wait_instance_idle(0);
+    disable_instance(0);
+    u_bs.latency_min = 60;
+    u_bs.latency_max = 90;
+    u_bs.ready_percent = 30;
+    clear_start(0, started);
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("clear not busy right after it started; the reset case is not reached");
+    core_reset_start();
+    tick(20);
+    first.push_back(make(0, OP_READ, 1, line_of(1, 0, 0), 2, 0));
+    first.push_back(make(1, OP_READ, 2, line_of(2, 0, 1), 3, 0));
+    core_reset_finish(first);
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    u_bs.ready_percent = 100;
+    foreach (first[n])
+      wait_answer(first[n]);
+    reg_read(REG_STATUS, status);
+    note($sformatf("STATUS after core reset in a clear %h", status));
+    status_check();
+    if (status[2:1] != 2'd2)
+      fail("clear result is not aborted after a core reset");
+
+    // a new clear starts and completes
+    clear_instance(0);
+    program_instance(0, 8'd0, 4'd6);
+
+    // fresh dirty lines in instance 0, then an APB reset during its clear
+    pool_add(0, line_of(0, 1, 0));
+    for (int n = 0; n < 32; n++)
+      pool_add(0, line_of(0, 0, n));
+    auto_all();
+    tick(800);
+    pool_remove_instance(0);
+    wait_instance_idle(0);
+    disable_instance(0);
+    u_bs.latency_min = 60;
+    u_bs.latency_max = 90;
+    u_bs.ready_percent = 30;
+    clear_start(0, started);
+    tick(30);
+    apb_reset_pulse(5, status);
+    if (status[15:8] != 8'hFF)
+      fail($sformatf("range lost %h after APB reset, expected ff", status[15:8]));
+    if (!status[0])
+      note("clear already finished when the APB reset ended");
+    clear_poll(status);
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    u_bs.ready_percent = 100;
+    note($sformatf("STATUS after the clear finished %h", status));
+    model.clear_finished(cyc, 0);
+    model.range_lost[0] = 1;
+    model.result = status[2:1];
+    model.last_inst = status[6:4];
+    if (status[15:8] != 8'hFF)
+      fail($sformatf("range lost %h after a clear that an APB reset interrupted, expected ff", status[15:8]));
+    quiesce();
+    commit_instance(0);
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+    for (int i = 0; i < 4; i++)
+      clear_instance(i);
+    status_check();
+    sweep(8'h0F);
+    check_backing_all();
+  endtask
+
+  // run: clear, under traffic of the other instances with the park buffer full; the small
+  // ranges end the walk while writes are still arriving (SR-2)
+  task automatic test_clear();
+    bit [3:0] sizes [3] = '{4'd6, 4'd2, 4'd4};
+    setup_four(32);
+    warm_up();
+    write_percent = 50;
+    auto_all();
+    tick(600);
+    for (int round = 0; round < 3; round++) begin
+      pool_remove_instance(0);
+      wait_instance_idle(0);
+      disable_instance(0);
+      write_percent = 70;
+      u_bs.ready_percent = 40;
+      u_bs.latency_min = 20;
+      u_bs.latency_max = 40;
+      window_accepts = 0;
+      held_cycles = 0;
+      measuring = 1;
+      clear_instance(0);
+      measuring = 0;
+      note($sformatf("during the clear %0d requests taken, %0d port-cycles held", window_accepts, held_cycles));
+      u_bs.ready_percent = 100;
+      u_bs.latency_min = 4;
+      u_bs.latency_max = 12;
+      tick(200);
+      quiesce();
+      sweep(8'h0E);
+
+      // instance 0 comes back with another range
+      program_instance(0, 8'd0, sizes[round]);
+      for (int n = 0; n < 16; n++)
+        pool_add(0, line_of(0, round + 1, n));
+      write_percent = 50;
+      auto_all();
+      tick(500);
+    end
+    quiesce();
+    clear_all_instances(4);
+    check_backing_all();
+  endtask
+
+  // run: hazards
+  task automatic test_hazards();
+    cmc_request request;
+    cmc_request pair [$];
+    bit [23:0] lines [5];
+    bit [23:0] line;
+    int round;
+
+    // instance 1 has one set per bank, instances 4 and 5 share another, instance 3 gives background traffic
+    program_instance(1, 8'h10, 4'd2);
+    program_instance(4, 8'h14, 4'd2);
+    program_instance(5, 8'h14, 4'd2);
+    program_instance(3, 8'h40, 4'd6);
+    pool_clear();
+    for (int n = 0; n < 32; n++)
+      pool_add(3, line_of(3, 0, n));
+    warm_up();
+
+    // DR-1: two requests to one missing line on consecutive cycles
+    note("DR-1 back-to-back misses");
+    for (int n = 0; n < 8; n++) begin
+      line = {line_of(1, 4, 0)} + 24'(n << 2) + 24'(n % 4);
+      pair.delete();
+      pair.push_back(make(n % 4, OP_READ, 1, line, 6'(n), 0));
+      pair.push_back(make((n + (n < 4 ? 1 : 0)) % 4, n % 2 ? OP_WRITE : OP_READ, 1, line, 6'(n + 1), 4'(n + 3)));
+      @(negedge clk);
+      send(pair[0]);
+      @(negedge clk);
+      send(pair[1]);
+      wait_answer(pair[0]);
+      wait_answer(pair[1]);
+      if (u_bs.reads_of(line[23:1]) != 1)
+        fail($sformatf("line %h read %0d times from the backing store, expected once", line,
+                       u_bs.reads_of(line[23:1])));
+      if (pair[1].accept - pair[0].accept != 1)
+        note($sformatf("DR-1 pair %0d taken %0d cycles apart", n, pair[1].accept - pair[0].accept));
+    end
+
+    // DR-5: read then write of one sector on a miss and on a hit, from one port
+    note("DR-5 read then write from one port");
+    for (int n = 0; n < 4; n++) begin
+      line = line_of(1, 5, 0) + 24'(n << 2) + 24'(n);
+      for (int hit = 0; hit < 2; hit++) begin
+        pair.delete();
+        pair.push_back(make(n, OP_READ, 1, line, 5, 0));
+        pair.push_back(make(n, OP_WRITE, 1, line, 5, 4'(hit ? 4'h3 : 4'hA)));
+        pair.push_back(make(n, OP_READ, 1, line, 5, 0));
+        foreach (pair[k])
+          send(pair[k]);
+        foreach (pair[k])
+          wait_answer(pair[k]);
+      end
+    end
+
+    // DR-2: five lines through one four-way set, a write one cycle behind each miss
+    note("DR-2 thrash of five lines through one set");
+    for (int n = 0; n < 5; n++)
+      lines[n] = line_of(1, 7, 0) + 24'(n << 2);
+    for (int n = 0; n < 5; n++)
+      access(n % 4, OP_WRITE, 1, lines[n], 6'(n), 4'(n), request);
+    for (round = 0; round < 15; round++) begin
+      pair.delete();
+      pair.push_back(make(0, OP_READ, 1, lines[round % 5], 6'(round % 7), 0));
+      pair.push_back(make(round % 2 ? 0 : 1, OP_WRITE, 1, lines[(round + 1) % 5], 6'(round % 11), 4'(round)));
+      @(negedge clk);
+      send(pair[0]);
+      @(negedge clk);
+      send(pair[1]);
+      wait_answer(pair[0]);
+      wait_answer(pair[1]);
+    end
+    for (int n = 0; n < 5; n++)
+      for (int s = 0; s < 11; s++)
+        access(s % 4, OP_READ, 1, lines[n], 6'(s), 0, request);
+
+    // DR-3: write, same-macro read stream, eviction and refill of that way
+    note("DR-3 buffered write against eviction and refill");
+    u_bs.latency_min = 2;
+    u_bs.latency_max = 2;
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [23:0] y;
+      bit [23:0] z;
+      bit [23:0] fresh [4];
+      bit [5:0] written_sector;
+      y = line_of(1, 8 + variant, 2);
+      z = y + 24'(1 << 2);
+      for (int n = 0; n < 4; n++)
+        fresh[n] = y + 24'((n + 2) << 2);
+      access(0, OP_READ, 1, y, 0, 0, request);
+      access(0, OP_READ, 1, z, 0, 0, request);
+      access(0, OP_READ, 1, y + 24'(6 << 2), 0, 0, request);
+      access(0, OP_READ, 1, y + 24'(7 << 2), 0, 0, request);
+      written_sector = 6'(2 * variant + 1);
+      @(negedge clk);
+      send(make(0, OP_WRITE, 1, y, written_sector, 4'(9 + variant)));
+      for (int n = 0; n < 24; n++) begin
+        send(make(1, OP_READ, 1, z, 6'((2 * n + variant) % 64), 0));
+        send(make(3, OP_READ, 1, z, 6'((2 * n + 2 + variant) % 64), 0));
+      end
+      tick(1 + variant / 2);
+      for (int n = 0; n < 4; n++)
+        send(make(2, OP_READ, 1, fresh[n], written_sector, 0));
+      for (int n = 0; n < 12; n++)
+        send(make(2, OP_READ, 1, fresh[n % 4], 6'(written_sector ^ 6'(n)), 0));
+      quiesce();
+      for (int s = 0; s < 8; s++) begin
+        access(s % 4, OP_READ, 1, y, 6'(written_sector + s), 0, request);
+        for (int n = 0; n < 4; n++)
+          access(s % 4, OP_READ, 1, fresh[n], 6'(written_sector + s), 0, request);
+      end
+    end
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+
+    // SR-3: two instances on one missing line
+    note("two instances on one missing line");
+    for (int n = 0; n < 4; n++) begin
+      line = line_of(4, 6, 0) + 24'(n << 2) + 24'(n);
+      pair.delete();
+      pair.push_back(make(0, OP_READ, 4, line, 9, 0));
+      pair.push_back(make(1, OP_READ, 5, line, 9, 0));
+      @(negedge clk);
+      send(pair[0]);
+      @(negedge clk);
+      send(pair[1]);
+      wait_answer(pair[0]);
+      wait_answer(pair[1]);
+      if (u_bs.reads_of(line[23:1]) != 2)
+        fail($sformatf("two instances on line %h gave %0d backing reads, expected 2", line,
+                       u_bs.reads_of(line[23:1])));
+      access(2, OP_WRITE, 4, line, 9, 4'(n + 7), request);
+      access(3, OP_READ, 5, line, 9, 0, request);
+      access(0, OP_READ, 4, line, 9, 0, request);
+      access(1, OP_WRITE, 5, line, 10, 4'(n + 1), request);
+      access(2, OP_READ, 4, line, 10, 0, request);
+    end
+
+    // background traffic against the directed lines
+    pool_add(1, lines[0]);
+    pool_add(1, lines[1]);
+    pool_add(5, line_of(4, 6, 0) + 24'(1 << 2) + 24'(1));
+    write_percent = 40;
+    auto_all();
+    tick(1500);
+    quiesce();
+    sweep(8'h3A);
+    clear_all_instances(6);
+    check_backing_all();
+  endtask
+
+  // run: ranges, APB rules and error statuses
+  task automatic test_ranges();
+    cmc_request request;
+    cmc_request batch [$];
+    bit started;
+    bit [31:0] value;
+    int clearing_seen;
+
+    // register map
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CLEAR, 32'd0);
+    reg_expect(12'h014, 32'd0);
+    reg_expect(12'h0FC, 32'd0);
+    reg_expect(12'h120, 32'd0);
+    reg_expect(12'hFFC, 32'd0);
+    reg_write(12'h014, 32'h1, 1);
+    reg_write(12'h200, 32'h1, 1);
+    reg_write(REG_ID, 32'h0, 1);
+    reg_write(REG_STATUS, 32'h0, 1);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_INJECT, 32'h1, 0);
+    reg_expect(REG_INJECT, 32'h1, 32'h1);
+    reg_write(REG_INJECT, 32'h0, 0);
+    reg_expect(REG_INJECT, 32'h0, 32'h1);
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+    reg_write(REG_ERROR, 32'h7, 0);
+
+    // DR-6: sizes outside 2 to 8 are refused
+    note("DR-6 range rules");
+    inst_write(2, 0, 8'h20, 4'd1);
+    inst_write(2, 0, 8'h20, 4'd9);
+    inst_write(2, 0, 8'h20, 4'd0);
+    inst_write(2, 1, 8'h20, 4'd15);
+    inst_check(2);
+
+    // enabled instance: base and size are locked
+    program_instance(2, 8'h20, 4'd3);
+    inst_write(2, 1, 8'h40, 4'd3);
+    inst_write(2, 1, 8'h20, 4'd4);
+    inst_write(2, 1, 8'h20, 4'd3);
+    inst_check(2);
+    for (int n = 0; n < 8; n++)
+      access(n % 4, OP_WRITE, 2, line_of(2, 0, n), 6'(n), 4'(n + 1), request);
+
+    // disabled but not cleared: still locked, and CLEAR of an enabled instance is refused
+    clear_start(2, started);
+    disable_instance(2);
+    inst_write(2, 0, 8'h40, 4'd3);
+    inst_write(2, 0, 8'h20, 4'd5);
+    inst_check(2);
+
+    // requests while disabled, and bad opcodes before any other check
+    note("error statuses");
+    for (int p = 0; p < 4; p++) begin
+      batch.push_back(make(p, OP_READ, 2, line_of(2, 0, p), 1, 0));
+      batch.push_back(make(p, OP_WRITE, 2, line_of(2, 0, p), 1, 4'hF));
+      batch.push_back(make(p, 2'd2, 2, line_of(2, 0, p), 1, 0));
+      batch.push_back(make(p, 2'd3, 6, line_of(6, 0, p), 1, 0));
+    end
+    foreach (batch[n])
+      send(batch[n]);
+    quiesce();
+
+    // ERR_CLEARING while instance 2 is walked; a slow backing store keeps the clear running
+    program_instance(3, 8'h80, 4'd4);
+    for (int n = 0; n < 16; n++)
+      access(n % 4, OP_WRITE, 3, line_of(3, 0, n), 6'(n), 4'(n), request);
+    inst_write(3, 0, 8'h80, 4'd4);
+    u_bs.latency_min = 150;
+    u_bs.latency_max = 200;
+    u_bs.ready_percent = 20;
+    clear_start(3, started);
+    batch.delete();
+    for (int p = 0; p < 4; p++) begin
+      request = make(p, OP_READ, 3, line_of(3, 0, p), 2, 0);
+      request.untracked = 1;
+      request.status_allowed = 16'd1 << ST_ERR_CLEARING;
+      batch.push_back(request);
+      request = make(p, OP_WRITE, 3, line_of(3, 0, p + 4), 2, 4'h5);
+      request.untracked = 1;
+      request.status_allowed = 16'd1 << ST_ERR_CLEARING;
+      batch.push_back(request);
+      request = make(p, 2'd3, 3, line_of(3, 0, p), 2, 0);
+      batch.push_back(request);
+    end
+    foreach (batch[n])
+      send(batch[n]);
+
+    // only one clear at a time
+    clear_start(2, started);
+    reg_read(REG_STATUS, value);
+    if (!value[0])
+      fail("clear of instance 3 not busy while its writebacks are held");
+    foreach (batch[n])
+      wait_answer(batch[n]);
+    clearing_seen = 0;
+    foreach (batch[n])
+      if (batch[n].status == ST_ERR_CLEARING)
+        clearing_seen++;
+    note($sformatf("%0d of %0d requests during the clear answered ERR_CLEARING", clearing_seen, batch.size()));
+    if (clearing_seen == 0)
+      fail("no request answered ERR_CLEARING during a clear");
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    u_bs.ready_percent = 100;
+    clear_wait();
+
+    // the clear of instance 2 unlocks its range
+    clear_instance(2);
+    inst_write(2, 0, 8'h40, 4'd5);
+    inst_write(2, 1, 8'h40, 4'd5);
+    inst_check(2);
+    for (int n = 0; n < 8; n++)
+      access(n % 4, OP_READ, 2, line_of(2, 0, n), 6'(n), 0, request);
+
+    // enabling marks the instance uncleared again
+    disable_instance(2);
+    inst_write(2, 0, 8'h60, 4'd5);
+    inst_check(2);
+
+    // DR-9: table updates in quick succession each reach the core before the write completes
+    note("table updates in quick succession");
+    program_instance(5, 8'hC0, 4'd2);
+    for (int n = 0; n < 6; n++) begin
+      inst_write(5, n % 2 == 1, 8'hC0, 4'd2);
+      batch.delete();
+      for (int p = 0; p < 4; p++)
+        batch.push_back(make(p, OP_READ, 5, line_of(5, 0, p), 6'(n), 0));
+      foreach (batch[n2])
+        send(batch[n2]);
+      foreach (batch[n2])
+        wait_answer(batch[n2]);
+    end
+    reg_expect(REG_STATUS, 32'd0, 32'h0001_0000);
+    status_check();
+    for (int i = 0; i < 8; i++)
+      inst_check(i);
+    clear_all_instances(8);
+    check_backing_all();
+  endtask
+
+  // run: ecc
+  task automatic test_ecc();
+    cmc_request request;
+    bit [23:0] line;
+    bit [23:0] other;
+    bit [22:0] addr;
+    bit [255:0] data;
+    bit [575:0] planted;
+    bit [575:0] current;
+    bit [575:0] mask;
+    int offsets [6] = '{1, 8, 63, 67, 70, 71};
+    bit [31:0] value;
+    int state;
+    int writes_before;
+
+    program_instance(0, 8'h20, 4'd2);
+    program_instance(1, 8'h40, 4'd6);
+    program_instance(2, 8'h80, 4'd2);
+    program_instance(3, 8'h80, 4'd2);
+    reg_write(REG_ERROR, 32'h7, 0);
+
+    // single-bit errors in stored data and check bits are corrected on the fill
+    note("single-bit errors corrected");
+    for (int n = 0; n < 6; n++) begin
+      line = line_of(1, 1, n);
+      addr = line[23:1];
+      u_bs.flip_stored(addr, 72 * (4 * line[0] + n % 4) + offsets[n]);
+      access(n % 4, OP_READ, 1, line, 6'(5 * n), 0, request);
+      access(n % 4, OP_READ, 1, line, 6'(5 * n + 17), 0, request);
+    end
+    line = line_of(1, 1, 8);
+    mask = '0;
+    mask[72 * (4 * line[0] + 2) + 33] = 1'b1;
+    u_bs.flip_returned(line[23:1], mask);
+    access(0, OP_READ, 1, line, 40, 0, request);
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+
+    // a double-bit error on the way back fails the fill, which is not installed
+    note("uncorrectable fill");
+    line = line_of(1, 1, 9);
+    mask = '0;
+    mask[72 * (4 * line[0] + 1) + 3] = 1'b1;
+    mask[72 * (4 * line[0] + 1) + 40] = 1'b1;
+    u_bs.flip_returned(line[23:1], mask);
+    request = make(1, OP_READ, 1, line, 20, 0);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << ST_ERR_UNCORRECTABLE;
+    send(request);
+    wait_answer(request);
+    error_wait(32'h2, 32'h7);
+    reg_write(REG_ERROR, 32'h2, 0);
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+    access(1, OP_READ, 1, line, 20, 0, request);
+    line = line_of(1, 1, 10);
+    mask = '0;
+    mask[72 * (4 * line[0] + 3) + 10] = 1'b1;
+    mask[72 * (4 * line[0] + 3) + 11] = 1'b1;
+    u_bs.flip_returned(line[23:1], mask);
+    request = make(2, OP_WRITE, 1, line, 7, 4'hC);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << ST_ERR_UNCORRECTABLE;
+    send(request);
+    wait_answer(request);
+    access(2, OP_READ, 1, line, 7, 0, request);
+    reg_write(REG_ERROR, 32'h7, 0);
+
+    // DR-8: a double-bit error in the odd line of a pair survives the writeback of the even line
+    note("DR-8 uncorrectable codeword kept through a read-modify-write");
+    line = line_of(0, 1, 0);
+    other = line + 24'd1;
+    addr = line[23:1];
+    u_bs.flip_stored(addr, 72 * 5 + 12);
+    u_bs.flip_stored(addr, 72 * 5 + 50);
+    planted = u_bs.peek_word(addr);
+    model.poisoned[other] = 1;
+    for (int s = 0; s < 8; s++)
+      access(s % 4, OP_WRITE, 0, line, 6'(8 * s + 3), 4'(s + 2), request);
+    writes_before = u_bs.writes_of(addr);
+    for (int n = 1; n < 9 && u_bs.writes_of(addr) == writes_before; n++)
+      access(n % 4, OP_READ, 0, line + 24'(n << 2), 0, 0, request);
+    if (u_bs.writes_of(addr) == writes_before) begin
+      note("eviction did not reach the pair, clearing instance 0 instead");
+      disable_instance(0);
+      clear_instance(0);
+      program_instance(0, 8'h20, 4'd2);
+    end
+    current = u_bs.peek_word(addr);
+    if (current[72 * 4 +: 288] != planted[72 * 4 +: 288])
+      fail("codewords of the odd line changed by the writeback of the even line");
+    u_bs.peek_line(line, data, state);
+    if (state != 0)
+      fail("even line not written back with good codewords");
+    request = make(3, OP_READ, 1, other, 6'd3, 0);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << ST_ERR_UNCORRECTABLE;
+    send(request);
+    wait_answer(request);
+    access(0, OP_READ, 0, line, 3, 0, request);
+    error_wait(32'h2, 32'h2);
+    reg_write(REG_ERROR, 32'h7, 0);
+
+    // write with no replaceable way: instance 3 owns every way of the set that instance 2 maps to
+    note("writes with no replaceable way");
+    for (int n = 0; n < 4; n++)
+      access(n, OP_READ, 3, line_of(3, 1, n << 2), 0, 0, request);
+    line = line_of(2, 1, 0);
+    access(0, OP_WRITE, 2, line, 6, 4'h9, request);
+    access(1, OP_READ, 2, line, 6, 0, request);
+    access(2, OP_READ, 2, line, 7, 0, request);
+    line = line_of(2, 1, 4);
+    addr = line[23:1];
+    u_bs.flip_stored(addr, 72 * 1 + 5);
+    u_bs.flip_stored(addr, 72 * 1 + 6);
+    planted = u_bs.peek_word(addr);
+    model.poisoned[line] = 1;
+    request = make(3, OP_WRITE, 2, line, 6'd20, 4'h6);
+    request.untracked = 1;
+    request.status_allowed = (16'd1 << ST_WRITE_ACK) | (16'd1 << ST_ERR_UNCORRECTABLE);
+    send(request);
+    wait_answer(request);
+    tick(200);
+    error_wait(32'h4, 32'h4);
+    current = u_bs.peek_word(addr);
+    if (current[72 +: 72] != planted[72 +: 72])
+      fail("uncorrectable codeword changed by a sector write");
+    reg_write(REG_ERROR, 32'h7, 0);
+
+    // SR-5: a tag word with bad parity is dropped and never written back
+    note("tag parity");
+    line = line_of(0, 2, 1);
+    access(1, OP_READ, 0, line + 24'(1 << 2), 0, 0, request);
+    reg_write(REG_INJECT, 32'h1, 0);
+    reg_expect(REG_INJECT, 32'h1, 32'h1);
+    tick(20);
+    writes_before = u_bs.writes_total;
+    request = make(1, OP_WRITE, 0, line, 6'd33, 4'h7);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << ST_WRITE_ACK;
+    send(request);
+    wait_answer(request);
+    reg_write(REG_INJECT, 32'h0, 0);
+    reg_expect(REG_INJECT, 32'h0, 32'h1);
+    tick(100);
+    request = make(2, OP_READ, 0, line, 6'd33, 0);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << ST_ERR_TAG_PARITY;
+    send(request);
+    wait_answer(request);
+    error_wait(32'h1, 32'h7);
+    reg_write(REG_ERROR, 32'h1, 0);
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+    if (u_bs.writes_total != writes_before)
+      fail("backing store written while a line with bad tag parity was dropped");
+    data = model.backing_line(line);
+    request = make(3, OP_READ, 0, line, 6'd33, 0);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << ST_READ;
+    request.ctag_given = 1;
+    request.ctag_expected = data[4 * 33 +: 4];
+    send(request);
+    wait_answer(request);
+    access(0, OP_READ, 0, line + 24'(1 << 2), 0, 0, request);
+
+    quiesce();
+    clear_all_instances(4);
+    check_backing_all();
+  endtask
+
+  // run: random traffic with back-pressure and latency jitter
+  task automatic test_random();
+    int phases;
+    int victim;
+    bit [3:0] size;
+    u_bs.ready_percent = 70;
+    u_bs.latency_min = 2;
+    u_bs.latency_max = 40;
+    for (int i = 0; i < 6; i++) begin
+      size = 4'(2 + rnd(4));
+      program_instance(i, 8'(32 * i), size);
+    end
+    pool_clear();
+    for (int i = 0; i < 6; i++)
+      for (int n = 0; n < 24; n++)
+        pool_add(i, line_of(i, rnd(4), rnd(64)));
+    for (int phase = 0; phase < 5; phase++) begin
+      write_percent = 10 + rnd(60);
+      idle_percent = rnd(3) == 0 ? 0 : rnd(50);
+      bad_op_percent = rnd(3);
+      rotate_banks = rnd(2);
+      note($sformatf("phase %0d: %0d%% writes, %0d%% idle", phase, write_percent, idle_percent));
+      auto_all();
+      tick(1200);
+
+      // one instance leaves, is cleared and comes back with a new range
+      victim = rnd(6);
+      pool_remove_instance(victim);
+      wait_instance_idle(victim);
+      disable_instance(victim);
+      clear_instance(victim);
+      size = 4'(2 + rnd(4));
+      program_instance(victim, 8'(32 * victim), size);
+      for (int n = 0; n < 24; n++)
+        pool_add(victim, line_of(victim, rnd(4), rnd(64)));
+    end
+    quiesce();
+    bad_op_percent = 0;
+    sweep(8'h3F);
+    clear_all_instances(6);
+    check_backing_all();
+  endtask
+
+  // main
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+    power_up();
+    case (test_name)
+      "workload":       test_workload();
+      "same_macro":     test_same_macro();
+      "core_reset":     test_core_reset();
+      "apb_reset":      test_apb_reset();
+      "reset_in_clear": test_reset_in_clear();
+      "clear":          test_clear();
+      "hazards":        test_hazards();
+      "ranges":         test_ranges();
+      "ecc":            test_ecc();
+      "random":         test_random();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #200000;
+    fail("watchdog: run did not finish in 200 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
