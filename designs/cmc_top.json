@@ -81,6 +81,12 @@
   "model": "model/cmc_ref.sv",
   "macros": [
     {
+      "name": "cmc_bank"
+    },
+    {
+      "name": "cmc_writeback"
+    },
+    {
       "name": "fakeram7_64x28",
       "model": "tb/models/fakeram7_64x28.v"
     },

@@ -53,6 +53,7 @@ package cmc_ref_pkg;
 
   class cmc_sector;
     bit [3:0]   base;
+    bit [15:0]  base_other = '0;
     cmc_request writes [$];
   endclass
 
@@ -81,6 +82,7 @@ package cmc_ref_pkg;
     // one copy of each line per instance, sector by sector
     cmc_sector sectors [longint];
     bit        written [longint];
+    bit [255:0] fetched [longint];
     int        line_users [bit [23:0]];
 
     // expected backing contents where they differ from the initial pattern
@@ -241,6 +243,7 @@ package cmc_ref_pkg;
     function void core_reset(longint t_now, longint t_end);
       sectors.delete();
       written.delete();
+      fetched.delete();
       line_users.delete();
       backing.delete();
       for (int i = 0; i < 8; i++) begin
@@ -279,23 +282,28 @@ package cmc_ref_pkg;
     endfunction
 
     // sector copies
+    // A copy is filled from the backing word as it stood at the fill, which can come before or
+    // after another instance writes its own copy of the line back. A sector that the instance has
+    // not written may therefore hold the value from its first touch of the line or the current one.
     function cmc_sector get_sector(bit [2:0] inst, bit [23:0] line, bit [5:0] sector);
       longint key;
       longint lkey;
       bit [255:0] data;
+      lkey = line_key(inst, line);
+      if (!written.exists(lkey)) begin
+        written[lkey] = 0;
+        fetched[lkey] = backing_line(line);
+        if (line_users.exists(line))
+          line_users[line]++;
+        else
+          line_users[line] = 1;
+      end
       key = sector_key(inst, line, sector);
       if (!sectors.exists(key)) begin
         sectors[key] = new();
         data = backing_line(line);
         sectors[key].base = data[4*sector +: 4];
-      end
-      lkey = line_key(inst, line);
-      if (!written.exists(lkey)) begin
-        written[lkey] = 0;
-        if (line_users.exists(line))
-          line_users[line]++;
-        else
-          line_users[line] = 1;
+        sectors[key].base_other = 16'd1 << fetched[lkey][4*sector +: 4];
       end
       return sectors[key];
     endfunction
@@ -364,8 +372,10 @@ package cmc_ref_pkg;
       any_before = 0;
       for (int i = 0; i < n; i++)
         any_before = any_before | earlier[i];
-      if (!any_before)
+      if (!any_before) begin
         values[entry.base] = 1;
+        values = values | entry.base_other;
+      end
       for (int i = 0; i < n; i++) begin
         if (!later[i]) begin
           overwritten = 0;
@@ -381,11 +391,17 @@ package cmc_ref_pkg;
 
     function bit [15:0] final_values(bit [2:0] inst, bit [23:0] line, bit [5:0] sector);
       longint key;
+      longint lkey;
       bit [255:0] data;
+      bit [15:0] values;
       key = sector_key(inst, line, sector);
+      lkey = line_key(inst, line);
       if (!sectors.exists(key)) begin
         data = backing_line(line);
-        return 16'd1 << data[4*sector +: 4];
+        values = 16'd1 << data[4*sector +: 4];
+        if (fetched.exists(lkey))
+          values[fetched[lkey][4*sector +: 4]] = 1;
+        return values;
       end
       return candidates(sectors[key], -1, NEVER - 1, NEVER);
     endfunction
@@ -410,6 +426,7 @@ package cmc_ref_pkg;
             if (i != k && !forced(entry.writes[i], last))
               keep.push_back(entry.writes[i]);
           entry.base = last.wdata;
+          entry.base_other = '0;
           entry.writes = keep;
           return;
         end
@@ -547,6 +564,7 @@ package cmc_ref_pkg;
           keys.push_back(key);
       foreach (keys[n]) begin
         written.delete(keys[n]);
+        fetched.delete(keys[n]);
         line_users[keys[n][23:0]]--;
       end
     endfunction
@@ -562,6 +580,7 @@ package cmc_ref_pkg;
       key = line_key(inst, line);
       if (written.exists(key)) begin
         written.delete(key);
+        fetched.delete(key);
         line_users[line]--;
       end
     endfunction

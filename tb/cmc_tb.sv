@@ -1245,7 +1245,81 @@ module cmc_tb;
     end
     quiesce();
     clear_all_instances(4);
+    clear_edges();
     check_backing_all();
+  endtask
+
+  // Writes that hit stream into every bank across the start of a clear of instance 5. One of
+  // them enters its bank just before the clear begins and must not take a park slot, and the
+  // rest use up the bank's 16 slots, so the park buffer overflows if a bank parks more. Misses
+  // into the same sets wait on the other ports while the banks hold the streams. They enter
+  // right after completion and choose victims while the replays into the pinned lines land.
+  task automatic clear_edges();
+    cmc_request stream [$];
+    bit [23:0] resident [4][4];
+    bit started;
+    int taken;
+    int held;
+    cmc_request last;
+    longint clear_cycle;
+    note("writes across the start and the end of a clear");
+    program_instance(4, 8'h10, 4'd2);
+    program_instance(5, 8'h00, 4'd8);
+
+    // fill the set of instance 4 in every bank, and dirty lines of instance 5 along its walk
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++) begin
+        resident[b][w] = line_of(4, w, b);
+        send(make(b, OP_WRITE, 4, resident[b][w], 6'(w), 4'(w + 1)));
+      end
+    for (int n = 0; n < 32; n++)
+      send(make(n % 4, OP_WRITE, 5, line_of(5, 0, 8 * n + 4 + n % 4), 6'(n), 4'(n)));
+    quiesce();
+    disable_instance(5);
+    u_bs.ready_percent = 30;
+    u_bs.latency_min = 60;
+    u_bs.latency_max = 90;
+
+    // stream writes that hit into every bank across the start
+    for (int n = 0; n < 256; n++)
+      stream.push_back(make(n % 2, OP_WRITE, 4, resident[(n / 2) % 4][n / 8 % 4], 6'(8 + n / 8), 4'(n)));
+    foreach (stream[n])
+      send(stream[n]);
+    clear_start(5, started);
+    clear_cycle = apb_end_cycle;
+    if (!started)
+      fail("clear of instance 5 refused");
+
+    // Wait until the banks hold the streams, then queue misses into the same sets on the other
+    // ports. The banks take them right after completion, next to the held writes.
+    held = 0;
+    last = null;
+    for (int n = 0; n < 2000 && held < 40; n++) begin
+      @(negedge clk);
+      held = offered[0] != null && offered[0] == last ? held + 1 : 0;
+      last = offered[0];
+    end
+    note(held >= 40 ? "streams held by the banks" : "streams not held during the clear");
+    for (int t = 4; t < 10; t++)
+      for (int b = 0; b < 4; b++)
+        send(make(2 + t % 2, t % 2 ? OP_WRITE : OP_READ, 4, line_of(4, t, b), 6'(t), 4'(t)));
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++)
+        send(make(b % 2, OP_READ, 4, resident[b][w], 6'(8 + 31), 0));
+    clear_wait();
+    taken = 0;
+    foreach (stream[n])
+      if (stream[n].accept >= 0 && stream[n].accept < clear_cycle)
+        taken++;
+    note($sformatf("%0d of %0d streamed writes taken before the CLEAR transfer completed", taken,
+                   stream.size()));
+    quiesce();
+    u_bs.ready_percent = 100;
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    sweep(8'h10);
+    disable_instance(4);
+    clear_instance(4);
   endtask
 
   // run: hazards
@@ -1385,6 +1459,9 @@ module cmc_tb;
       access(2, OP_READ, 4, line, 10, 0, request);
     end
 
+    hazard_write_buffer();
+    hazard_no_way();
+
     // background traffic against the directed lines
     pool_add(1, lines[0]);
     pool_add(1, lines[1]);
@@ -1393,9 +1470,71 @@ module cmc_tb;
     auto_all();
     tick(1500);
     quiesce();
-    sweep(8'h3A);
+    sweep(8'h3E);
     clear_all_instances(6);
     check_backing_all();
+  endtask
+
+  // Instances 4 and 5 write their own copies of one line back to back, each pair followed by a
+  // read, with every access in one data macro. The reads keep that macro busy, so four or more
+  // buffered words wait for it. The ways of the two copies are not visible here, so the second
+  // instance uses each sector parity in turn, and one of the two rounds has every access in
+  // one macro.
+  task automatic hazard_write_buffer();
+    bit [23:0] line;
+    bit [5:0] sector_a;
+    bit [5:0] sector_b;
+    note("writes of two instances to one line in one macro");
+    line = line_of(4, 9, 2);
+    send(make(0, OP_READ, 4, line, 0, 0));
+    send(make(0, OP_READ, 5, line, 0, 0));
+    quiesce();
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        sector_a = 6'(4 * k + 32 * round);
+        sector_b = 6'(4 * k + 2 + 32 * round + round);
+        send(make(0, OP_WRITE, 4, line, sector_a, 4'(k + 1)));
+        send(make(0, OP_WRITE, 5, line, sector_b, 4'(k + 9)));
+        send(make(0, OP_READ, 4, line, sector_a, 0));
+        send(make(1, OP_READ, 5, line, sector_b ^ 6'd4, 0));
+        send(make(1, OP_READ, 4, line, sector_a ^ 6'd4, 0));
+      end
+      quiesce();
+      for (int k = 0; k < 8; k++) begin
+        send(make(2, OP_READ, 4, line, 6'(4 * k + 32 * round), 0));
+        send(make(3, OP_READ, 5, line, 6'(4 * k + 2 + 32 * round + round), 0));
+      end
+      quiesce();
+    end
+  endtask
+
+  // Instance 1 fills every way of its set in each bank, so instance 2, whose range maps to the
+  // same sets, finds no way it may replace. Its write goes to the backing store as a sector
+  // write, and the read right behind it is served from the backing store without installing.
+  // The read must wait for the write of the read-modify-write.
+  task automatic hazard_no_way();
+    cmc_request request;
+    bit [23:0] line;
+    note("write and read with no replaceable way");
+    program_instance(2, 8'h10, 4'd2);
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 4; w++)
+        access(b, OP_READ, 1, line_of(1, 12 + w, b), 0, 0, request);
+    u_bs.ready_percent = 50;
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 3; n++) begin
+        line = line_of(2, 1 + n, b);
+        send(make(b, OP_WRITE, 2, line, 6'(3 * n + b), 4'(5 + n + b)));
+        send(make(b, OP_READ, 2, line, 6'(3 * n + b), 0));
+        send(make(b, OP_WRITE, 2, line, 6'(3 * n + b), 4'(11 + n)));
+        send(make(b, OP_READ, 2, line, 6'(3 * n + b), 0));
+        send(make(b, OP_READ, 2, line, 6'(3 * n + b + 1), 0));
+      end
+    quiesce();
+    u_bs.ready_percent = 100;
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 3; n++)
+        access(b, OP_READ, 2, line_of(2, 1 + n, b), 6'(3 * n + b), 0, request);
   endtask
 
   // run: ranges, APB rules and error statuses
@@ -1461,24 +1600,26 @@ module cmc_tb;
       send(batch[n]);
     quiesce();
 
-    // ERR_CLEARING while instance 2 is walked; a slow backing store keeps the clear running
-    program_instance(3, 8'h80, 4'd4);
+    // ERR_CLEARING while instance 3 is walked. The walk covers all 256 sets and meets dirty lines
+    // up to its end, so the requests reach their banks before it ends. A request that a bank holds
+    // until completion gets ERR_DISABLED instead, which is also allowed.
+    program_instance(3, 8'h00, 4'd8);
     for (int n = 0; n < 16; n++)
-      access(n % 4, OP_WRITE, 3, line_of(3, 0, n), 6'(n), 4'(n), request);
-    inst_write(3, 0, 8'h80, 4'd4);
+      access(n % 4, OP_WRITE, 3, line_of(3, 0, 16 * n + n % 4), 6'(n), 4'(n), request);
+    inst_write(3, 0, 8'h00, 4'd8);
     u_bs.latency_min = 150;
     u_bs.latency_max = 200;
     u_bs.ready_percent = 20;
     clear_start(3, started);
     batch.delete();
     for (int p = 0; p < 4; p++) begin
-      request = make(p, OP_READ, 3, line_of(3, 0, p), 2, 0);
+      request = make(p, OP_READ, 3, line_of(3, 0, 16 * p + p), 2, 0);
       request.untracked = 1;
-      request.status_allowed = 16'd1 << ST_ERR_CLEARING;
+      request.status_allowed = (16'd1 << ST_ERR_CLEARING) | (16'd1 << ST_ERR_DISABLED);
       batch.push_back(request);
-      request = make(p, OP_WRITE, 3, line_of(3, 0, p + 4), 2, 4'h5);
+      request = make(p, OP_WRITE, 3, line_of(3, 0, 16 * p + p + 4), 2, 4'h5);
       request.untracked = 1;
-      request.status_allowed = 16'd1 << ST_ERR_CLEARING;
+      request.status_allowed = (16'd1 << ST_ERR_CLEARING) | (16'd1 << ST_ERR_DISABLED);
       batch.push_back(request);
       request = make(p, 2'd3, 3, line_of(3, 0, p), 2, 0);
       batch.push_back(request);
@@ -1751,6 +1892,8 @@ module cmc_tb;
   endtask
 
   // main
+  int run_index = -1;
+
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test_name));
@@ -1759,18 +1902,82 @@ module cmc_tb;
     note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
     power_up();
     case (test_name)
-      "workload":       test_workload();
-      "same_macro":     test_same_macro();
-      "core_reset":     test_core_reset();
-      "apb_reset":      test_apb_reset();
-      "reset_in_clear": test_reset_in_clear();
-      "clear":          test_clear();
-      "hazards":        test_hazards();
-      "ranges":         test_ranges();
-      "ecc":            test_ecc();
-      "random":         test_random();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "workload":       run_index = 0;
+      "same_macro":     run_index = 1;
+      "core_reset":     run_index = 2;
+      "apb_reset":      run_index = 3;
+      "reset_in_clear": run_index = 4;
+      "clear":          run_index = 5;
+      "hazards":        run_index = 6;
+      "ranges":         run_index = 7;
+      "ecc":            run_index = 8;
+      "random":         run_index = 9;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
+  end
+
+  // Give every run its own process. Verilator inlines each task into the process that calls it,
+  // and a single process holding all the runs compiled to one C++ routine that took minutes.
+  initial begin
+    wait (run_index == 0);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 1);
+    test_same_macro();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 2);
+    test_core_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 3);
+    test_apb_reset();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 4);
+    test_reset_in_clear();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 5);
+    test_clear();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 6);
+    test_hazards();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 7);
+    test_ranges();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 8);
+    test_ecc();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 9);
+    test_random();
     finish_run();
   end
 

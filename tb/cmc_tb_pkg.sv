@@ -122,7 +122,10 @@ package cmc_tb_pkg;
     end
   endfunction
 
+  // Keep the word codecs as routines of their own; inlined, each of their many callers gets eight
+  // copies of the codeword logic
   function automatic bit [575:0] pair_encode(bit [511:0] data);
+    /*verilator no_inline_task*/
     bit [575:0] word;
     for (int j = 0; j < 8; j++)
       word[72*j +: 72] = secded_encode(data[64*j +: 64]);
@@ -132,6 +135,7 @@ package cmc_tb_pkg;
   // worst state of the four codewords that hold each line
   function automatic void pair_decode(input bit [575:0] word, output bit [511:0] data,
                                       output int state_even, output int state_odd);
+    /*verilator no_inline_task*/
     bit [63:0] part;
     int state;
     state_even = 0;
@@ -149,6 +153,7 @@ package cmc_tb_pkg;
   // Backing memory starts with a pattern derived from the line address, so that a line
   // installed under the wrong address shows up as wrong comptags
   function automatic bit [255:0] initial_line(bit [23:0] line);
+    /*verilator no_inline_task*/
     bit [255:0] value;
     longint unsigned x;
     x = {40'h5A_C3E1_0F, line} * 64'hD6E8_FEB8_6659_FD93;
