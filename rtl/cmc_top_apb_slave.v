@@ -69,6 +69,7 @@ module cmc_top_apb_slave (
   reg [1:0]   result_q;
   reg [7:0]   cleared_q;
   reg [31:0]  read_value;
+  integer     entry;
 
   wire        access;
   wire        read_access;
@@ -213,10 +214,12 @@ module cmc_top_apb_slave (
       inject_q <= 1'b0;
       table_req_q <= 1'b0;
     end else begin
-      if (inst_go) begin
-        enable_q[index] <= new_enable;
-        base_q[8 * index +: 8] <= new_base;
-        size_q[4 * index +: 4] <= new_size;
+      for (entry = 0; entry < 8; entry = entry + 1) begin
+        if (inst_go && index == entry[2:0]) begin
+          enable_q[entry] <= new_enable;
+          base_q[8 * entry +: 8] <= new_base;
+          size_q[4 * entry +: 4] <= new_size;
+        end
       end
       if (inject_go)
         inject_q <= apb_wdata[0];
