@@ -25,7 +25,7 @@ message model.
      - The fill-buffer match moves to cycle 3 and includes the entry that the
        operation one ahead allocates in the same cycle. An entry is released
        only once its tag and valid bit are visible to the next lookup.
-     - Pipeline model, ``+test=hazards``
+     - ``+test=hazards``, pipeline model
    * - DR-2
      - A write one cycle behind a miss read the tags before the miss
        invalidated its dirty victim. It hits the victim after the eviction
@@ -34,7 +34,7 @@ message model.
      - Valid and dirty live in flops, read in cycle 3 and updated at its end.
        A way reserved for a fill never hits. Misses are queued with
        evictions in cycle 5, in pipeline order.
-     - Pipeline model, ``+test=hazards``
+     - ``+test=hazards``, pipeline model
    * - DR-3
      - A buffered write to a line is kept from draining by a read stream to
        its macro. The line is evicted and another installed in its way, and
@@ -43,7 +43,7 @@ message model.
      - A way's buffered words are dropped after they are forwarded into its
        eviction or flush. An entry older than 16 cycles, or a full buffer,
        forces a drain.
-     - Pipeline model assertion, ``+test=hazards``
+     - ``+test=hazards``, pipeline model assertion
    * - DR-4
      - With every sector in one half of the line and three reads to a write,
        one data macro needs 1.25 accesses a lookup, and tag writes for dirty
@@ -101,7 +101,7 @@ message model.
        running clear as aborted, and the table is sent again after it. Each
        receiver reloads its last-seen toggle in reset.
      - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_in_clear``,
-       ``+test=ranges`` in part
+       ``+test=ranges``
    * - DR-10
      - The ingress band and the spine together had 27 um, while their 430 and
        600 east-west wires need about 17 and 24 um at 70% of the M4 and M6
@@ -109,9 +109,9 @@ message model.
      - high
      - The far banks' buses run through the bottom corner regions into the
        writeback partition's west and east edges. The ingress band gets
-       about 18 um, and the outline stays near 350 x 190 um.
+       about 18 um, and the planned outline stays near 350 x 190 um. The
+       synthesized partitions make it grow (plan, Measured sizes).
      - Global route of the top with the congestion map, floorplan check
-       script
    * - DR-11
      - The 1,192 backing-store wires enter under the writeback partition,
        where the top has only M7, and had to reach registers beside it,
@@ -120,7 +120,7 @@ message model.
      - The backing-store registers sit in a strip between the writeback
        partition's south edge and the pins, so the wires run only north and
        south.
-     - Floorplan check script (pin sides), global route of the top
+     - Global route of the top, floorplan check (pin sides)
 
 The review also recomputed, without finding a fault, the 6-cycle hit path
 against the bound of 9, the cycle-3 compare (about 600 of 943 ps at the slow
@@ -186,6 +186,51 @@ A second reading of the fixed plan found six more faults.
      - At the planned size of two lines, neither Murphi model can ever
        replace a line, so no replacement hazard is checked.
      - medium
-     - A third line in the same bank and set. Both models run at two
-       instances, one set of two ways and three lines.
-     - Pipeline and message models
+     - The set of two ways now meets three copies. Two lines share it, one
+       instance uses both and the other uses one. The message model adds a
+       third line in bank 1 that shares a backing word with one of them.
+     - Size of both models (plan, Protocol models)
+
+
+Pipeline model
+--------------
+
+The pipeline model, run on the fixed plan, found three more faults. Each
+counterexample is now a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A write of another instance enters cycle 2 just before its bank sees
+       CLEAR_BEGIN, hits and parks without a park credit. The bank exceeds its
+       share of 16, so the park buffer can overflow and lose an acknowledged
+       write.
+     - critical
+     - Only a request that carries a park credit parks. A request that
+       entered cycle 2 before CLEAR_BEGIN never parks.
+     - ``+test=clear``, pipeline model
+   * - P2
+     - RELEASE reaches a bank while a replay is still in its pipeline. The
+       pins are cleared before the replay lands, so a request taken after
+       RELEASE can replace the line, and the replay then writes its sector
+       into the new line.
+     - critical
+     - The writeback partition sends RELEASE only after every REPLAY credit
+       has come back, and a bank applies RELEASE only when no replay is left
+       in cycles 2 to 5.
+     - ``+test=clear``, pipeline model
+   * - P3
+     - Writes to one word in consecutive cycles pass the full-buffer check
+       while earlier writes are still in cycles 2 to 4. The last of them
+       finds the write buffer full in cycle 5.
+     - critical
+     - A write enters cycle 2 only if the buffered words and the writes in
+       cycles 2 to 4 leave an entry free. Replayed writes wait for the same.
+     - ``+test=hazards``, pipeline model

@@ -88,8 +88,10 @@ Pins
    * - West
      - ``apb_*``, ``pclk``, ``preset_n``
 
-The outline is about 350 x 190 um until RTL freeze fixes it. The block routes
-M1 to M7, and M8 and M9 carry its power mesh.
+The outline is not fixed yet. It will be larger than the planned
+350 x 190 um, because a first floorplan of the synthesized partitions came to
+about 416 x 244 um, and the floorplan runs settle it before RTL freeze. The
+block routes M1 to M7, and M8 and M9 carry its power mesh.
 
 
 Power
@@ -162,7 +164,9 @@ After a reset
 
 The backing store must answer the fence read (tag 63) that the block sends
 first after every core reset, power-up included, and must keep its responses
-in request order.
+in request order. Do not assert ``rst_n`` again before the backing store has
+answered that fence read. Responses carry no generation, so the block could
+take the old fence response for the new one.
 
 .. list-table::
    :header-rows: 1

@@ -418,7 +418,8 @@ Where requests meet
        walk is acknowledged at once and written when the clear replays it,
        and a later read of that line waits for the replay and sees the write.
        From the end of the walk until the clear completes, every bank holds
-       its requests, so ``reqP_ready`` can stay low.
+       its requests, so ``reqP_ready`` can stay low. A bank that has used its
+       park share holds them earlier (see `Clearing an instance`_).
    * - Requests of the instance being cleared
      - Requests that reach their bank while the clear runs get
        ``ERR_CLEARING``, and so do requests waiting on one of its fills when
@@ -439,7 +440,11 @@ Where requests meet
      - The order is free, so the bit may stay set or be cleared.
    * - A tag parity error in a set that other instances share
      - Every valid way of the set with bad parity is dropped, whatever its
-       owner, and only the request that found it gets ``ERR_TAG_PARITY``.
+       owner. The request that found it gets ``ERR_TAG_PARITY``, and later
+       requests to the dropped lines miss. If a dropped line was pinned by a
+       clear, its parked write is lost although it was acknowledged, and only
+       ERROR[0] reports it. A read parked behind it gets ``ERR_TAG_PARITY``
+       at its replay.
 
 
 Backing store
@@ -462,7 +467,10 @@ After every core reset, power-up included, the first backing-store request is
 a read with tag 63, the fence. Its address has no meaning. The design discards
 every response that arrives before the fence's and issues no other read until
 the fence has returned, so responses to reads that were issued before the
-reset can never be taken as new data.
+reset can never be taken as new data. This holds only if the fence of one core
+reset has returned before the next core reset. Responses carry no generation,
+so after a second core reset the first fence's response can be taken for the
+new fence.
 
 Memory that has never been written should read as zero. An all-zero word is a
 set of valid codewords, so it reads as zero comptags.
@@ -640,8 +648,9 @@ Bits that the table does not name read as 0 and are ignored on a write.
 
 Each instance is either cleared or uncleared. Enabling it (enable going from 0
 to 1) makes it uncleared, and a completed clear of it makes it cleared. After
-power-up every instance is disabled and cleared. The rules below refer to the
-values before the write.
+power-up every instance is disabled and cleared, and every INST[i] holds its
+reset value 0x0008_0000 (disabled, base 0, ``k`` = 8). The rules below refer
+to the values before the write.
 
 * An INST[i] write is refused if its ``k`` is outside 2 to 8.
 * An INST[i] write is refused if range lost[i] is set and the write sets the
@@ -695,9 +704,11 @@ its word. A way whose tag has bad parity is dropped by the walk whatever its
 owner, is never written back, and sets ERROR[0].
 
 Other instances keep working during a clear, with the outcomes given in
-`Where requests meet`_. Each bank can park 16 writes and reads during one
-clear. When a bank has used them, it takes no further requests until the
-clear completes. Only one clear runs at a time.
+`Where requests meet`_. Each bank parks at most 16 operations (writes and
+reads) during one clear. While the clear runs, a request enters its bank only
+if the bank has a park credit left, even a request that will not park, so a
+bank that has parked 16 holds its requests until the clear completes. Only
+one clear runs at a time.
 
 An aborted clear leaves D's dirty lines unwritten, because the core reset has
 dropped them with every other line.
@@ -808,4 +819,4 @@ one clock domain.
    * - 15
      - Top logic, ``pclk`` domain
 
-The chain lengths are set by the first synthesis.
+The chain lengths are set by scan insertion and are given with the netlist.

@@ -17,8 +17,8 @@ instance's sets, writes its dirty lines back and invalidates them, while the
 other instances keep working. What is seen at the ports and registers is
 specified in Interface of cmc_top. This document specifies how it is built.
 
-Every size in this document is an estimate until it is measured. The first
-synthesis fills in `Measured sizes`_.
+The sizes in the following sections are the plan's estimates. `Measured
+sizes`_ sets them against the first synthesis and placement.
 
 
 Design overview
@@ -321,41 +321,58 @@ The following rules hold in the pipeline.
   3 and includes the entry that the operation one ahead allocates in the same
   cycle. A way reserved for a fill never reports a hit. An entry is released
   only when the installed tag and valid bit are visible to the next lookup.
-* A request enters cycle 2 only if an entry could be allocated for it. An
-  entry holds up to four waiting requests. The number of entries is the
-  parameter ``FILL_ENTRIES``, planned at 4 and allowed from 2 to 6. It is set
-  once, at the first synthesis, to bring the bank nearest 20,000 cells.
+* An entry whose fill is aborted by a clear stays allocated and matches no
+  request until its FILL returns. That FILL is dropped and frees the entry.
+* A request enters cycle 2 only if the free fill entries outnumber the lookups
+  ahead of it, so an entry can be allocated for it whatever those lookups do.
+  An entry holds up to four waiting requests. The number of entries is the
+  parameter ``FILL_ENTRIES``, allowed from 2 to 6 and set at 4 (see `Measured
+  sizes`_).
 * At install the waiting requests are applied in arrival order, and each read
   returns the sector as it stood when that read joined. A write that missed is
-  acknowledged when it is applied.
+  acknowledged when it is applied. An install pass takes its list of waiting
+  requests in its cycle 3, and an install with several waiting requests takes
+  one pipeline pass for each of them.
 * The victim is an invalid way if there is one, else the pseudo-LRU way among
   the requester's own ways. Pinned ways, ways reserved by another fill and
   other instances' ways are never chosen. With no replaceable way, a read is
   served by a FETCH whose fill answers the read and installs nothing, and a
-  write goes out as WRITE and is acknowledged at once.
+  write goes out as WRITE and is acknowledged at once. A write that joins a
+  fill that installs nothing is sent as WRITE when the fill returns, and is
+  acknowledged then.
 * A victim is invalidated when it is chosen. If it is dirty, it is read in
   cycle 4 of the same pass and sent as WRITEBACK ahead of the miss's FETCH.
   Misses and evictions are queued in cycle 5, in pipeline order, on the one
-  ordered evict channel, so a refill always follows its own writeback.
+  ordered evict channel, so a refill always follows its own writeback. A
+  request enters the pipeline only when the evict output has room for every
+  beat that it may send.
 * A lookup that finds a valid way with bad parity invalidates every such way
   of the set, whatever its owner, writes none of them back, pulses
-  ``cfg_parity_error`` and answers ``ERR_TAG_PARITY``.
+  ``cfg_parity_error`` and answers ``ERR_TAG_PARITY``. If a pinned way is
+  dropped, its parked write is discarded at replay and a parked read answers
+  ``ERR_TAG_PARITY`` at replay. Note that the lost write is then reported only
+  by the ERROR register.
 * A write merges its sector into the word read in cycle 5 and goes into a
   write buffer of four entries with its set and way. It is acknowledged when it
   enters the buffer. The buffer drains into a data macro in a cycle with no
   read of that macro. An entry older than 16 cycles, or a full buffer, holds
-  one request for a cycle to force a drain.
+  one request for a cycle to force a drain. A write enters cycle 2 only if
+  the buffered words and the writes in cycles 2 to 4 leave an entry free, and
+  a replayed write waits for the same.
 * Reads and later writes to a buffered word take the buffered value, and an
-  eviction or flush read of a line forwards from the buffer too. When a way is
-  invalidated, its buffered words are dropped after that forward, so they can
-  never drain into the next line.
+  eviction or flush read of a line forwards from the buffer too. The forward
+  in cycle 5 sees the buffer as it stood at the start of the cycle, including
+  a word that drains in that cycle. When a way is invalidated, its buffered
+  words are dropped after that forward, so they can never drain into the next
+  line.
 * Requests to one sector take effect in the order in which they enter the
   pipeline.
 
 With accesses spread over both data macros, the bank sustains one lookup per
 cycle. When every access falls in one macro, a read costs one access and a
 write two, so three reads and a write cost 1.25 macro cycles per lookup and
-the bank sustains about 0.8 lookups per cycle.
+the bank sustains about 0.8 lookups per cycle. The workload run does not yet
+reach one lookup per cycle (see `Known limitations`_).
 
 
 Writeback partition and clear
@@ -374,9 +391,12 @@ REPLAY and the broadcasts on the fill bus.
   gives new check bits to the codeword of its sector. Every other codeword
   goes back corrected, or unchanged when uncorrectable. A WRITE into an
   uncorrectable codeword leaves it unchanged and pulses ``cfg_write_error``.
+* The beats of each bank's evict channel are taken in the order in which
+  they were sent.
 * Up to four read-modify-writes are in flight, never two to one pair address.
   A FETCH of a pair waits while a read-modify-write of that pair has not
-  issued its write.
+  issued its write. Each read-modify-write slot takes its read data into its
+  own register, so a backing response never waits for a request credit.
 * Read tags 0 to 62 are used for ordinary reads. After every core reset the
   partition first issues a fence read with tag 63, discards every response
   until the fence returns, and issues no fill before then.
@@ -399,18 +419,23 @@ A clear of instance D runs as follows.
    behind it. A request enters a bank's pipeline only with a park credit, 16
    per bank per clear, which share out the 64 entries of the park buffer. A
    full share stops requests and nothing else, because FLUSH and REPLAY never
-   wait for requests.
+   wait for requests. Only a request that carries a park credit can park, so
+   a request that entered cycle 2 before the bank saw CLEAR_BEGIN never
+   parks. A write that misses during the clear is applied at install and is
+   not parked.
 4. After the last FLUSH the walker broadcasts HOLD. Each bank stops taking
-   requests and, once every operation already in its pipeline has passed,
-   sends MARKER behind its last PARK. When all four markers have arrived, the
-   walker replays the park buffer in order as REPLAY beats. A replayed write
+   requests. It sends MARKER behind its last PARK once the FLUSH operations
+   queued before HOLD have passed and no request remains in its pipeline.
+   When all four markers have arrived, the walker replays the park buffer in
+   order as REPLAY beats. A replayed write
    writes its sector into ``{set, way}`` without a tag compare and gets no
    second response. A replayed read returns its response.
-5. When all four markers have arrived, the park buffer is empty, every replay
-   has passed and every writeback of the walk has been written to the backing
-   store, the walker broadcasts RELEASE, drops busy and pulses
-   ``cfg_clear_done``. The banks clear their pins, end the clearing state and
-   take requests again.
+5. When all four markers have arrived, the park buffer is empty, every
+   REPLAY credit has come back and every read-modify-write of the walk has
+   issued its write, the walker broadcasts RELEASE, drops busy and pulses
+   ``cfg_clear_done``. A bank applies RELEASE only when no replay is left in
+   its cycles 2 to 5. It then clears its pins, ends the clearing state and
+   takes requests again.
 
 The markers close the gap between a write's acknowledgement and its arrival in
 the park buffer. Without them a clear could complete while an acknowledged
@@ -529,6 +554,9 @@ low and ``scan_in`` unused, and the chains are inserted by the flow.
 
 Floorplan
 ---------
+
+This section gives the plan's estimates. The partitions came out larger, so
+the outline will grow (see `Measured sizes`_).
 
 .. list-table::
    :header-rows: 1
@@ -750,21 +778,90 @@ undefined to keep the state count down. A model that runs past five minutes is
 cut down, and this section then says what it leaves out.
 
 * The message model covers a bank, the writeback partition and the backing
-  store, with misses, fills, evictions, read-modify-writes, clears, parks, markers
-  and replays. A message that a state does not expect is an error.
+  store, with misses, fills, evictions, read-modify-writes, clears, parks,
+  markers and replays.
 * The pipeline model covers the bank pipeline cycle by cycle, with its fill
   buffer, write buffer, pins and park credits, and only the stalls and
   bypasses that this plan states.
 
-Both check ownership, data, order and deadlock. They run at two instances, one
-set of two ways and three lines. Two of the lines share that set, so it can
-fill and a line must be replaced, and the third sits in the adjacent bank and
-shares a backing word with one of them. At two lines neither model could ever
-replace a line. Each counterexample becomes a testbench case.
+They run at two instances and one bank with one set of two ways. Two lines
+share that set of bank 0, and one instance uses both while the other uses one,
+so the set can fill and a line must be replaced. The message model has a third
+line in bank 1, which shares a backing word with one of them. Bank 1 appears
+only as the traffic on that line, and the pipeline model, which covers one
+bank, leaves it out. Both models allow two requests in flight, two fill
+entries and a park share of one.
 
-The models have not been run yet. Their findings, the decisions taken in
-writing them and anything that a cut-down model leaves out will be recorded
-here.
+Both models check ownership, data, order and deadlock, and treat a message
+that a state does not expect as an error. Deadlock is checked as an
+invariant, which requires that some step other than a new request can be
+taken whenever work is outstanding. The pipeline model also asserts the fixes
+of DR-1, DR-2 and DR-3 (see Design review).
+
+.. list-table:: Model runs (4 threads)
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - Model
+     - States
+     - Time
+     - Reductions
+   * - Message model
+     - 13,925,080
+     - 143 s
+     - One read-modify-write slot for each pair, and an instant fill bus and
+       credits. No parity, uncorrectable data or resets. Each instance has
+       its own backing copy.
+   * - Pipeline model
+     - 23,027,607
+     - 155 s
+     - One sector per line, a write buffer of one entry with an age limit
+       of 1, no response bandwidth, parity, errors or resets.
+
+Both models pass. Writing them settled the rules on park credits, RELEASE,
+write-buffer room, forwarding in cycle 5, fill-entry allocation, install
+passes, aborted fills, MARKER and the evict channels that `Bank`_ and
+`Writeback partition and clear`_ now state. Before those rules the pipeline
+model found three counterexamples in the plan, and each is now a testbench
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Case
+     - Failing case
+     - Test
+   * - P1
+     - A write that entered cycle 2 just before CLEAR_BEGIN parked without a
+       park credit, and the bank exceeded its park share
+     - ``+test=clear``
+   * - P2
+     - RELEASE overtook a replay still in the bank's pipeline
+     - ``+test=clear``
+   * - P3
+     - Back-to-back writes to one word overflowed the write buffer
+     - ``+test=hazards``
+
+To show that the models can fail, each of the following faults was planted
+in them and caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Planted fault
+     - Testbench case
+   * - A FETCH that does not wait for the read-modify-write of its pair
+     - ``+test=hazards``, a sector write with no replaceable way, then a read
+   * - MARKER sent without waiting for the pipeline
+     - ``+test=clear`` (second review, case 2)
+   * - Fill entries matched on line only
+     - ``+test=hazards`` (second review, case 3)
+   * - Dirty bit set late
+     - ``+test=hazards`` (DR-2)
+   * - No drop of buffered words at eviction
+     - ``+test=hazards`` (DR-3)
 
 
 Verification
@@ -781,6 +878,100 @@ Design review lists which of them covers each fault that the review found.
 Measured sizes
 --------------
 
-The first synthesis fills in this section with the measured cells, areas and
-chain lengths, and ``FILL_ENTRIES`` as set then. Until then every size above is
-an estimate.
+Every level was synthesized with the project's flow (Yosys, ASAP7 LVT cells
+mapped for the slow corner, scan flops not yet swapped in), and the partitions
+were then placed on their own. The figures come from the runs in runs/,
+starting with First synthesis of every level, and stay estimates until the
+design is routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Cell area in um2, macros included
+   * - ``cmc_bank``, ``FILL_ENTRIES`` at 4
+     - 20,000
+     - 28,034
+     - 6,628
+   * - ``cmc_writeback``
+     - 20,000
+     - 40,730
+     - 6,110
+   * - ``cmc_top``, own logic
+     - 12,000
+     - 16,055
+     - 2,212
+
+.. list-table:: Bank size against ``FILL_ENTRIES``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``FILL_ENTRIES``
+     - Synthesized cells
+   * - 2
+     - 23,213
+   * - 3
+     - 25,449
+   * - 4
+     - 28,034
+
+``FILL_ENTRIES`` stays at 4. Because a request enters cycle 2 only if the free
+entries outnumber the lookups ahead of it, fewer entries cannot sustain one
+lookup per cycle. At 3 the ``+test=workload`` run measured 2,666 lookups per
+1,000 cycles, against 3,199 at 4.
+
+The writeback partition is about twice its estimate, mostly in storage that
+this plan requires, 7,552 of its 9,966 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Storage
+     - Flops
+   * - Evict intake, 4 entries of 256 bits for each of the four banks
+     - 4,096
+   * - Four read-modify-write slots of 576 bits
+     - 2,304
+   * - Response and corrected-word registers
+     - 1,152
+
+If its area must come down, the first candidate is an intake of 2 entries per
+bank.
+
+The top outline must grow from its estimate of 350 x 190 um. Placed at 56%
+utilization, the bank came to about 91 x 138 um and the writeback partition
+to about 204 x 58 um, and a first top floorplan on their abstracts came to
+416 x 244 um. The floorplan runs settle the outline before RTL freeze fixes
+it.
+
+
+Known limitations
+-----------------
+
+A second core reset that comes before the fence read of the first has
+returned can take the old fence response for the new one, because backing
+responses carry no generation. The testbench does not drive this case.
+
+The testbench runs of the current design measure the following throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Lookups per 1,000 cycles
+     - Target
+   * - ``+test=workload``
+     - 3,199
+     - At least 3,960, the specification's goal
+   * - ``+test=same_macro``
+     - 3,200
+     - About 3,200, as stated in `Bank`_
+
+The workload run misses its goal. The write-buffer room check holds a bank
+for a cycle now and then, and these rare holds lock the rotation of the four
+ports into a pattern that serves four lookups in five cycles.
