@@ -252,6 +252,8 @@ module cmc_bank #(
   reg        s3_respond;
   reg [3:0]  s3_ctag;
   reg        s3_dirty;
+  reg        s3_word_s4;
+  reg        s3_word_s5;
 
   reg        s4_valid;
   reg [2:0]  s4_kind;
@@ -283,6 +285,7 @@ module cmc_bank #(
   reg [2:0]  s4_state_plru;
   reg        s4_same_set_ahead;
   reg        s4_same_line_ahead;
+  reg        s4_word_s5;
   reg [FILL_ENTRIES-1:0] s4_fb_match;
   reg [3:0]  s4_fb_reserved;
 
@@ -437,6 +440,8 @@ module cmc_bank #(
   wire [127:0] wb_drain_data1;
   wire [2:0]   wb_free_count;
   wire         wb_aged;
+  wire         wb_merge;
+  wire [1:0]   wb_pending;
 
   cmc_bank_write_buffer u_write_buffer (
     .clk           (clk),
@@ -451,6 +456,7 @@ module cmc_bank #(
     .write         (s5_merge),
     .write_macro   (s5_macro),
     .write_data    (merged_word),
+    .write_merge   (wb_merge),
     .drop          (s5_drop != 4'b0000),
     .drop_ways     (s5_drop),
     .macro_busy    (macro_use),
@@ -460,6 +466,7 @@ module cmc_bank #(
     .drain_data0   (wb_drain_data0),
     .drain_data1   (wb_drain_data1),
     .free_count    (wb_free_count),
+    .pending       (wb_pending),
     .aged          (wb_aged)
   );
 
@@ -518,17 +525,44 @@ module cmc_bank #(
   // Check that every resource a miss may need is sure
   wire [2:0] alloc_inflight = {2'b00, s3_lookup} + {2'b00, s4_lookup};
   wire [2:0] push_inflight = {2'b00, s3_pushes} + {2'b00, s4_pushes};
-  wire [2:0] write_inflight = {2'b00, s3_writes} + {2'b00, s4_writes} + {2'b00, s5_merge};
-  wire [1:0] same_inflight = {1'b0, s3_lookup && s3_inst == head_inst && s3_line == head_line} + {1'b0, s4_lookup && s4_inst == head_inst && s4_line == head_line};
+  reg        head_word_s5;
+  wire       head_line_s3 = s3_inst == head_inst && s3_line == head_line;
+  wire       head_line_s4 = s4_inst == head_inst && s4_line == head_line;
+  wire [1:0] same_inflight = {1'b0, s3_lookup && head_line_s3} + {1'b0, s4_lookup && head_line_s4};
+
+  // Count the writes in flight that still need a write-buffer entry. A lookup
+  // write with the same instance, line and sector[0] as an older write in flight
+  // hits the same word and merges into that one's entry, or finds it drained
+  // and takes the entry that the drain freed.
+  wire       head_word_s3 = s3_lookup && s3_write && head_line_s3 && s3_sector[0] == head_sector[0];
+  wire       head_word_s4 = s4_lookup && s4_write && head_line_s4 && s4_sector[0] == head_sector[0];
+  wire       head_merges = head_word_s3 || head_word_s4 || (head_word_s5 && s5_merge);
+  wire       s5_new = s5_merge && !wb_merge;
+  wire       s4_new = s4_writes && !(s4_word_s5 && s5_merge);
+  wire       s3_new = s3_writes && !(s3_word_s4 && s4_writes) && !(s3_word_s5 && s5_merge);
+  wire [2:0] write_inflight = {2'b00, s3_new} + {2'b00, s4_new} + {2'b00, s5_new};
   wire       fill_room = fb_free_count > alloc_inflight;
   wire       evict_room = (eq_count + push_inflight) < 3'd4;
-  wire       wb_room = wb_free_count > write_inflight;
+
+  // Credit the drains that are certain before the head merges. A macro with
+  // a buffered word drains one entry in the next two cycles if either is free
+  // of array access, except that a write merging into the draining entry keeps
+  // it. A merge counted as a new entry still balances; the uncounted merges of
+  // the writes in cycle 5 and the one behind it do not, so they void the credit.
+  wire       merge_now = s5_merge && wb_merge;
+  wire       merge_next = s4_writes && s4_word_s5 && s5_merge;
+  wire       drain_credit0 = wb_pending[0] && ((s4_data_free && !(merge_now && !s5_macro)) || (s3_data_free && !(merge_next && !s5_macro)));
+  wire       drain_credit1 = wb_pending[1] && ((s4_data_free && !(merge_now && s5_macro)) || (s3_data_free && !(merge_next && s5_macro)));
+
+  wire [3:0] wb_space = {1'b0, wb_free_count} + {3'd0, drain_credit0} + {3'd0, drain_credit1};
+  wire       wb_room = wb_space > {1'b0, write_inflight};
+  wire       head_wb_room = wb_room || head_merges;
   wire       waiter_full = fb_head_match && ({1'b0, fb_head_count} + {2'b00, same_inflight}) >= 4'd4;
   wire       park_room = !clearing || park_credits != 5'd0;
-  wire       head_room = head_error || (fill_room && evict_room && (!head_write || wb_room) && !waiter_full && park_room);
+  wire       head_room = head_error || (fill_room && evict_room && (!head_write || head_wb_room) && !waiter_full && park_room);
 
   // Hold one request so that an old or full write buffer drains
-  wire drain_needed = wb_aged || wb_free_count == 3'd0 || (head_write && !wb_room);
+  wire drain_needed = wb_aged || wb_free_count == 3'd0 || (head_write && !head_wb_room);
   wire drain_hold = drain_needed && !s3_data_free && !s4_data_free;
 
   // Install sequencer
@@ -636,6 +670,14 @@ module cmc_bank #(
   assign req_issue = head_valid && !inst_issue && !op_issue && !marker_issue && !holding && !inst_waiting && !drain_hold && head_room;
   assign park_take = req_issue && !head_error && clearing;
 
+  // Keep the head's match with the write ahead while the head waits
+  always @(posedge clk) begin
+    if (!rst_n)
+      head_word_s5 <= 1'b0;
+    else
+      head_word_s5 <= head_valid && !req_issue && head_word_s4;
+  end
+
   reg req_credit_q;
 
   always @(posedge clk) begin
@@ -733,6 +775,8 @@ module cmc_bank #(
     s3_respond <= pass_respond;
     s3_ctag <= pass_ctag;
     s3_dirty <= pass_dirty;
+    s3_word_s4 <= req_issue && head_word_s3;
+    s3_word_s5 <= req_issue && head_word_s4;
   end
 
   // Cycle 3: parity, owner and tag compare
@@ -793,6 +837,7 @@ module cmc_bank #(
     s4_state_plru <= state_plru;
     s4_same_set_ahead <= s4_valid && s3_set == s4_set;
     s4_same_line_ahead <= s4_valid && s3_inst == s4_inst && s3_line == s4_line;
+    s4_word_s5 <= s3_word_s4;
     s4_fb_match <= fb_match_vec;
     s4_fb_reserved <= fb_reserved;
   end

@@ -12,29 +12,24 @@ module cmc_bank_input_queue #(
   output [WIDTH-1:0] head_data
 );
 
-  reg [WIDTH-1:0] entry0;
-  reg [WIDTH-1:0] entry1;
-  reg [WIDTH-1:0] entry2;
-  reg [WIDTH-1:0] entry3;
+  // Depth, equal to the credits of the top's bank arbiter
+  localparam DEPTH = 7;
+
+  reg [WIDTH-1:0] entry [0:DEPTH-1];
   reg [2:0]       count;
 
   // Place a new request behind the ones that stay
   wire [2:0] slot = count - {2'b00, pop};
 
+  integer i;
+
   always @(posedge clk) begin
-    if (pop) begin
-      entry0 <= entry1;
-      entry1 <= entry2;
-      entry2 <= entry3;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (push && slot == i[2:0])
+        entry[i] <= push_data;
+      else if (pop && i < DEPTH - 1)
+        entry[i] <= entry[i + 1];
     end
-    if (push && slot == 3'd0)
-      entry0 <= push_data;
-    if (push && slot == 3'd1)
-      entry1 <= push_data;
-    if (push && slot == 3'd2)
-      entry2 <= push_data;
-    if (push && slot == 3'd3)
-      entry3 <= push_data;
   end
 
   always @(posedge clk) begin
@@ -45,6 +40,6 @@ module cmc_bank_input_queue #(
   end
 
   assign head_valid = count != 3'd0;
-  assign head_data = entry0;
+  assign head_data = entry[0];
 
 endmodule

@@ -12,6 +12,9 @@ module cmc_top_bank_arbiter (
   output [44:0]  bank_request
 );
 
+  // One credit per slot of the bank's input queue
+  localparam [2:0] CREDITS = 3'd7;
+
   reg [2:0]  credits;
   reg        has_credit;
   reg [1:0]  first_port;
@@ -67,7 +70,7 @@ module cmc_top_bank_arbiter (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'd4;
+      credits <= CREDITS;
       has_credit <= 1'b1;
       first_port <= 2'd0;
     end else begin

@@ -14,6 +14,11 @@ model = ["tb/models/fakeram7_64x28.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# simulated in the top-level bench, where this partition is tested
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/cmc_bank.func.sdc"]
