@@ -234,3 +234,34 @@ counterexample is now a testbench case.
      - A write enters cycle 2 only if the buffered words and the writes in
        cycles 2 to 4 leave an entry free. Replayed writes wait for the same.
      - ``+test=hazards``, pipeline model
+
+
+Changes after the first testbench runs
+--------------------------------------
+
+The workload run measured 3,199 lookups per 1,000 cycles against the goal of
+3,960. The change that followed enlarged the bank's write buffer and request
+queue, so it was reviewed again in the same way, by working cases through the
+changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Every bank is offered one lookup per cycle. A write that finds the
+       four-entry write buffer short of room holds its bank for a cycle.
+       Arrivals equal service, so the queue stays one deeper for good, two
+       holds exhaust the four request credits, a port drops ``reqP_ready``,
+       and the ports' rotation locks into serving four lookups in five cycles.
+     - high
+     - The room check counts merges into buffered words and drains that are
+       certain within two cycles, the write buffer has six entries drained
+       oldest first, and the bank's request queue and credits go from four to
+       seven.
+     - ``+test=workload`` (4,000 with seeds 1 to 10)

@@ -159,8 +159,8 @@ lists of ``cmc_bank``, ``cmc_writeback`` and ``cmc_top`` are fixed.
      - Receiver storage
      - Credits at the sender
    * - Top crossbar to bank ``req_``
-     - Bank input queue, 4 entries, bypassed when empty
-     - 4 per bank, in the top
+     - Bank input queue, 7 entries, bypassed when empty
+     - 7 per bank, in the top
    * - Bank ``evict_`` to writeback
      - Writeback intake, 4 entries per bank
      - 4, in each bank
@@ -176,8 +176,10 @@ lists of ``cmc_bank``, ``cmc_writeback`` and ``cmc_top`` are fixed.
 
 The counts are partition parameters, and the top never overrides them. The
 top may add one pipeline register on each bus where the floorplan shows it is
-needed. The loops above still cover such a register, except on the request
-link, where four credits cover the loop only without one.
+needed. The loops above still cover such a register. The request link has
+seven credits for a loop of three cycles, so that a bank that holds its input
+for a cycle now and then absorbs the backlog in its queue and no request port
+is held (the workload run measured 3,199 lookups per 1,000 cycles with four).
 
 The bank returns a request credit when the request leaves its input queue
 into cycle 2. It returns one response per request on ``rsp_``, at most one per
@@ -353,12 +355,15 @@ The following rules hold in the pipeline.
   ``ERR_TAG_PARITY`` at replay. Note that the lost write is then reported only
   by the ERROR register.
 * A write merges its sector into the word read in cycle 5 and goes into a
-  write buffer of four entries with its set and way. It is acknowledged when it
+  write buffer of six entries with its set and way. It is acknowledged when it
   enters the buffer. The buffer drains into a data macro in a cycle with no
-  read of that macro. An entry older than 16 cycles, or a full buffer, holds
-  one request for a cycle to force a drain. A write enters cycle 2 only if
-  the buffered words and the writes in cycles 2 to 4 leave an entry free, and
-  a replayed write waits for the same.
+  read of that macro, entries aged 8 cycles or more first. An entry older than
+  16 cycles, or a full buffer, holds one request for a cycle to force a drain.
+  A write enters cycle 2 only if the buffered words and the writes in cycles 2
+  to 4 leave an entry free, and a replayed write waits for the same. A write
+  that merges into a buffered word, or into an older write in flight to the
+  same word, needs no new entry, and a drain that is certain within the next
+  two cycles counts as a free entry.
 * Reads and later writes to a buffered word take the buffered value, and an
   eviction or flush read of a line forwards from the buffer too. The forward
   in cycle 5 sees the buffer as it stood at the start of the cycle, including
@@ -371,8 +376,8 @@ The following rules hold in the pipeline.
 With accesses spread over both data macros, the bank sustains one lookup per
 cycle. When every access falls in one macro, a read costs one access and a
 write two, so three reads and a write cost 1.25 macro cycles per lookup and
-the bank sustains about 0.8 lookups per cycle. The workload run does not yet
-reach one lookup per cycle (see `Known limitations`_).
+the bank sustains about 0.8 lookups per cycle. The workload run measures one lookup
+per cycle (see `Known limitations`_).
 
 
 Writeback partition and clear
@@ -966,12 +971,17 @@ The testbench runs of the current design measure the following throughput.
      - Lookups per 1,000 cycles
      - Target
    * - ``+test=workload``
-     - 3,199
+     - 4,000
      - At least 3,960, the specification's goal
    * - ``+test=same_macro``
      - 3,200
      - About 3,200, as stated in `Bank`_
 
-The workload run misses its goal. The write-buffer room check holds a bank
-for a cycle now and then, and these rare holds lock the rotation of the four
-ports into a pattern that serves four lookups in five cycles.
+With a four-entry write buffer and four request credits, the first design
+measured 3,199. A bank held its input for a cycle now and then on the
+write-buffer room check, and because the offered load equals the bank's
+capacity the backlog never drained, so the rare holds locked the rotation of
+the four ports into a pattern that served four lookups in five cycles. The
+exact room count, six buffer entries and seven request credits remove the
+holds or absorb them, and the workload measured 4,000 with seeds 1 to 10. The
+margin against a burst of holds is statistical and not proven.
