@@ -22,7 +22,7 @@ help:
 -include flow/flow.mk
 -include model/Makefile.inc
 
-.PHONY: help lint bench ci ci-signoff ci-early
+.PHONY: help lint bench ci ci-signoff ci-early $(CI_SIGNOFF) $(CI_EARLY)
 
 # Lint the whole RTL tree
 lint:
@@ -45,21 +45,26 @@ bench: $(BENCH_DIR)/obj/Vcmc_tb
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# Sign-off groups that CI runs at every landing
-ci-signoff:
-	@for level in $(LEVELS); do \
-	  echo "ci: signoff lock, design, bench of $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_ci/$$level || exit 1; \
-	done
+# Sign-off groups that CI runs at every landing, one level a target so that make -j runs them together
+CI_SIGNOFF := $(addprefix ci-signoff-,$(LEVELS))
+$(CI_SIGNOFF): ci-signoff-%:
+	@echo "ci: signoff lock, design, bench and mutants of $*"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff_ci/$* > build/signoff_ci.$*.log 2>&1; \
+	  status=$$?; cat build/signoff_ci.$*.log; exit $$status
+
+ci-signoff: $(CI_SIGNOFF)
 
 # Constraints and taps of every level before routing
-ci-early: build/cmc_bank/4_1_global.odb build/cmc_writeback/1_synth.v build/cmc_top/1_synth.v
-	@echo "ci: early sign-off of cmc_bank on its global placement"
-	signoff run signoff/cmc_bank.toml --early build/cmc_bank/4_1_global.odb --out build/signoff_early/cmc_bank
-	@echo "ci: early sign-off of cmc_writeback on its synthesized netlist"
-	signoff run signoff/cmc_writeback.toml --early build/cmc_writeback/1_synth.v --out build/signoff_early/cmc_writeback
-	@echo "ci: early sign-off of cmc_top on its synthesized netlist"
-	signoff run signoff/cmc_top.toml --early build/cmc_top/1_synth.v --out build/signoff_early/cmc_top
+CI_EARLY := $(addprefix ci-early-,$(LEVELS))
+ci-early-cmc_bank: build/cmc_bank/4_1_global.odb
+ci-early-cmc_writeback: build/cmc_writeback/1_synth.v
+ci-early-cmc_top: build/cmc_top/1_synth.v
+$(CI_EARLY): ci-early-%:
+	@echo "ci: early sign-off of $* on $<"
+	signoff run signoff/$*.toml --early $< --out build/signoff_early/$* > build/signoff_early.$*.log 2>&1; \
+	  status=$$?; cat build/signoff_early.$*.log; exit $$status
+
+ci-early: $(CI_EARLY)
 
 ci: lint ci-signoff ci-flow ci-early
 	@echo "ci: every step passed"
