@@ -265,3 +265,11 @@ changed RTL.
        oldest first, and the bank's request queue and credits go from four to
        seven.
      - ``+test=workload`` (4,000 with seeds 1 to 10)
+
+Working the changed RTL through cases found no functional fault: the buffer
+never overflows, counted merges land in live entries, forced drains still
+happen, and the seven credits match the seven queue entries. It did find
+that the merge compare now feeds the cycle-2 issue path, which became the
+bank's worst path after placement with 8.9 ps of slack. That path is a risk
+for the clock-tree and routing stages, and the cut is to void both drain
+credits whenever a cycle-5 merge is under way.
