@@ -25,8 +25,8 @@ if {[file exists flow/plan/$level.outline.tcl]} {
   source flow/plan/$level.outline.tcl
 } else {
   set core [expr {($cell_area + $macro_area) / $utilization}]
-  set width [expr {sqrt($core / $aspect)}]
-  set height [expr {$width * $aspect}]
+  set width $core_width
+  set height [expr {$core / $width}]
 }
 set width [expr {round($width / 0.432) * 0.432}]
 set height [expr {round($height / 2.16) * 2.16}]

@@ -55,14 +55,21 @@ build/$(1)/4_place.stamp: FORCE build/$(1)/4_1_global.odb flow/place.tcl $$(FLOW
 build/$(1)/4_place.odb: build/$(1)/4_place.stamp
 	@echo "flow: placement of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/place.tcl > build/$(1)/4_place.log 2>&1 || (grep -v STA-1212 build/$(1)/4_place.log | tail -20; exit 1)
-	@grep -E "^PLACE:|overflow" build/$(1)/4_place.log | tail -3
+	@grep -E "^4_PLACE:" build/$(1)/4_place.log
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) check-$(1)
+# Congestion estimate and picture of the placed level, outside the placement stage
+build/$(1)/4_congestion.png: build/$(1)/4_place.odb flow/congestion.tcl $$(FLOW_COMMON) flow/config/$(1).tcl $$(wildcard flow/plan/$(1).regions.tcl)
+	@echo "flow: congestion of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD) -no_init -no_splash -threads 8 -gui -exit flow/congestion.tcl > build/$(1)/4_congestion.log 2>&1 || (grep -v STA-1212 build/$(1)/4_congestion.log | tail -20; exit 1)
+	@grep -E "FLW-013|Total " build/$(1)/4_congestion.log
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) congestion-$(1) check-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 global-$(1): build/$(1)/4_1_global.odb
 place-$(1): build/$(1)/4_place.odb
+congestion-$(1): build/$(1)/4_congestion.png
 check-$(1): build/$(1)/4_place.odb
 	@LEVEL=$(1) DB=$$< $$(OPENROAD_RUN) scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep check_floorplan build/$(1)/check_floorplan.log; exit $$$$status
@@ -71,13 +78,15 @@ check-$(1): build/$(1)/4_place.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# Abstracts of a placed partition: LEF, and Liberty written one corner a session
+# Abstracts of a placed partition: LEF, and Liberty written one corner a session (the top's
+# sign-off also times the typical corner)
 define flow_abstract
 build/$(1)/$(1).lef: build/$(1)/4_place.odb flow/abstract.tcl
 	@echo "flow: abstract of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ss $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ss.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ss.log | tail -20; exit 1)
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ff $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ff.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ff.log | tail -20; exit 1)
-build/$(1)/$(1).ss.lib build/$(1)/$(1).ff.lib: build/$(1)/$(1).lef
+	@LEVEL=$(1) OUT=build/$(1) CORNER=tt $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.tt.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.tt.log | tail -20; exit 1)
+build/$(1)/$(1).ss.lib build/$(1)/$(1).ff.lib build/$(1)/$(1).tt.lib: build/$(1)/$(1).lef
 	@test -f $$@
 .PHONY: abstract-$(1)
 abstract-$(1): build/$(1)/$(1).lef

@@ -13,7 +13,7 @@ set corners {ss ff}
 if {[info exists ::env(CORNER)]} { set corners $::env(CORNER) }
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {ss SS ff FF} $corner]
+  set kit_corner [dict get {ss SS ff FF tt TT} $corner]
   foreach vt $vt_tags {
     foreach lib [cell_libs $kit_corner $vt] {
       read_liberty -corner $corner $lib

@@ -23,13 +23,3 @@ report_stage 4_place
 global_connect
 write_db $out/4_place.odb
 
-# Route globally for the congestion figures only; the database keeps no routes
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $out/4_place.congestion.rpt -verbose
-# Draw placement density and routing congestion without the grid, small enough for a run record
-set hide_grid [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-save_image -width 320 {*}$hide_grid -display_option {{Heat Maps/Placement Density} true} $out/4_place.png
-if {[catch {save_image -width 320 {*}$hide_grid -display_option {{Heat Maps/Routing Congestion} true} $out/4_place.congestion.png} message]} {
-  puts "No congestion picture: $message"
-}

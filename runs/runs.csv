@@ -5,3 +5,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004,cmc_bank,placement,0.8,0.0,4.0,0,,7112,27115
 005,cmc_writeback,placement,-93.2,-165901.5,-10.9,77,,7049,
 006,cmc_top,floorplan,,,,,,101543,
+007,cmc_bank,placement,8.9,0.0,4.1,0,,7347,28270
+008,cmc_writeback,placement,34.4,0.0,-10.2,0,,7063,42541
+009,cmc_top,placement,-280.9,-280.9,4.2,,,72281,
+010,cmc_top,placement,33.9,0.0,4.2,,,72278,16966
+011,cmc_top,global route,33.9,0.0,4.2,165905,,72278,16966
+013,cmc_writeback,placement,29.8,0.0,-13.5,0,,7033,42204
+013,cmc_top,global route,34.9,0.0,4.2,127406,,72278,16959

@@ -11,13 +11,13 @@ gds = "build/cmc_top/6_final.gds"
 name = "cmc_bank"
 lef = "build/cmc_bank/cmc_bank.lef"
 gds = "build/cmc_bank/6_final.gds"
-lib = { slow = "build/cmc_bank/cmc_bank.ss.lib", fast = "build/cmc_bank/cmc_bank.ff.lib" }
+lib = { slow = "build/cmc_bank/cmc_bank.ss.lib", typical = "build/cmc_bank/cmc_bank.tt.lib", fast = "build/cmc_bank/cmc_bank.ff.lib" }
 
 [[macro]]
 name = "cmc_writeback"
 lef = "build/cmc_writeback/cmc_writeback.lef"
 gds = "build/cmc_writeback/6_final.gds"
-lib = { slow = "build/cmc_writeback/cmc_writeback.ss.lib", fast = "build/cmc_writeback/cmc_writeback.ff.lib" }
+lib = { slow = "build/cmc_writeback/cmc_writeback.ss.lib", typical = "build/cmc_writeback/cmc_writeback.tt.lib", fast = "build/cmc_writeback/cmc_writeback.ff.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"

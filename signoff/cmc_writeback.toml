@@ -6,6 +6,41 @@ synth = "build/cmc_writeback/1_synth.v"
 odb = "build/cmc_writeback/6_final.odb"
 gds = "build/cmc_writeback/6_final.gds"
 
+# backing-store side, next to the top's port registers in the strip below
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+# bus, configuration, reset and scan ports, budgeted from the far bank's wire
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+# every port in scan shift, against the 10 ns shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]

@@ -8,7 +8,9 @@ set partitions {}
 
 # floorplan
 set utilization 0.56
-set aspect 1.525
+# A core 100.656 um wide (die 104.976) sets the top's row of four banks and three channels to
+# 444 um, which brings the top near 2:1 with the writeback partition under banks 1 and 2
+set core_width 100.656
 set core_margin 2.16
 set macro_halo 2.16
 set min_layer M2
@@ -25,7 +27,8 @@ set pin_rules {
 
 # placement
 set place_density 0.70
-set setup_margin_ps 0
+# Repair with 10 ps to spare, which legalization otherwise takes back
+set setup_margin_ps 10
 set hold_margin_ps 10
 set scan_chains {
   clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}

@@ -8,7 +8,9 @@ set partitions {}
 
 # floorplan
 set utilization 0.56
-set aspect 0.288
+# The die spans banks 1 and 2 and the channel between them (2 x 104.976 + 8 um), so the buses
+# of both near banks drop straight into its north edge
+set core_width 213.408
 set core_margin 2.16
 set macro_halo 2.16
 set min_layer M2
@@ -16,16 +18,22 @@ set max_layer M6
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M3}
 
-# Pins by edge: bus pattern, slice of four (or *), edge. The first rule that matches wins.
-# Each bank's evict slice enters from the side its bus comes down: bank 0 west, bank 3 east,
-# banks 1 and 2 through the spine from the north.
+# Pins by edge: bus pattern, slice of four (or *), edge, and an optional span in core
+# coordinates. The first rule that matches wins. Each bank's evict slice enters from the side its
+# bus comes down: bank 0 west, bank 3 east, banks 1 and 2 through the spine from the north.
+# The slices of banks 1 and 2 stand right under those banks' own bus pins (22.0 to 82.9 um along
+# the bank's south edge), so their drops run straight down. The fill bus, which every bank takes,
+# stands between them, under the channel between banks 1 and 2.
 set pin_rules {
   {evict_*     0 left}
   {fill_credit 0 left}
   {evict_*     3 right}
   {fill_credit 3 right}
-  {evict_*     * top}
-  {fill_*      * top}
+  {evict_*     1 top 19.7 80.6}
+  {fill_credit 1 top 19.7 80.6}
+  {evict_*     2 top 132.7 193.6}
+  {fill_credit 2 top 132.7 193.6}
+  {fill_*      * top 80.6 132.7}
   {req_*       * bottom}
   {rsp_*       * bottom}
   {*           * left}

@@ -5,6 +5,9 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold scan enable low in functional operation (shift mode holds it high)
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation; the SRAMs have only a typical view, so they get twice the cells' derate
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -13,9 +16,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# Port drive and load: a top-level BUFx4 drives every input, and each output sees one top register
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+# Port drive and load: a top-level BUFx4 drives every input, the clock too, and each output sees
+# one top register
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
 # Port budget, from the floorplan. The far bank is about 250 um of wire from the writeback

@@ -6,6 +6,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
+# Hold scan enable low in functional operation (shift mode holds it high)
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation. The SRAMs inside the partitions have only a typical view, so they get twice
 # the cells' derate when the top is timed flat; on the partitions' abstracts they are not seen.
 set_timing_derate -early 0.95 -cell_delay
@@ -19,6 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet {*/fakeram* */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 6 [all_outputs]
 set_load 8 [get_ports -filter "direction == output" bs_*]
+
+# The banks' fill buffers have four entries, so the top bit of each evict entry is tied low inside
+# the bank and its timing view gives that output no arc. Hold it low here, or the writeback
+# partition's inputs that it drives are left unconstrained.
+set_case_analysis 0 [get_pins {u_bank0/evict_entry[2] u_bank1/evict_entry[2] u_bank2/evict_entry[2] u_bank3/evict_entry[2]}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -78,7 +86,8 @@ set_false_path -hold -from [get_ports preset_n] -to [get_pins u_apb_reset_sync.s
 # the skew between synchronizer inputs under a cycle; hold is meaningless on held data.
 set apb_to_core [get_pins {u_config.u_apb_up_sync.stage1*/D u_config.u_table_req_sync.stage1*/D
   u_config.u_clear_req_sync.stage1*/D u_config.u_status_ack_sync.stage1*/D
-  cfg_enable*/D cfg_base*/D cfg_size*/D cfg_inject_parity*/D clear_inst*/D clear_base*/D clear_size*/D}]
+  cfg_enable*/D cfg_base*/D cfg_size*/D cfg_inject_parity*/D clear_inst*/D clear_base*/D clear_size*/D
+  u_config.full_walk_q*/D}]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to $apb_to_core
 set_false_path -hold -from [get_clocks pclk] -to $apb_to_core
 

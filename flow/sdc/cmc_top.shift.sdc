@@ -22,6 +22,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 6 [all_outputs]
 
 # Every port gets a quarter of the shift period outside, against the clock of its domain
+# The banks' fill buffers have four entries, so the top bit of each evict entry is tied low inside
+# the bank and its timing view gives that output no arc. Hold it low here, or the writeback
+# partition's inputs that it drives are left unconstrained.
+set_case_analysis 0 [get_pins {u_bank0/evict_entry[2] u_bank1/evict_entry[2] u_bank2/evict_entry[2] u_bank3/evict_entry[2]}]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
@@ -42,7 +47,8 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # handshake data, bounded to one shift period; hold is meaningless on them.
 set apb_to_core [get_pins {u_config.u_apb_up_sync.stage1*/D u_config.u_table_req_sync.stage1*/D
   u_config.u_clear_req_sync.stage1*/D u_config.u_status_ack_sync.stage1*/D
-  cfg_enable*/D cfg_base*/D cfg_size*/D cfg_inject_parity*/D clear_inst*/D clear_base*/D clear_size*/D}]
+  cfg_enable*/D cfg_base*/D cfg_size*/D cfg_inject_parity*/D clear_inst*/D clear_base*/D clear_size*/D
+  u_config.full_walk_q*/D}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to $apb_to_core
 set_false_path -hold -from [get_clocks pclk] -to $apb_to_core
 set core_to_apb [get_pins {u_apb.u_core_wait_sync.stage1*/D u_apb.u_table_ack_sync.stage1*/D
