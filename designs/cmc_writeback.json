@@ -70,7 +70,8 @@
       "+test=hazards",
       "+test=ranges",
       "+test=ecc",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=replacement"
     ]
   },
   "spec": "doc/interface.rst",

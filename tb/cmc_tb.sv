@@ -163,6 +163,8 @@ module cmc_tb;
   bit          measuring = 0;
   longint      last_progress = 0;
   longint      held_cycles = 0;
+  bit          trace_on = 0;
+  longint      trace_quiet [$];
 
   // core reset sequencing, applied on a clock edge by the port process
   bit          core_reset_assert = 0;
@@ -365,6 +367,8 @@ module cmc_tb;
       for (int p = 0; p < 4; p++)
         if (rsp_valid[p] === 1'b1)
           take_response(p, rsp_data[p]);
+    if (trace_on && rsp_valid == 4'd0)
+      trace_quiet.push_back(cyc);
 
     // Drop what was in flight once the reset has taken hold; responses may still appear
     // until then
@@ -860,6 +864,8 @@ module cmc_tb;
 
   task automatic finish_run();
     quiesce();
+    if (preset_n)
+      reg_expect(REG_ERROR, 32'h0, 32'h7);
     errors = errors + u_bs.errors;
     note($sformatf("%0d requests, %0d responses, %0d reads and %0d writes checked, %0d error answers",
                    accepted_total, responses_total, model.reads_checked, model.writes_checked,
@@ -1246,7 +1252,146 @@ module cmc_tb;
     quiesce();
     clear_all_instances(4);
     clear_edges();
+    park_share();
+    clear_ranges();
+    pins_all_sets();
     check_backing_all();
+  endtask
+
+  // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
+  // eight sets of every bank in each clear and all 64 sets in eight clears. Each write pins its
+  // line, and the later read of it is parked and sees the write.
+  task automatic pins_all_sets();
+    bit [5:0] sectors [8];
+    bit started;
+    note("pinned lines in every set");
+    program_instance(6, 8'h00, 4'd8);
+    for (int g = 0; g < 256; g++)
+      send(make(g % 4, OP_READ, 6, 24'((16'h0200 << 8) | g), 6'(rnd(64)), 0));
+    quiesce();
+    for (int round = 0; round < 8; round++) begin
+      program_instance(7, 8'h00, 4'd8);
+      for (int n = 0; n < 32; n++)
+        send(make(n % 4, OP_WRITE, 7, 24'(((16'h0300 + round) << 8) | (8 * n + n % 4)), 6'(n), 4'(n)));
+      quiesce();
+      disable_instance(7);
+      u_bs.ready_percent = 30;
+      u_bs.latency_min = 60;
+      u_bs.latency_max = 90;
+      clear_start(7, started);
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 8; k++) begin
+          sectors[k] = 6'(rnd(64));
+          send(make(b, OP_WRITE, 6, 24'((16'h0200 << 8) | (4 * (8 * round + k) + b)), sectors[k], 4'(rnd(16))));
+        end
+        for (int k = 0; k < 8; k++)
+          send(make(b, OP_READ, 6, 24'((16'h0200 << 8) | (4 * (8 * round + k) + b)), sectors[k], 0));
+      end
+      if (started)
+        clear_wait();
+      quiesce();
+      u_bs.ready_percent = 100;
+      u_bs.latency_min = 4;
+      u_bs.latency_max = 12;
+    end
+    sweep(8'h40);
+    disable_instance(6);
+    clear_instance(6);
+  endtask
+
+  // Writes that hit stream into bank 0 alone during a long clear. The bank parks at most 16
+  // of them and then holds its requests until the clear completes, so at most 16 of them are
+  // answered while the clear runs.
+  task automatic park_share();
+    cmc_request stream [$];
+    cmc_request request;
+    bit [31:0] status;
+    bit started;
+    longint clear_cycle;
+    longint seen_cycle;
+    int taken;
+    note("park share of one bank");
+    program_instance(6, 8'h10, 4'd2);
+    program_instance(7, 8'h00, 4'd8);
+    for (int w = 0; w < 4; w++)
+      access(w, OP_WRITE, 6, line_of(6, w, 0), 6'(w), 4'(w + 1), request);
+    for (int n = 0; n < 64; n++)
+      send(make(n % 4, OP_WRITE, 7, line_of(7, 0, 4 * n + n % 4), 6'(n), 4'(n)));
+    quiesce();
+    disable_instance(7);
+    u_bs.ready_percent = 30;
+    u_bs.latency_min = 60;
+    u_bs.latency_max = 90;
+    clear_start(7, started);
+    clear_cycle = apb_end_cycle;
+    for (int n = 0; n < 64; n++)
+      stream.push_back(make(n % 2, OP_WRITE, 6, line_of(6, n % 4, 0), 6'(16 + n % 48), 4'(n)));
+    foreach (stream[n])
+      send(stream[n]);
+    tick(600);
+    reg_read(REG_STATUS, status);
+    seen_cycle = apb_start_cycle;
+    // busy takes a few pclk cycles to cross, so count the answers up to 40 cycles before the read
+    taken = 0;
+    foreach (stream[n])
+      if (stream[n].resp >= 0 && stream[n].resp <= seen_cycle - 40)
+        taken++;
+    note($sformatf("%0d writes to bank 0 answered while the clear ran for %0d cycles", taken,
+                   seen_cycle - clear_cycle));
+    if (!status[0])
+      fail("clear of instance 7 finished before its park share was checked");
+    else if (taken > 16)
+      fail($sformatf("bank 0 answered %0d writes during a clear, more than its 16 park credits allow", taken));
+    clear_wait();
+    quiesce();
+    u_bs.ready_percent = 100;
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    sweep(8'h40);
+    disable_instance(6);
+    clear_instance(6);
+  endtask
+
+  // Clears back to back of instances whose bases and sizes differ from the clear before. Each
+  // walks its own range, so its dirty lines reach the backing store, and none of its lines
+  // stays in the cache: a read after the instance returns needs a backing read.
+  task automatic clear_ranges();
+    bit [7:0] bases [4] = '{8'h10, 8'h40, 8'hC0, 8'h80};
+    bit [3:0] sizes [4] = '{4'd3, 4'd5, 4'd2, 4'd6};
+    bit [23:0] lines [4][$];
+    bit [23:0] line;
+    cmc_request request;
+    int unsigned reads_before;
+    note("clears of different ranges back to back");
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        program_instance(4 + i, bases[(i + round) % 4], sizes[(i + round) % 4]);
+        lines[i].delete();
+        for (int n = 0; n < 12; n++) begin
+          line = line_of(4 + i, 4 + round, 21 * n + rnd(21));
+          lines[i].push_back(line);
+          send(make(n % 4, OP_WRITE, 3'(4 + i), line, 6'(rnd(64)), 4'(rnd(16))));
+        end
+      end
+      quiesce();
+      for (int i = 0; i < 4; i++)
+        disable_instance(4 + i);
+      for (int i = 0; i < 4; i++)
+        clear_instance(4 + i);
+      for (int i = 0; i < 4; i++) begin
+        inst_write(4 + i, 1, bases[(i + round) % 4], sizes[(i + round) % 4]);
+        foreach (lines[i][n]) begin
+          reads_before = u_bs.reads_of(lines[i][n][23:1]);
+          access(n % 4, OP_READ, 3'(4 + i), lines[i][n], 6'(rnd(64)), 0, request);
+          if (u_bs.reads_of(lines[i][n][23:1]) == reads_before)
+            fail($sformatf("line %h of instance %0d still cached after its clear", lines[i][n], 4 + i));
+        end
+        disable_instance(4 + i);
+      end
+      quiesce();
+      for (int i = 0; i < 4; i++)
+        clear_instance(4 + i);
+    end
   endtask
 
   // Writes that hit stream into every bank across the start of a clear of instance 5. One of
@@ -1778,7 +1923,7 @@ module cmc_tb;
     send(request);
     wait_answer(request);
     access(0, OP_READ, 0, line, 3, 0, request);
-    error_wait(32'h2, 32'h2);
+    error_wait(32'h2, 32'h6);
     reg_write(REG_ERROR, 32'h7, 0);
 
     // write with no replaceable way: instance 3 owns every way of the set that instance 2 maps to
@@ -1789,6 +1934,9 @@ module cmc_tb;
     access(0, OP_WRITE, 2, line, 6, 4'h9, request);
     access(1, OP_READ, 2, line, 6, 0, request);
     access(2, OP_READ, 2, line, 7, 0, request);
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+    ecc_sector_writes();
+    ecc_written_corrected();
     line = line_of(2, 1, 4);
     addr = line[23:1];
     u_bs.flip_stored(addr, 72 * 1 + 5);
@@ -1806,6 +1954,10 @@ module cmc_tb;
     if (current[72 +: 72] != planted[72 +: 72])
       fail("uncorrectable codeword changed by a sector write");
     reg_write(REG_ERROR, 32'h7, 0);
+
+    ecc_single_sweep();
+    ecc_double();
+    ecc_writeback_covers();
 
     // SR-5: a tag word with bad parity is dropped and never written back
     note("tag parity");
@@ -1846,6 +1998,153 @@ module cmc_tb;
     quiesce();
     clear_all_instances(4);
     check_backing_all();
+  endtask
+
+
+  // Sector writes with no replaceable way into every sector of both lines of one pair. Instance
+  // 3 owns every way of the sets of instance 2 in banks 0 and 1.
+  task automatic ecc_sector_writes();
+    cmc_request request;
+    bit [23:0] line;
+    note("sector writes into every sector of a pair");
+    for (int n = 0; n < 4; n++)
+      access(n, OP_READ, 3, line_of(3, 1, (n << 2) | 1), 0, 0, request);
+    for (int half = 0; half < 2; half++) begin
+      line = line_of(2, 2, half);
+      for (int s = 0; s < 64; s++)
+        send(make(half, OP_WRITE, 2, line, 6'(s), 4'(s * 7 + half * 3 + 1)));
+    end
+    quiesce();
+    for (int half = 0; half < 2; half++)
+      for (int s = 0; s < 64; s += 9)
+        send(make(2 + half, OP_READ, 2, line_of(2, 2, half), 6'(s), 0));
+    quiesce();
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+  endtask
+
+  // A sector write writes every codeword that it does not change back corrected. Each of 72
+  // pairs gets a single-bit error in each of its eight codewords, at every position in turn,
+  // and a sector write of instance 2, which has no replaceable way in banks 0 and 1.
+  task automatic ecc_written_corrected();
+    cmc_request request;
+    bit [23:0] line;
+    bit [22:0] addr;
+    bit [575:0] word;
+    bit [511:0] data;
+    bit [575:0] expected;
+    bit [5:0] sector;
+    int state_even;
+    int state_odd;
+    note("codewords written back corrected by sector writes");
+    for (int round = 0; round < 72; round++) begin
+      line = line_of(2, 16 + round, 0);
+      addr = line[23:1];
+      for (int j = 0; j < 8; j++)
+        u_bs.flip_stored(addr, 72 * j + (round + 9 * j) % 72);
+      pair_decode(u_bs.peek_word(addr), data, state_even, state_odd);
+      sector = 6'(16 * (round % 4) + rnd(16));
+      data[4 * sector +: 4] = 4'(round + 1);
+      expected = pair_encode(data);
+      access(round % 2, OP_WRITE, 2, line, sector, 4'(round + 1), request);
+      access(2 + round % 2, OP_READ, 2, line, sector, 0, request);
+      word = u_bs.peek_word(addr);
+      for (int j = 0; j < 8; j++)
+        if (word[72 * j +: 72] != expected[72 * j +: 72])
+          fail($sformatf("pair %h codeword %d written back as %h, expected %h", addr, j, word[72 * j +: 72],
+                         expected[72 * j +: 72]));
+    end
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+  endtask
+
+  // A single-bit error at every one of the 72 positions of every codeword: instance 4 reads all
+  // 64 sectors of both lines of 72 pairs, each with one flipped bit in each of its eight codewords
+  task automatic ecc_single_sweep();
+    bit [23:0] line;
+    bit [22:0] addr;
+    note("single-bit errors at every position of every codeword");
+    program_instance(4, 8'hC0, 4'd6);
+    for (int round = 0; round < 72; round++)
+      for (int pair = 0; pair < 2; pair++) begin
+        line = 24'(((16'h5000 + round) << 8) | (4 * (round % 16)) | (pair << 1));
+        addr = line[23:1];
+        for (int j = 0; j < 8; j++)
+          u_bs.flip_stored(addr, 72 * j + (round + 9 * j + 36 * pair) % 72);
+      end
+    for (int round = 0; round < 72; round++) begin
+      for (int pair = 0; pair < 2; pair++)
+        for (int half = 0; half < 2; half++) begin
+          line = 24'(((16'h5000 + round) << 8) | (4 * (round % 16)) | (pair << 1) | half);
+          for (int s = 0; s < 64; s++)
+            send(make(line[1:0], OP_READ, 4, line, 6'(s), 0));
+        end
+      while (queue_tx[0].size() + queue_tx[1].size() + queue_tx[2].size() + queue_tx[3].size() > 256)
+        @(negedge clk);
+    end
+    quiesce();
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+    disable_instance(4);
+    clear_instance(4);
+  endtask
+
+  // Two flipped bits in each codeword in turn fail the fill of that line only
+  task automatic ecc_double();
+    cmc_request request;
+    bit [23:0] line;
+    bit [22:0] addr;
+    int first;
+    int second;
+    note("double-bit errors in every codeword");
+    program_instance(5, 8'hC0, 4'd6);
+    for (int j = 0; j < 8; j++) begin
+      line = 24'(((16'h6000 + j) << 8) | (4 * j));
+      addr = line[23:1];
+      first = rnd(72);
+      second = (first + 1 + rnd(71)) % 72;
+      u_bs.flip_stored(addr, 72 * j + first);
+      u_bs.flip_stored(addr, 72 * j + second);
+      model.poisoned[{addr, j[2]}] = 1;
+      request = make(j % 4, OP_READ, 5, {addr, j[2]}, 6'(16 * (j % 4) + rnd(16)), 0);
+      request.untracked = 1;
+      request.status_allowed = 16'd1 << ST_ERR_UNCORRECTABLE;
+      send(request);
+      wait_answer(request);
+      error_wait(32'h2, 32'h7);
+      reg_write(REG_ERROR, 32'h2, 0);
+      access((j + 1) % 4, OP_READ, 5, {addr, !j[2]}, 6'(rnd(64)), 0, request);
+      access((j + 1) % 4, OP_READ, 5, {addr, !j[2]}, 6'(16 * (j % 4) + rnd(16)), 0, request);
+    end
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
+    disable_instance(5);
+    clear_instance(5);
+  endtask
+
+  // The writeback of a whole line gives its four codewords new check bits, so an uncorrectable
+  // codeword of that line planted after the fill is replaced and reports no error
+  task automatic ecc_writeback_covers();
+    cmc_request request;
+    bit [23:0] line;
+    bit [22:0] addr;
+    bit [255:0] data;
+    int state;
+    note("writeback over an uncorrectable codeword of its own line");
+    program_instance(6, 8'h10, 4'd2);
+    for (int n = 0; n < 4; n++) begin
+      line = line_of(6, 3, n);
+      addr = line[23:1];
+      for (int s = 0; s < 64; s += 5)
+        access(n, OP_WRITE, 6, line, 6'(s), 4'(s + n), request);
+      u_bs.flip_stored(addr, 72 * (4 * line[0] + n) + 7);
+      u_bs.flip_stored(addr, 72 * (4 * line[0] + n) + 60);
+    end
+    disable_instance(6);
+    clear_instance(6);
+    for (int n = 0; n < 4; n++) begin
+      u_bs.peek_line(line_of(6, 3, n), data, state);
+      if (state != 0)
+        fail($sformatf("line %h written back whole still has a bad codeword", line_of(6, 3, n)));
+    end
+    tick(100);
+    reg_expect(REG_ERROR, 32'h0, 32'h7);
   endtask
 
   // run: random traffic with back-pressure and latency jitter
@@ -1891,6 +2190,293 @@ module cmc_tb;
     check_backing_all();
   endtask
 
+
+  // run: replacement
+
+  function automatic bit [23:0] victim_line(int bank, int set, int tag);
+    return 24'(((8'h40 + 16 * bank + tag) << 8) | (4 * set + bank));
+  endfunction
+
+  // One bank's share of the victim test. Every set of the bank gets four lines of instance 4,
+  // which all stay because invalid ways are used first. Then the lines are touched and a miss
+  // follows. A pseudo-LRU choice never evicts the line used last, and a way held for the
+  // outstanding fill never hides a resident line, so reads of that line from the miss until
+  // after its install need no backing read.
+  task automatic victim_bank(int bank);
+    bit [23:0] lines [4];
+    bit [23:0] touch [2];
+    bit [23:0] incoming;
+    cmc_request batch [$];
+    int unsigned reads_before [4];
+    int unsigned before_incoming;
+    int unsigned before_recent;
+    int order [4];
+    int swap;
+    int pick;
+    for (int set = 0; set < 64; set++) begin
+      for (int t = 0; t < 4; t++)
+        lines[t] = victim_line(bank, set, t);
+
+      // fill the four ways
+      batch.delete();
+      for (int t = 0; t < 4; t++)
+        batch.push_back(make(bank, OP_READ, 4, lines[t], 6'(rnd(64)), 0));
+      foreach (batch[n])
+        send(batch[n]);
+      foreach (batch[n])
+        wait_answer(batch[n]);
+
+      // touch all four in a random order; each must hit
+      for (int t = 0; t < 4; t++) begin
+        order[t] = t;
+        reads_before[t] = u_bs.reads_of(lines[t][23:1]);
+      end
+      for (int t = 3; t > 0; t--) begin
+        pick = rnd(t + 1);
+        swap = order[t];
+        order[t] = order[pick];
+        order[pick] = swap;
+      end
+      batch.delete();
+      for (int t = 0; t < 4; t++)
+        batch.push_back(make(bank, OP_READ, 4, lines[order[t]], 6'(rnd(64)), 0));
+      foreach (batch[n])
+        send(batch[n]);
+      foreach (batch[n])
+        wait_answer(batch[n]);
+      for (int t = 0; t < 4; t++)
+        if (u_bs.reads_of(lines[t][23:1]) != reads_before[t])
+          fail($sformatf("bank %0d set %0d: line %h of a set filled through invalid ways was read again",
+                         bank, set, lines[t]));
+      touch[0] = lines[order[2]];
+      touch[1] = lines[order[3]];
+
+      // misses, each with a read of the line used last right behind it
+      for (int round = 0; round < 3; round++) begin
+        if (round > 0) begin
+          batch.delete();
+          batch.push_back(make(bank, OP_READ, 4, touch[0], 6'(rnd(64)), 0));
+          batch.push_back(make(bank, OP_READ, 4, touch[1], 6'(rnd(64)), 0));
+          foreach (batch[n])
+            send(batch[n]);
+          foreach (batch[n])
+            wait_answer(batch[n]);
+        end
+        incoming = victim_line(bank, set, 4 + round);
+        before_incoming = u_bs.reads_of(incoming[23:1]);
+        before_recent = u_bs.reads_of(touch[1][23:1]);
+        batch.delete();
+        batch.push_back(make(bank, OP_READ, 4, incoming, 6'(rnd(64)), 0));
+        for (int n = 0; n < 24; n++)
+          batch.push_back(make(bank, OP_READ, 4, touch[1], 6'(rnd(64)), 0));
+        foreach (batch[n])
+          send(batch[n]);
+        foreach (batch[n])
+          wait_answer(batch[n]);
+        if (u_bs.reads_of(incoming[23:1]) != before_incoming + 1)
+          fail($sformatf("bank %0d set %0d: miss of line %h gave %0d backing reads, expected 1", bank, set,
+                         incoming, u_bs.reads_of(incoming[23:1]) - before_incoming));
+        if (u_bs.reads_of(touch[1][23:1]) != before_recent)
+          fail($sformatf("bank %0d set %0d: line %h, used last, was evicted or missed behind the miss of %h",
+                         bank, set, touch[1], incoming));
+        if (rnd(2)) begin
+          touch[0] = touch[1];
+          touch[1] = incoming;
+        end else begin
+          touch[0] = incoming;
+        end
+      end
+    end
+  endtask
+
+  task automatic victim_all_sets();
+    note("victim choice in every set of every bank");
+    program_instance(4, 8'h00, 4'd8);
+    run_workers(1);
+    quiesce();
+    disable_instance(4);
+    clear_instance(4);
+  endtask
+
+  // A write to one word of a data macro, then requests to that macro from all four ports keep
+  // the bank busy in every cycle. The word can then drain only when its age of 16 cycles
+  // forces it, by holding one request, which shows as one cycle without a response. Later
+  // writes to the word join it, and after the drain a write starts a new entry, so forced
+  // drains come at least 16 cycles apart.
+  task automatic buffer_age();
+    bit [23:0] line;
+    cmc_request request;
+    cmc_request write;
+    cmc_request stream [$];
+    longint last;
+    longint previous;
+    int quiet_after [$];
+    int gap;
+    note("write buffer age under a stream to its macro");
+    program_instance(4, 8'h00, 4'd8);
+    line = victim_line(0, 9, 9);
+    access(0, OP_READ, 4, line, 0, 0, request);
+    for (int variant = 0; variant < 5; variant++) begin
+      quiesce();
+      trace_quiet.delete();
+      stream.delete();
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < 16; n++)
+          stream.push_back(make(p, OP_READ, 4, line, 6'(2 * rnd(32)), 0));
+      write = make(0, OP_WRITE, 4, line, 6'(2 * variant + 2), 4'(variant + 3));
+      stream.push_back(write);
+      for (int p = 0; p < 4; p++)
+        for (int n = 0; n < 40; n++) begin
+          if ((variant == 2 && p == 0 && n % 3 == 2) || (variant == 3 && n % 2 == 1) || (variant == 4 && n % 3 == p % 3))
+            stream.push_back(make(p, OP_WRITE, 4, line, 6'(2 * rnd(32)), 4'(rnd(16))));
+          else
+            stream.push_back(make(p, OP_READ, 4, line, 6'(2 * rnd(32)), 0));
+        end
+      foreach (stream[n])
+        send(stream[n]);
+      trace_on = 1;
+      quiesce();
+      trace_on = 0;
+      last = 0;
+      foreach (stream[n])
+        if (stream[n].resp > last)
+          last = stream[n].resp;
+      quiet_after.delete();
+      foreach (trace_quiet[n])
+        if (trace_quiet[n] > write.resp && trace_quiet[n] < last)
+          quiet_after.push_back(int'(trace_quiet[n] - write.resp));
+      note($sformatf("variant %0d, cycles without a response after the write's: %p", variant, quiet_after));
+      if (quiet_after.size() == 0)
+        fail("a buffered write under a stream to its macro never forced a drain");
+      else if (quiet_after[0] < 16 || quiet_after[0] > 32)
+        fail($sformatf("first forced drain %0d cycles after the write was acknowledged, expected 16 to 32",
+                       quiet_after[0]));
+      for (int n = 1; n < quiet_after.size(); n++)
+        if (quiet_after[n] - quiet_after[n - 1] < 16)
+          fail($sformatf("forced drains %0d and %0d cycles after the write, less than 16 apart",
+                         quiet_after[n - 1], quiet_after[n]));
+    end
+    disable_instance(4);
+    clear_instance(4);
+  endtask
+
+  // Misses with dirty victims from every bank, back to back, while the backing store holds its
+  // answers, so every writeback intake entry is in use
+  task automatic evict_burst();
+    bit [23:0] line;
+    int sets [4][3];
+    int next_tag;
+    note("dirty evictions from every bank back to back");
+    program_instance(5, 8'h00, 4'd8);
+    next_tag = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 3; k++) begin
+          sets[b][k] = rnd(64);
+          for (int w = 0; w < 4; w++) begin
+            line = 24'((16'h8000 + rnd(16'h7FFF)) << 8 | (4 * sets[b][k] + b));
+            send(make(b, OP_WRITE, 5, line, 6'(rnd(64)), 4'(rnd(16))));
+          end
+        end
+      quiesce();
+      u_bs.hold = 1;
+      for (int b = 0; b < 4; b++)
+        for (int n = 0; n < 6; n++) begin
+          line = 24'((16'h8000 + rnd(16'h7FFF)) << 8 | (4 * sets[b][n % 3] + b));
+          send(make(b, n % 2 ? OP_WRITE : OP_READ, 5, line, 6'(rnd(64)), 4'(rnd(16))));
+        end
+      tick(300);
+      u_bs.hold = 0;
+      quiesce();
+    end
+    sweep(8'h20);
+    disable_instance(5);
+    clear_instance(5);
+  endtask
+
+  // Instance 7 holds one way of a set, filled first to fourth, and instance 6 the other three.
+  // Instance 6 misses, and
+  // from 1 to 32 cycles later, while its fill is outstanding or installs, instance 7 misses on
+  // a new line. Only its own way is replaceable, so its line is installed there and a second
+  // read needs no backing read.
+  task automatic reserved_bank(int bank);
+    bit [23:0] line;
+    bit [23:0] own_line;
+    cmc_request request;
+    cmc_request miss;
+    int unsigned reads_before;
+    for (int set = 0; set < 16; set++) begin
+      for (int t = 0; t < 4; t++)
+        if (t == set % 4)
+          access(bank, OP_READ, 7, 24'(((16'h100 + 32 * bank + 2 * set) << 8) | (4 * set + bank)), 6'(rnd(64)),
+                 0, request);
+        else
+          access(bank, OP_READ, 6, 24'(((16'h110 + 32 * bank + 3 * set + t - (t > set % 4)) << 8) |
+                                       (4 * set + bank)), 6'(rnd(64)), 0, request);
+      line = 24'(((16'h110 + 32 * bank + 3 * set + 3) << 8) | (4 * set + bank));
+      own_line = 24'(((16'h101 + 32 * bank + 2 * set) << 8) | (4 * set + bank));
+      miss = make(bank, OP_READ, 6, line, 6'(rnd(64)), 0);
+      send(miss);
+      tick(1 + set + 16 * (bank % 2));
+      access(bank, OP_READ, 7, own_line, 6'(rnd(64)), 0, request);
+      wait_answer(miss);
+      reads_before = u_bs.reads_of(own_line[23:1]);
+      access(bank, OP_READ, 7, own_line, 6'(rnd(64)), 0, request);
+      if (u_bs.reads_of(own_line[23:1]) != reads_before)
+        fail($sformatf("bank %0d set %0d: line %h of instance 7 not installed in its own way", bank, set,
+                       own_line));
+    end
+  endtask
+
+  task automatic reserved_ways();
+    note("a miss next to another instance's outstanding fill");
+    program_instance(6, 8'h00, 4'd8);
+    program_instance(7, 8'h00, 4'd8);
+    run_workers(2);
+    quiesce();
+    disable_instance(6);
+    disable_instance(7);
+    clear_instance(6);
+    clear_instance(7);
+  endtask
+
+  // One worker process per bank. A fork in a run breaks the bench when Verilator splits its
+  // C++ into many routines, so the banks run in processes of their own.
+  int worker_job = 0;
+  int worker_round = 0;
+  int workers_done = 0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_worker
+    initial begin
+      int seen;
+      seen = 0;
+      forever begin
+        wait (worker_round != seen);
+        seen = worker_round;
+        if (worker_job == 1)
+          victim_bank(b);
+        else if (worker_job == 2)
+          reserved_bank(b);
+        workers_done++;
+      end
+    end
+  end
+
+  task automatic run_workers(int job);
+    worker_job = job;
+    workers_done = 0;
+    worker_round++;
+    wait (workers_done == 4);
+  endtask
+
+  task automatic test_replacement();
+    victim_all_sets();
+    buffer_age();
+    evict_burst();
+    reserved_ways();
+    check_backing_all();
+  endtask
+
   // main
   int run_index = -1;
 
@@ -1912,6 +2498,7 @@ module cmc_tb;
       "ranges":         run_index = 7;
       "ecc":            run_index = 8;
       "random":         run_index = 9;
+      "replacement":    run_index = 10;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1978,6 +2565,12 @@ module cmc_tb;
   initial begin
     wait (run_index == 9);
     test_random();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_index == 10);
+    test_replacement();
     finish_run();
   end
 
