@@ -675,10 +675,9 @@ broadcast. Its branches to banks 0 and 3 run east and west through the spine
 before they turn into the corner regions, so the spine carries about 300
 east-west wires and needs about 12 um. Under the banks the outline leaves
 50 um, of which the writeback partition takes 36 um and the register strip
-about 5 um, which leaves the spine 9 um. The first floorplan must settle these
-3 um before RTL freeze fixes the outline. M2 in the sparsely placed spine, the
-bank at exactly 9,600 um2 (80 x 120 um) and a taller outline are the means at
-hand.
+about 5 um, which leaves the spine 9 um. The floorplan runs settled this with
+a 20 um spine and a taller outline, kept near 2:1 by a wider bank (see
+`Measured sizes`_).
 
 The top's backing-store registers lie in a strip directly under the writeback
 partition, between its south edge and the pins, so the 1,192 wires run only
@@ -947,11 +946,46 @@ this plan requires, 7,552 of its 9,966 flops.
 If its area must come down, the first candidate is an intake of 2 entries per
 bank.
 
-The top outline must grow from its estimate of 350 x 190 um. Placed at 56%
-utilization, the bank came to about 91 x 138 um and the writeback partition
-to about 204 x 58 um, and a first top floorplan on their abstracts came to
-416 x 244 um. The floorplan runs settle the outline before RTL freeze fixes
-it.
+The six-entry write buffer and the seven-entry request queue (see `Known
+limitations`_) brought the bank to 29,732 cells at synthesis.
+
+The top outline grows from its estimate of 350 x 190 um. The table gives the
+placed shapes, all at the slow corner with ideal clocks, scan flops, clock
+gates, 5% OCV and 30 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 16 20
+
+   * - Level
+     - Die (um)
+     - Placed cells
+     - Setup WNS (ps)
+     - Run
+   * - ``cmc_bank``
+     - 108.4 x 129.6, 56% at start
+     - 28,869
+     - +10.0
+     - 014
+   * - ``cmc_writeback``
+     - 217.7 x 60.5, 56% at start
+     - 42,204
+     - +29.8
+     - 013
+   * - ``cmc_top``
+     - 467.9 x 239.8, 1.95:1
+     - 16,957
+     - +18.4
+     - 015
+
+The spine is 20 um rather than the 10 um of the first estimate. The fill bus is
+one broadcast from the writeback partition's north edge, so its wires to banks
+0 and 3 run east and west along the spine beside the drops of banks 1 and 2,
+about 450 wires at its busiest cut. With 20 um the global route of the top
+(run 015) finds no overflow in the ingress band, the spine or either corner
+region, 6 in the backing-store strip and 630 over the writeback partition,
+where the top has only M7. Those last two are still open. The outline is
+fixed at RTL freeze.
 
 
 Known limitations

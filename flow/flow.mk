@@ -32,7 +32,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	@LEVEL=$(1) OUT=build/$(1) $$(YOSYS) -c flow/synth.tcl > build/$(1)/1_synth.log 2>&1 || (tail -20 build/$(1)/1_synth.log; exit 1)
 	@grep -E " cells$$$$|Chip area" build/$(1)/1_synth.stat.rpt | head -1
 
-build/$(1)/2_floorplan.stamp: FORCE build/$(1)/1_synth.v $$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/plan/$(1).tcl flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
+build/$(1)/2_floorplan.stamp: FORCE build/$(1)/1_synth.v $$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/plan/$(1).tcl $$(wildcard flow/plan/$(1).outline.tcl) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 	@echo "flow: floorplan of $(1)"

@@ -12,3 +12,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 011,cmc_top,global route,33.9,0.0,4.2,165905,,72278,16966
 013,cmc_writeback,placement,29.8,0.0,-13.5,0,,7033,42204
 013,cmc_top,global route,34.9,0.0,4.2,127406,,72278,16959
+014,cmc_bank,placement,10.0,0.0,4.1,0,,7393,28869
+015,cmc_top,global route,18.4,0.0,4.1,109681,,72268,16957

@@ -8,9 +8,9 @@ set partitions {}
 
 # floorplan
 set utilization 0.56
-# A core 100.656 um wide (die 104.976) sets the top's row of four banks and three channels to
-# 444 um, which brings the top near 2:1 with the writeback partition under banks 1 and 2
-set core_width 100.656
+# A core 104.112 um wide (die 108.432) sets the top's row of four banks and three channels to
+# 458 um, which keeps the top near 2:1 with the 20 um spine
+set core_width 104.112
 set core_margin 2.16
 set macro_halo 2.16
 set min_layer M2

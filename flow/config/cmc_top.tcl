@@ -6,8 +6,7 @@ set macro_cells {}
 set blackboxes {rtl/cmc_bank.v rtl/cmc_writeback.v}
 set partitions {cmc_bank cmc_writeback}
 
-# floorplan: the planned outline, near 2:1, and the bands of top logic (heights in um)
-set planned_outline {350.0 190.0}
+# floorplan: the outline and the bands of top logic are in the plan
 set utilization 0.0
 set core_margin 2.16
 set macro_halo 2.16
@@ -15,12 +14,6 @@ set min_layer M2
 set max_layer M7
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
-
-set ingress_band 18.0
-set channel 8.0
-set spine_band 10.0
-set store_strip 10.0
-set side_band 5.0
 
 # Pins by edge: request and response port p above bank p, the backing store under the
 # writeback partition, APB and the rest on the west edge. Spans come from the plan.

@@ -1,5 +1,19 @@
 # Top outline from the partitions and the bands
 
+# Band heights in um. Every east-west top wire runs on M4 or M6 in a band, which gives about
+# 36 tracks per um, 70% of them usable (25 per um).
+set planned_outline {350.0 190.0}
+set ingress_band 18.0
+set channel 8.0
+set store_strip 10.0
+set side_band 5.0
+
+# Size the spine for its busiest cut, under the bus pins of bank 1 or 2. The broadcast fill bus
+# (298 wires) passes there on its way to bank 0 or 3, and the evict drops of that bank squeeze
+# from their 61 um slice on the writeback partition into the bank's 33 um of evict pins, which
+# adds about 150 wires. About 450 wires need 450 / 25 = 18 um, so the spine is 20 um.
+set spine_band 20.0
+
 # Banks stand in a row under the ingress band, with plain channels between them. The spine and
 # the writeback partition stand under the row, and the backing-store strip under the partition.
 set bank_master [[ord::get_db] findMaster cmc_bank]
@@ -10,7 +24,8 @@ set writeback_width [expr {[$writeback_master getWidth] / 1000.0}]
 set writeback_height [expr {[$writeback_master getHeight] / 1000.0}]
 set row_width [expr {4 * $bank_width + 3 * $channel}]
 set width [expr {max($row_width, $writeback_width + 2 * $channel) + 2 * $side_band}]
-set height [expr {$ingress_band + $bank_height + $spine_band + $writeback_height + $store_strip}]
+# Round the height up to whole rows, since the rows that rounding takes come out of the spine
+set height [expr {ceil(($ingress_band + $bank_height + $spine_band + $writeback_height + $store_strip) / 2.16) * 2.16}]
 lassign $planned_outline planned_width planned_height
 utl::info FLW 120 [format "Banks %.1f x %.1f um, writeback %.1f x %.1f um: the bands need %.1f x %.1f um, the plan gives %.1f x %.1f um." \
   $bank_width $bank_height $writeback_width $writeback_height $width $height $planned_width $planned_height]
