@@ -156,7 +156,7 @@ var
   park: array[0..PARK_SHARE-1] of evict_t;
   park_count: 0..PARK_SHARE;
 
--- Line helpers
+-- Line functions
 
 function pair_of(l: line_t): pair_t;
 begin
@@ -174,7 +174,7 @@ begin
   return 0;
 end;
 
--- Queue helpers
+-- Queue functions
 
 procedure push_evict(b: bank_t; m: evict_t);
 begin

@@ -144,7 +144,7 @@ var
   drained_way: way_t;
   drained_data: boolean;
 
--- Helpers
+-- Functions
 
 procedure finish_request(r: req_t);
 begin

@@ -431,7 +431,7 @@ module cmc_tb;
       fail($sformatf("apb_ready high in pclk edge %0d after APB reset release", pclk_edges_since_release));
   end
 
-  // test helpers on the clock
+  // test tasks on the clock
   task automatic tick(int n);
     repeat (n) @(negedge clk);
   endtask
