@@ -27,7 +27,7 @@ The design is at the trial netlist. The specification, the protocol models, the 
 | Top global route (DR-10, DR-11) | no overflow | 0 in the ingress band, spine and corner regions, 6 in the backing-store strip, 630 over the writeback partition | runs/015 | 4ea56b9 | open |
 | Setup and hold after the clock tree, routing, DRC, LVS, IR drop | the specification's limits | not run | | | open |
 
-Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage passed at both partitions, the two Murphi models pass (`make model`), and `signoff run --early` passes at every level. Every check that the sign-off command cannot pass yet stands in signoff/pending with its reason.
+Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level (`signoff run --only coverage` on commit 7d76a5e; not yet in CI), the two Murphi models pass (`make model`), and `signoff run --early` passes at every level. Every check that the sign-off command cannot pass yet stands in signoff/pending with its reason.
 
 Open, besides the table:
 - Gate-level runs of the synthesized netlists fail from an all-ones start; the first difference is a backing-store write before the synchronized reset has acted (runs/016).
