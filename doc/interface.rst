@@ -740,6 +740,14 @@ pin rises. Both clocks must run while either reset is asserted or released.
      - ``apb_ready`` low. The ``clk`` ports keep working, and every instance
        is disabled.
 
+The ``rst_n`` pin masks ``bs_req_valid`` directly, so no backing-store request
+leaves while the pin is low, at power-up included. A request that is waiting
+when the pin falls is withdrawn and never issued. The other ``clk`` ports
+follow the synchronized reset and are low from the fourth ``clk`` edge after
+the pin falls. Before that they can still show the state from before the
+reset, or an arbitrary state at power-up, and a request taken then gets no
+response.
+
 
 Both resets
 ~~~~~~~~~~~

@@ -573,6 +573,7 @@ module cmc_top (
   wire [5:0]   store_rsp_tag;
   wire [575:0] store_rsp_data;
   wire         store_rsp_credit;
+  wire         store_port_valid;
 
   cmc_top_store_request u_store_request (
     .clk        (clk),
@@ -584,13 +585,18 @@ module cmc_top (
     .in_tag     (store_req_tag),
     .in_data    (store_req_data),
     .in_credit  (store_req_credit),
-    .bs_valid   (bs_req_valid),
+    .bs_valid   (store_port_valid),
     .bs_ready   (bs_req_ready),
     .bs_write   (bs_req_write),
     .bs_addr    (bs_req_addr),
     .bs_tag     (bs_req_tag),
     .bs_data    (bs_req_data)
   );
+
+  // Hold bs_req_valid low while the rst_n pin is low. The port register is
+  // cleared only when the synchronized reset arrives three edges later, and
+  // until then a power-up state would go out as a backing-store write.
+  assign bs_req_valid = store_port_valid & rst_n;
 
   cmc_top_store_response u_store_response (
     .clk        (clk),

@@ -131,8 +131,8 @@ module cmc_bs_model (
       reset_cycles = reset_cycles + 1;
       first_read_after_reset = 1;
       stalled = 0;
-      if (reset_cycles > 4 && req_valid)
-        report_error("bs_req_valid high during core reset");
+      if (req_valid)
+        report_error($sformatf("bs_req_valid high in cycle %0d of core reset", reset_cycles));
       if (reset_cycles > 4 && rsp_ready)
         report_error("bs_rsp_ready high during core reset");
     end else begin

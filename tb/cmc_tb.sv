@@ -1132,6 +1132,7 @@ module cmc_tb;
   task automatic test_reset_in_clear();
     bit [31:0] status;
     bit started;
+    int waited;
     cmc_request first [$];
     setup_four(32);
     warm_up();
@@ -1150,6 +1151,17 @@ module cmc_tb;
     reg_read(REG_STATUS, status);
     if (!status[0])
       fail("clear not busy right after it started; the reset case is not reached");
+
+    // stall the backing store so that rst_n falls under a waiting request
+    u_bs.ready_percent = 0;
+    waited = 0;
+    while (bs_req_valid !== 1'b1 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bs_req_valid !== 1'b1)
+      fail("no backing-store request waiting before the core reset");
+    note("backing-store request waiting as the core reset asserts");
     core_reset_start();
     tick(20);
     first.push_back(make(0, OP_READ, 1, line_of(1, 0, 0), 2, 0));
