@@ -155,6 +155,8 @@ dict for {key members} $edges {
   set layer [lindex [expr {$horizontal ? $pin_layers_vertical : $pin_layers_horizontal}] 0]
   lassign [track_of $layer] origin pitch
   set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 1000.0}]
+  # Run each pin four widths along its own layer's direction, into the die
+  set pin_size [expr {$horizontal ? [list $width [expr {4 * $width}]] : [list [expr {4 * $width}] $width]}]
   lassign [free_span $edge] from to
   if {$span_from ne ""} {
     set from [expr {max($from, $span_from + $core_margin)}]
@@ -180,7 +182,7 @@ dict for {key members} $edges {
       top [list $position $die_height] bottom [list $position 0] \
       left [list 0 $position] right [list $die_width $position]] $edge]
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary -placed_status
+      -pin_size $pin_size -force_to_die_boundary -placed_status
     incr index
   }
   utl::info FLW 112 [format "%d pins on the %s edge (%s) between %.1f and %.1f um, %.3f um apart." \

@@ -7,12 +7,23 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM ?= offscreen
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_CELL_LEFS = $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+FLOW_CELL_GDS = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Inputs of each level's synthesis
 FLOW_RTL_cmc_bank := $(wildcard rtl/cmc_bank*.v) rtl/cmc_tag_ram.v rtl/cmc_data_ram.v rtl/cmc_clock_gate.v rtl/cmc_sync.v
 FLOW_RTL_cmc_writeback := $(wildcard rtl/cmc_writeback.v rtl/cmc_wb_*.v) rtl/cmc_park_ram.v rtl/cmc_clock_gate.v rtl/cmc_sync.v
 FLOW_RTL_cmc_top := $(wildcard rtl/cmc_top*.v) rtl/cmc_bank.v rtl/cmc_writeback.v rtl/cmc_clock_gate.v rtl/cmc_sync.v
 FLOW_COMMON := flow/config/common.tcl flow/load.tcl
+
+# Macro LEFs and GDS of each level
+FLOW_LEFS_cmc_bank := $(FLOW_PLATFORM)/lef/fakeram7_64x28.lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_LEFS_cmc_writeback := $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+FLOW_LEFS_cmc_top := build/cmc_bank/cmc_bank.lef build/cmc_writeback/cmc_writeback.lef
+FLOW_GDS_cmc_top := build/cmc_bank/6_final.gds build/cmc_writeback/6_final.gds
 
 # The top is placed on the partitions' abstracts
 FLOW_VIEWS_cmc_top := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p).ss.lib build/$(p)/$(p).ff.lib)
@@ -57,13 +68,66 @@ build/$(1)/4_place.odb: build/$(1)/4_place.stamp
 	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/place.tcl > build/$(1)/4_place.log 2>&1 || (grep -v STA-1212 build/$(1)/4_place.log | tail -20; exit 1)
 	@grep -E "^4_PLACE:" build/$(1)/4_place.log
 
+# Clock tree, shift hold, global and detailed route, fill and final views
+build/$(1)/5_1_cts.stamp: FORCE build/$(1)/4_place.odb flow/cts.tcl flow/scan.tcl flow/scan_restitch.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+	$$(flow_stamp)
+build/$(1)/5_1_cts.odb: build/$(1)/5_1_cts.stamp
+	@echo "flow: clock tree of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/cts.tcl > build/$(1)/5_1_cts.log 2>&1 || (grep -v STA-1212 build/$(1)/5_1_cts.log | tail -20; exit 1)
+	@grep -E "^5_(0_TREE|1_CTS):" build/$(1)/5_1_cts.log
+
+build/$(1)/5_2_shift.stamp: FORCE build/$(1)/5_1_cts.odb flow/shift_hold.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).shift.sdc
+	$$(flow_stamp)
+build/$(1)/5_2_shift.odb: build/$(1)/5_2_shift.stamp
+	@echo "flow: shift hold repair of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/shift_hold.tcl > build/$(1)/5_2_shift.log 2>&1 || (grep -v STA-1212 build/$(1)/5_2_shift.log | tail -20; exit 1)
+	@grep -E "^5_2_SHIFT" build/$(1)/5_2_shift.log
+
+build/$(1)/6_1_groute.stamp: FORCE build/$(1)/5_2_shift.odb flow/global_route.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+	$$(flow_stamp)
+build/$(1)/6_1_groute.odb: build/$(1)/6_1_groute.stamp
+	@echo "flow: global route of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/global_route.tcl > build/$(1)/6_1_groute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_1_groute.log | tail -20; exit 1)
+	@grep -E "^6_1_GROUTE" build/$(1)/6_1_groute.log
+
+build/$(1)/6_2_droute.stamp: FORCE build/$(1)/6_1_groute.odb flow/detail_route.tcl $$(FLOW_COMMON) flow/config/$(1).tcl
+	$$(flow_stamp)
+build/$(1)/6_2_droute.odb: build/$(1)/6_2_droute.stamp
+	@echo "flow: detailed route of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/detail_route.tcl > build/$(1)/6_2_droute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_2_droute.log | tail -20; exit 1)
+	@grep -E "DRT-0198|Number of violations" build/$(1)/6_2_droute.log | tail -2
+
+build/$(1)/6_final.stamp: FORCE build/$(1)/6_2_droute.odb flow/final.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+	$$(flow_stamp)
+build/$(1)/6_final.odb: build/$(1)/6_final.stamp
+	@echo "flow: fill and final views of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/final.tcl > build/$(1)/6_final.log 2>&1 || (grep -v STA-1212 build/$(1)/6_final.log | tail -20; exit 1)
+	@grep -E "^6_FINAL:" build/$(1)/6_final.log
+
+# Stream the layout with the cells' and partitions' GDS; the SRAMs have none
+build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(FLOW_GDS_$(1))
+	@echo "flow: GDS of $(1)"
+	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files $$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $$(FLOW_CELL_LEFS) $$(FLOW_LEFS_$(1)) > build/$(1)/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	  -rd in_files="$$(FLOW_CELL_GDS) $$(FLOW_GDS_$(1))" -rd seal_file="" -rd out_file=build/$(1)/6_final.gds \
+	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> build/$(1)/6_gds.log 2>&1 \
+	  || (tail -20 build/$(1)/6_gds.log; exit 1)
+	@grep -iE "error" build/$(1)/6_gds.log && exit 1 || true
+
 # Congestion estimate and picture of the placed level, outside the placement stage
 build/$(1)/4_congestion.png: build/$(1)/4_place.odb flow/congestion.tcl $$(FLOW_COMMON) flow/config/$(1).tcl $$(wildcard flow/plan/$(1).regions.tcl)
 	@echo "flow: congestion of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD) -no_init -no_splash -threads 8 -gui -exit flow/congestion.tcl > build/$(1)/4_congestion.log 2>&1 || (grep -v STA-1212 build/$(1)/4_congestion.log | tail -20; exit 1)
 	@grep -E "FLW-013|Total " build/$(1)/4_congestion.log
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) congestion-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) congestion-$(1) check-$(1) cts-$(1) groute-$(1) droute-$(1) final-$(1) gds-$(1)
+cts-$(1): build/$(1)/5_1_cts.odb
+groute-$(1): build/$(1)/6_1_groute.odb
+droute-$(1): build/$(1)/6_2_droute.odb
+final-$(1): build/$(1)/6_final.odb
+gds-$(1): build/$(1)/6_final.gds
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
@@ -81,7 +145,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Abstracts of a placed partition: LEF, and Liberty written one corner a session (the top's
 # sign-off also times the typical corner)
 define flow_abstract
-build/$(1)/$(1).lef: build/$(1)/4_place.odb flow/abstract.tcl
+build/$(1)/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl
 	@echo "flow: abstract of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ss $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ss.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ss.log | tail -20; exit 1)
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ff $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ff.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ff.log | tail -20; exit 1)

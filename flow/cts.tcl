@@ -1,0 +1,103 @@
+# Clock tree and timing repair
+
+source flow/load.tcl
+source flow/config/backend.tcl
+source flow/scan.tcl
+source flow/scan_restitch.tcl
+read_stage $out/4_place.odb
+read_constraints func
+set_dont_use $place_dont_use
+set block [ord::get_db_block]
+
+# Take the SRAMs' clock pins off the net while the tree is built. The builder would put them
+# on a macro tree of their own, clocked well ahead of the registers that feed them.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $macro_cells [[$inst getMaster] getName]] < 0} continue
+  foreach pin [$inst getITerms] {
+    if {![$pin isClocked] || [$pin getNet] eq "NULL"} continue
+    lappend macro_clocks $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# Build the tree on the register sinks
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# Hang each SRAM clock pin on the nearest leaf net of its own clock, so that it sees the
+# registers' insertion delay
+proc clock_leaves {root_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [$block findNet $root_name]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+        foreach output [[$term getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } else {
+        incr registers
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return NULL
+}
+foreach {pin root_name} $macro_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach net [clock_leaves $root_name] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { utl::error FLW 140 "No clock leaf of $root_name for [[$pin getInst] getName]." }
+  $pin connect $best
+  utl::info FLW 141 [format "Clock of %s hangs on %s, %.1f um from its driver." \
+    [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+repair_clock_nets
+
+# Restitch the chains by leaf clock net
+scan_restitch $scan_chains
+
+# Read the constraints again with the tree built, so that the port budgets count from the
+# registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_stage 5_0_tree
+
+# Repair setup first, then hold at the fast corner
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_1_cts
+report_skew $out/5_1_cts.timing.rpt
+global_connect
+write_db $out/5_1_cts.odb

@@ -1,0 +1,25 @@
+# Fill, final views and extracted timing
+
+source flow/load.tcl
+source flow/config/backend.tcl
+read_stage $out/6_2_droute.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# Fill the rows and tie the new cells to the grid
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Write the views before extraction, which drops the router's patches
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_verilog -include_pwr_gnd $out/6_final.pwr.v
+
+# Time on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+report_stage 6_final
+report_skew $out/6_final.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/6_final.timing.rpt
