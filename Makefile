@@ -18,9 +18,15 @@ help:
 	@echo "make bench           every testbench run on the RTL (Verilator), in build/bench"
 	@echo "make model           the two Murphi models (outside CI)"
 	@echo "make place-LEVEL     synthesis, floorplan, power grid and placement of one level"
+	@echo "make gds-LEVEL       the same through clock tree, routing and fill to GDS"
+	@echo "make signoff         every level to GDS and through signoff run, then the own checks and"
+	@echo "                     the flat timing (outside CI)"
 
 -include flow/flow.mk
 -include model/Makefile.inc
+include flow/checks_own.mk
+include flow/flat_timing.mk
+include flow/checks_sim.mk
 
 .PHONY: help lint bench ci ci-signoff ci-early $(CI_SIGNOFF) $(CI_EARLY)
 
@@ -48,8 +54,8 @@ bench: $(BENCH_DIR)/obj/Vcmc_tb
 # Sign-off groups that CI runs at every landing, one level a target so that make -j runs them together
 CI_SIGNOFF := $(addprefix ci-signoff-,$(LEVELS))
 $(CI_SIGNOFF): ci-signoff-%:
-	@echo "ci: signoff lock, design, bench and mutants of $*"
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff_ci/$* > build/signoff_ci.$*.log 2>&1; \
+	@echo "ci: signoff lock, design, bench, coverage and mutants of $*"
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/$* > build/signoff_ci.$*.log 2>&1; \
 	  status=$$?; cat build/signoff_ci.$*.log; exit $$status
 
 ci-signoff: $(CI_SIGNOFF)
@@ -68,3 +74,19 @@ ci-early: $(CI_EARLY)
 
 ci: lint ci-signoff ci-flow ci-early
 	@echo "ci: every step passed"
+
+# Full sign-off: every level to GDS, the partitions first since the top reads their views and
+# their runs, then the project's own checks and the flat timing (outside CI)
+SIGNOFF_DIR := build/signoff
+signoff-cmc_bank: build/cmc_bank/6_final.gds
+signoff-cmc_writeback: build/cmc_writeback/6_final.gds
+signoff-cmc_top: build/cmc_top/6_final.gds signoff-cmc_bank signoff-cmc_writeback
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@echo "signoff: every check of $*"
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -3 $(SIGNOFF_DIR)/$*.log; exit $$status
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: signoff-cmc_top
+	$(MAKE) own-checks check-sims flat-timing

@@ -4,6 +4,12 @@ set level $::env(LEVEL)
 set db_file $::env(DB)
 source flow/config/common.tcl
 source flow/config/$level.tcl
+
+# Hand a level that holds partitions to the top's own rules
+if {[llength $partitions]} {
+  source scripts/check_top_floorplan.tcl
+}
+
 puts "check_floorplan: $level, reading $db_file"
 read_db $db_file
 set block [ord::get_db_block]
@@ -22,7 +28,7 @@ proc microns {dbu} {
   return [expr {$dbu / 1000.0}]
 }
 
-# Utilization at sizing and as placed
+# Utilization at sizing and as placed, against the specification's start of 56%
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed_area 0.0
@@ -39,11 +45,14 @@ if {$sized eq "NULL" || $macro_area eq "NULL"} {
   fail "the database has no sizing record from the floorplan stage"
 } else {
   set start [expr {100 * ([$sized getValue] + [$macro_area getValue]) / $core_area}]
-  set planned [expr {100 * $utilization}]
+  set planned 56.0
+  if {abs(100 * $utilization - $planned) > 0.01} {
+    fail [format "the flow sizes the core for %.0f%%, the specification's start is %.0f%%" [expr {100 * $utilization}] $planned]
+  }
   if {abs($start - $planned) > 1.5} {
-    fail [format "starting utilization %.1f%% is not the planned %.0f%%" $start $planned]
+    fail [format "starting utilization %.1f%% is not the specification's %.0f%%" $start $planned]
   } else {
-    pass [format "starting utilization %.1f%% (planned %.0f%%)" $start $planned]
+    pass [format "starting utilization %.1f%% (the specification's %.0f%%)" $start $planned]
   }
 }
 set now [expr {100 * $placed_area / $core_area}]

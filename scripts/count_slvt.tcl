@@ -20,7 +20,7 @@ if {$total == 0} {
 set share [expr {100.0 * $slvt / $total}]
 puts [format "count_slvt: %d of %d cells are SLVT (%.1f%%, limit %.0f%%)" $slvt $total $share $limit]
 if {$share > $limit} {
-  puts "count_slvt: FAIL"
+  puts [format "count_slvt: FAIL, %.1f%% of cells are SLVT, above the specification's %.0f%%" $share $limit]
   exit 1
 }
 puts "count_slvt: PASS"

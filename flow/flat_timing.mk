@@ -1,0 +1,71 @@
+# Flat timing of the top over the partitions' netlists
+
+FLAT_STA ?= sta
+FLAT_RUN = $(FLAT_STA) -no_init -no_splash -exit
+FLAT_OUT ?= build/flat_timing
+FLAT_SIGNOFF ?= build/signoff
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_NO_PARASITICS ?= 0
+FLAT_IDEAL_CLOCKS ?= 0
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLAT_OUT FLAT_NO_PARASITICS FLAT_IDEAL_CLOCKS
+export FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/cmc_top/layout/final.v
+export FLAT_BANK_NETLIST ?= $(FLAT_SIGNOFF)/cmc_bank/layout/final.v
+export FLAT_WRITEBACK_NETLIST ?= $(FLAT_SIGNOFF)/cmc_writeback/layout/final.v
+
+# The script puts the corner (SS or FF) in place of {corner}
+export FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/cmc_top/parasitics/{corner}.spef
+export FLAT_BANK_SPEF ?= $(FLAT_SIGNOFF)/cmc_bank/parasitics/{corner}.spef
+export FLAT_WRITEBACK_SPEF ?= $(FLAT_SIGNOFF)/cmc_writeback/parasitics/{corner}.spef
+
+FLAT_NETLISTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_WRITEBACK_NETLIST)
+FLAT_SPEFS = $(if $(filter 1,$(FLAT_NO_PARASITICS)),,$(subst {corner},$(1),$(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_WRITEBACK_SPEF)))
+FLAT_SCRIPTS := scripts/flat_timing.tcl flow/config/common.tcl flow/config/cmc_bank.tcl flow/config/cmc_writeback.tcl
+
+# One session for each mode and corner. Old reports are removed first, so that a failed
+# session never leaves a stale one behind, and every section must hold figures.
+define flat_session
+$(FLAT_OUT)/$(1)/$(2)/summary.txt: $(FLAT_NETLISTS) $(call FLAT_SPEFS,$(2)) flow/sdc/cmc_top.$(1).sdc $(FLAT_SCRIPTS) FORCE
+	@rm -rf $(FLAT_OUT)/$(1)/$(2)
+	@mkdir -p $(FLAT_OUT)/$(1)/$(2)
+	@echo "flat-timing: $(1) mode at $(2)"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)/$(2)/flat_timing.log 2>&1 || \
+	  (grep -v "Warning 1212" $(FLAT_OUT)/$(1)/$(2)/flat_timing.log | tail -20; rm -f $$@; exit 1)
+	@cd $(FLAT_OUT)/$(1)/$(2) && \
+	  grep -Eq "^setup worst slack -?[0-9.]+ ps" summary.txt && \
+	  grep -Eq "^hold worst slack -?[0-9.]+ ps" summary.txt && \
+	  grep -Eq "^setup total negative slack -?[0-9.]+ ps" summary.txt && \
+	  test `grep -Ec "^boundary u_(bank[0-3]|writeback) +(input|output) +setup (-?[0-9.]+|none) ps" summary.txt` -eq 10 && \
+	  test `grep -c "^clk mean arrival" summary.txt` -eq 6 && \
+	  grep -q "slack" setup_paths.rpt && grep -q "slack" hold_paths.rpt && \
+	  test `grep -c "^===" boundary.rpt` -eq 20 && \
+	  test `grep -Ec "^u_bank[0-3],.*,-?[0-9.]+,(-?[0-9.]+|none)$$$$" ports.csv` -gt 0 || \
+	  (echo "flat-timing: a report section of $(1) $(2) is empty or unreadable"; rm -f summary.txt; exit 1)
+	@grep -E "^(parasitics|setup worst|hold worst)" $$@ | sed "s/^/flat-timing: $(1) $(2) /"
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+# Budget record of each mode, from the bank's own constraints
+define flat_budget
+$(FLAT_OUT)/$(1)/budget.csv: $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(1)/$(corner)/summary.txt) flow/sdc/cmc_bank.$(1).sdc scripts/budget_record.tcl
+	@rm -f $$@
+	@FLAT_MODE=$(1) FLAT_CORNERS="$(FLAT_CORNERS)" $(FLAT_RUN) scripts/budget_record.tcl > $(FLAT_OUT)/$(1)/budget_record.log 2>&1 || \
+	  (grep -v "Warning 1212" $(FLAT_OUT)/$(1)/budget_record.log | tail -20; rm -f $$@; exit 1)
+	@test `grep -c "^[a-z_]*,\(input\|output\)," $$@` -gt 0 || (echo "flat-timing: $$@ has no port rows"; rm -f $$@; exit 1)
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_budget,$(mode))))
+
+# Join the modes into one record and one summary
+$(FLAT_OUT)/budget.csv: $(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(mode)/budget.csv)
+	@awk 'FNR > 1 || NR == 1' $^ > $@
+	@for session in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner))); do \
+	  echo "== $$session"; cat $(FLAT_OUT)/$$session/summary.txt; done > $(FLAT_OUT)/summary.txt
+	@for mode in $(FLAT_MODES); do echo "== budget, $$mode"; cat $(FLAT_OUT)/$$mode/budget.txt; done >> $(FLAT_OUT)/summary.txt
+	@cat $(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(mode)/budget.txt)
+	@echo "flat-timing: wrote $@ and $(FLAT_OUT)/summary.txt"
+
+.PHONY: flat-timing FORCE
+flat-timing: $(FLAT_OUT)/budget.csv
+FORCE:
