@@ -532,7 +532,9 @@ the test enable on ``scan_en``. They gate the wide registers: the fill-buffer
 lines, the write buffer, the evict data and the backing-store data registers.
 
 Every flop is a scan flop. Chains stay inside one partition and one clock
-domain, are stitched by placement and are balanced within a partition. The
+domain and are balanced within a partition. They are stitched by placement
+first, and stitched again once the clock tree is built, so that neighbours on
+a chain share a leaf clock net and their shift paths need no hold buffer. The
 scan ports are declared in the partitions' RTL, where ``scan_out`` is tied
 low and ``scan_in`` unused, and the chains are inserted by the flow.
 

@@ -6,8 +6,13 @@ read_stage $out/6_2_droute.odb
 set ::clock_tree_built 1
 read_constraints func
 
-# Fill the rows and tie the new cells to the grid
-filler_placement $fill_cells
+# Fill the rows and tie the new cells to the grid. The placer fills beside SLVT cells with
+# SLVT fillers, so both flavours are offered.
+set fill_masters {}
+foreach cell $fill_cells {
+  lappend fill_masters $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 

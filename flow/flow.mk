@@ -116,18 +116,24 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(FLOW_GDS_$(1))
 	  || (tail -20 build/$(1)/6_gds.log; exit 1)
 	@grep -iE "error" build/$(1)/6_gds.log && exit 1 || true
 
+# Picture of the routed level
+build/$(1)/6_final.png: build/$(1)/6_final.odb flow/picture.tcl
+	@echo "flow: picture of $(1)"
+	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD) -no_init -no_splash -threads 8 -gui -exit flow/picture.tcl > build/$(1)/6_picture.log 2>&1 || (grep -v STA-1212 build/$(1)/6_picture.log | tail -20; exit 1)
+
 # Congestion estimate and picture of the placed level, outside the placement stage
 build/$(1)/4_congestion.png: build/$(1)/4_place.odb flow/congestion.tcl $$(FLOW_COMMON) flow/config/$(1).tcl $$(wildcard flow/plan/$(1).regions.tcl)
 	@echo "flow: congestion of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD) -no_init -no_splash -threads 8 -gui -exit flow/congestion.tcl > build/$(1)/4_congestion.log 2>&1 || (grep -v STA-1212 build/$(1)/4_congestion.log | tail -20; exit 1)
 	@grep -E "FLW-013|Total " build/$(1)/4_congestion.log
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) congestion-$(1) check-$(1) cts-$(1) groute-$(1) droute-$(1) final-$(1) gds-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) congestion-$(1) check-$(1) cts-$(1) groute-$(1) droute-$(1) final-$(1) gds-$(1) picture-$(1)
 cts-$(1): build/$(1)/5_1_cts.odb
 groute-$(1): build/$(1)/6_1_groute.odb
 droute-$(1): build/$(1)/6_2_droute.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
+picture-$(1): build/$(1)/6_final.png
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
