@@ -89,4 +89,4 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff: signoff-cmc_top
-	$(MAKE) own-checks check-sims flat-timing
+	$(MAKE) bench own-checks check-sims flat-timing

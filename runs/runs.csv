@@ -14,3 +14,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013,cmc_top,global route,34.9,0.0,4.2,127406,,72278,16959
 014,cmc_bank,placement,10.0,0.0,4.1,0,,7393,28869
 015,cmc_top,global route,18.4,0.0,4.1,109681,,72268,16957
+018,cmc_bank,clock tree,10.4,0.0,9.8,,,,
+018,cmc_writeback,clock tree,0.3,0.0,9.9,,,,
+019,cmc_bank,GDS,2.8,0.0,6.4,0,0,7650,31726
+020,cmc_writeback,global route,-38.4,-2945.7,-0.5,47,,,
+021,cmc_top,clock tree,-932.5,-4344.1,-155.3,,,,

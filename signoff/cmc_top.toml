@@ -38,3 +38,10 @@ sdc = ["flow/sdc/cmc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/cmc_top.shift.sdc"]
+
+# scan chains are stitched after synthesis, and again after the clock tree
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains by placement and by leaf clock net"
