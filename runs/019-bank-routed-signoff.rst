@@ -48,12 +48,13 @@ pass and was stopped, so the stage is not in the flow.
 The IR drop peaks at the west tag SRAMs, at the top corner of the core, fed only over the 24
 M6 pin shapes of each supply.
 
-The rtl check compares the final netlist with the RTL. It could not pair 331 registers by name
-(among them the compare stages' ``inst`` and ``line`` copies), and three registers that it did
-pair (``inst_entry[1]``, ``inst_entry[2]`` and ``inst_fail_status[0]``) have different next
-states in its proof. Synthesis removed or merged four registers of the RTL (``inst_entry[0]``,
-``inst_fail_status[3]``, ``s3_entry[2]`` and ``s4_entry[2]``), whose fan-out the check then
-treats as free. The cause was not settled in this run. The equiv check passes on the same
+The rtl check compares the final netlist with the RTL. It could not pair 331 registers, among them the 256
+bits of ``work_line`` behind the work clock gate, 36 stage-3 registers, the first compare unit's
+``line`` and ``inst``, and the fill buffer's ``ready`` and ``active`` flags. Three registers
+that it did pair (``inst_entry[1]``, ``inst_entry[2]`` and ``inst_fail_status[0]``) have
+different next states in its proof, and 8 are undecided. Four registers of the RTL have no
+partner in the netlist (``inst_entry[0]``, ``inst_fail_status[3]``, ``s3_entry[2]`` and
+``s4_entry[2]``). The cause was not settled in this run. The equiv check passes on the same
 netlist, and the testbench passes on it from four starts.
 
 The flow's own extraction after fill read hold at -33.2 ps at FF, where sign-off reads +6.4 ps.
