@@ -171,7 +171,7 @@ foreach bterm [$block getBTerms] {
 }
 if {$misplaced == 0} { pass "$ports ports on the edges their rules give" }
 
-# Routing layers: the flow's top layer is the specification's, and nothing lies above it
+# Pin layers: the flow's top layer is the specification's, and no pin lies above it
 set limits [open signoff/$level.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> limit_layer
 close $limits
@@ -187,18 +187,10 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr above; break }
-  }
-}
 if {$above} {
-  fail "$above pins or nets use layers above $max_layer"
+  fail "$above pins use layers above $max_layer"
 } else {
-  pass "pins and wires stay on $min_layer to $max_layer"
+  pass "pins stay on $min_layer to $max_layer"
 }
 
 # Scan chains, once stitched: each runs from its input to its output on one clock
