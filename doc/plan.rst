@@ -716,6 +716,28 @@ its south edge, toward the spine, where they use 37% of the 1,670 M5 tracks
 over the 80 um and can cross the data macros on M5 and M6.
 
 
+Clock tree and routing
+----------------------
+
+Each level gets its clock tree from BUFx12 cells, with clock wires estimated
+on M5. The SRAMs' clock pins are taken off the clock net while the tree is
+built and are then hung on the nearest leaf of the register tree, so that an
+SRAM is clocked with the registers that feed it rather than on a tree of its
+own. The scan chains are then stitched again by leaf clock net, setup and hold
+are repaired in functional mode, and hold is repaired once more with the shift
+constraints.
+
+Global routing keeps back a quarter of each layer for detailed routing. The
+writeback partition keeps back 15%, because each of its 60 um side edges takes
+about 330 pins. Fill cells go in after detailed routing, SLVT fillers beside
+SLVT cells, and the GDS is streamed with the cells' layouts. The SRAMs have no
+layout and stay as their abstracts.
+
+Note that the clock nets extract at about half of the delay that the placement
+estimate gives them, so hold measured by the flow before routing is
+pessimistic.
+
+
 Power grid
 ----------
 
@@ -728,9 +750,10 @@ bump.
 
 The specification allows 3% per rail. Because the drops of the two levels
 add, it is shared out as 2.4% for the top and 0.6% for each partition, about
-15.1 mV and 3.8 mV at 0.63 V. Macros are taken at 3 mW for each data macro and
-0.5 mW for each smaller one, so a bank's macros draw 8 mW, the park buffer
-0.5 mW, and all 25 macros 32.5 mW. The cell power comes from the activity of
+15.1 mV and 3.8 mV at 0.63 V. Macros were taken at 3 mW for each data macro and
+0.5 mW for each smaller one, so a bank's macros would draw 8 mW. At the
+workload the SRAMs' Liberty gives a bank's macros 26.0 mW, and the bank's drop
+is then 1.2% (runs/019). The cell power comes from the activity of
 the ``workload`` run.
 
 

@@ -6,8 +6,12 @@ read_constraints func
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 
-# Fix slew, capacitance and fanout first, then setup at the slow corner
+# Fix slew, capacitance and fanout first, then setup at the slow corner. Case analysis holds
+# scan_en in every mode, and repair skips a net that it holds, so it is lifted here to give the
+# enable its buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 
 # Legalize with one site of padding, then let the placer trade mirrored cells for wire

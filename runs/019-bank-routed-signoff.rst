@@ -46,7 +46,8 @@ and 913 hold buffers) was tried, but its detailed route reported 434,235 markers
 pass and was stopped, so the stage is not in the flow.
 
 The IR drop peaks at the west tag SRAMs, at the top corner of the core, fed only over the 24
-M6 pin shapes of each supply.
+M6 pin shapes of each supply. The SRAMs' Liberty gives them 26.0 mW at the workload, where the
+plan's share of 0.6% for a partition was worked out for 8 mW.
 
 The rtl check compares the final netlist with the RTL. It could not pair 331 registers, among them the 256
 bits of ``work_line`` behind the work clock gate, 36 stage-3 registers, the first compare unit's
