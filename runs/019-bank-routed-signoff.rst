@@ -55,8 +55,14 @@ bits of ``work_line`` behind the work clock gate, 36 stage-3 registers, the firs
 that it did pair (``inst_entry[1]``, ``inst_entry[2]`` and ``inst_fail_status[0]``) have
 different next states in its proof, and 8 are undecided. Four registers of the RTL have no
 partner in the netlist (``inst_entry[0]``, ``inst_fail_status[3]``, ``s3_entry[2]`` and
-``s4_entry[2]``). The cause was not settled in this run. The equiv check passes on the same
-netlist, and the testbench passes on it from four starts.
+``s4_entry[2]``). Part of the cause is plain in the RTL. A register that only holds its value or loads one
+constant is replaced by that constant in synthesis, which takes its start as undefined:
+``inst_fail_status`` always loads 0x9 or 0xB, so its bits 0 and 3 are always 1 once loaded,
+and ``inst_entry``, ``s3_entry`` and ``s4_entry`` carry a top bit that four fill-buffer entries
+never set. From a start state where such a bit holds the other value, the RTL differs. Keeping
+these flops in synthesis (Yosys's ``-keepdc``) is the candidate fix. Why the 331 registers go
+unpaired was not settled in this run. The equiv check passes on the same netlist, and the
+testbench passes on it from four starts.
 
 The flow's own extraction after fill read hold at -33.2 ps at FF, where sign-off reads +6.4 ps.
 The clock nets extract at about half of the delay that the placement estimate gives them.
