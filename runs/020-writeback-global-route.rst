@@ -1,0 +1,43 @@
+Run 020: writeback global route
+================================
+
+Commit 902f29d, ``make gds-cmc_writeback``, rebuilt from the floorplan after the side-edge pins
+were redrawn along M4 (run 018).
+
+The rebuilt partition placed at +34.5 ps, and the restitched chains (4,892 flops each, on 440 and
+463 leaf clock nets) left 5,702 hold endpoints after the tree. Repair inserted 7,129 hold buffers
+and reached +0.9 ps setup and +10.0 ps hold. Shift mode needed 2 more.
+
+The first global route, with a quarter of each layer kept back, stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    Total          1632448        827996           50.72%            16 /  8 / 776
+
+The markers read from its report lay 7 to 10 um from the west edge, which takes bank 0's evict
+slice (about 315 pins) and the port buffers behind it, and each overflowed by one to three
+tracks. The route now keeps back 15% for this level only, and finishes with its overflow
+reported instead of stopping. With 15% the router needed all 100 of its extra iterations and
+still left 47 overflows, in 35 cells that all lie within 10 um of the west edge::
+
+    Total          1820671        797580           43.81%             6 /  2 / 47
+    6_1_GROUTE_BEFORE: setup WNS -38.4 ps, TNS -2945.7 ps, hold WNS -0.5 ps
+
+The incremental route after the first slew repair (two buffers) then ran for over half an hour
+on one thread, and the run had not reached detailed routing when this record was written. The
+partition has no GDS and no sign-off run yet.
+
+The cause lies in the pin plan. The west edge takes bank 0's slice and also the configuration,
+clock, reset and scan pins, all on M4 in 60 um, and the east edge, which takes only bank 3's
+slice, routes clean. Moving the configuration and scan pins off the west edge, or spreading the
+side slices over M4 and M6, are the candidates for the next run.
+
+==================================  ==============  ==============
+Figure                              Run 013         This run
+==================================  ==============  ==============
+Setup WNS, placed (ps)              +29.8           +34.5
+Setup, hold after the tree (ps)                     +0.9, +10.0
+Hold buffers after the tree                         7,129
+Global route overflow, 25% back                     776
+Global route overflow, 15% back                     47
+Setup WNS at global route (ps)                      -38.4
+==================================  ==============  ==============
