@@ -22,14 +22,22 @@ still left 47 overflows, in 35 cells that all lie within 10 um of the west edge:
     Total          1820671        797580           43.81%             6 /  2 / 47
     6_1_GROUTE_BEFORE: setup WNS -38.4 ps, TNS -2945.7 ps, hold WNS -0.5 ps
 
-The incremental route after the first slew repair (two buffers) then ran for over half an hour
-on one thread, and the run had not reached detailed routing when this record was written. The
-partition has no GDS and no sign-off run yet.
+The incremental route after the first slew repair (two buffers) ran for 50 minutes on one
+thread and then stopped the run::
 
-The cause lies in the pin plan. The west edge takes bank 0's slice and also the configuration,
-clock, reset and scan pins, all on M4 in 60 um, and the east edge, which takes only bank 3's
-slice, routes clean. Moving the configuration and scan pins off the west edge, or spreading the
-side slices over M4 and M6, are the candidates for the next run.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The partition has no GDS and no sign-off run yet.
+
+All 35 overflowing cells lie between 2 and 9 um from the west edge and between 1 and 21 um from
+the south edge, directly below the park buffer, which stands in the north-west corner from
+30.2 to 58.2 um. The west edge takes bank 0's evict slice (about 315 pins on M4 over the whole
+60 um) and the configuration, clock, reset and scan pins. The wires of the pins beside the park
+buffer, which blocks M1 to M4, crowd into the strip below it, while the east edge, with bank 3's
+slice and no macro, routes clean. The park buffer was put in that corner because in the middle
+of the core it blocked the east-west traffic between the slots (run 008). The next run must
+give the west pins room: a place for the park buffer away from both side edges, or the west
+slice held below it and spread over M4 and M6.
 
 ==================================  ==============  ==============
 Figure                              Run 013         This run
