@@ -17,5 +17,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018,cmc_bank,clock tree,10.4,0.0,9.8,,,,
 018,cmc_writeback,clock tree,0.3,0.0,9.9,,,,
 019,cmc_bank,GDS,2.8,0.0,6.4,0,0,7650,31726
-020,cmc_writeback,global route,-38.4,-2945.7,-0.5,47,,,
+020,cmc_writeback,global route (stopped),-38.4,-2945.7,-0.5,47,,,
 021,cmc_top,clock tree,-932.5,-4344.1,-155.3,,,,
+022,cmc_bank,global route,10.4,0.0,10.1,0,,,

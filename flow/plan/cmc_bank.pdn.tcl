@@ -1,10 +1,11 @@
 # Bank power grid
 
-# Rails on M1 and M2, straps on M5 and M6, supply pins on M6 for the top's M7 straps
+# Rails on M1 and M2, straps on M5 and M6, supply pins on M6 for the top's M7 straps. The M5
+# straps stand 2.7 um apart, so that each tag SRAM gets twice the M4 to M5 vias that 5.4 um gave.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
