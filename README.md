@@ -8,7 +8,7 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 ## Status
 
-The design is at its first full pass. The RTL is frozen (see below). The bank partition is routed to GDS and has been through a full `signoff run` in both modes: every check passes but the scan enable's slew and the IR drop at its tag SRAMs, which stand in signoff/pending. The writeback partition is in routing, and the top waits for the writeback's routed views, because its clock tree is balanced to the insertion delays that those views state (runs/021). No level is signed off yet.
+The design is at its first full pass. The RTL is frozen (see below). The bank partition is routed to GDS and has been through a full `signoff run` in both modes (runs/019): every check passes but the scan enable's slew, the IR drop at its tag SRAMs and the rtl check, which stand in signoff/pending. The flow has since been changed for the first two, and the bank's rerun routes globally with no overflow (runs/022). The writeback partition stopped at global routing, where its west edge overflows below the park buffer (runs/020), and the top waits for the writeback's routed views, because its clock tree is balanced to the insertion delays that those views state (runs/021). No level is signed off yet.
 
 | Target (the specification's) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -20,9 +20,10 @@ The design is at its first full pass. The RTL is frozen (see below). The bank pa
 | Top's own cells (planned 12,000) | 24,000 | 16,010 synthesized | runs/021 | 9508dd6 | over plan, under the limit |
 | Bank setup and hold, routed, every mode and corner | no negative slack | met (signoff `slack`, 36 of 36 items) | runs/019 | 902f29d | met |
 | Bank routing, DRC, LVS, antenna | no violation | 0 router markers after 5 iterations; drc, lvs, routing and antenna pass | runs/019 | 902f29d | met |
-| Bank IR drop | at most 0.6% | 1.21% on VDD, 1.23% on VSS, at tag SRAM `g_tag[0]` | runs/019 | 902f29d | open |
-| Bank slew | Liberty's limits | 5,146 scan enable pins over, up to 136 ns | runs/019 | 902f29d | open |
-| Writeback setup and hold | no negative slack | +0.9 ps and +10.0 ps after the clock tree, with placement estimates | runs/018, 020 | 902f29d | routing |
+| Bank IR drop | at most 0.6% | 1.21% on VDD, 1.23% on VSS, at tag SRAM `g_tag[0]` | runs/019 | 902f29d | open; M5 straps doubled in runs/022, not yet measured |
+| Bank slew | Liberty's limits | 5,146 scan enable pins over, up to 136 ns | runs/019 | 902f29d | open; scan enable buffered (221 cells) in runs/022, not yet measured |
+| Writeback setup and hold | no negative slack | +0.9 ps and +10.0 ps after the clock tree, with placement estimates | runs/020 | 902f29d | open |
+| Writeback global route | no overflow | 47 overflows below the park buffer, with 15% of each layer kept back; the route then stopped (GRT-0232) | runs/020 | 902f29d | open |
 | SLVT share | at most 32% of cells | 0.1% bank, 0% writeback and top | runs/013 to 015, own check | 4ea56b9 | met |
 | Partition utilization at start | 56% | 56.4% bank, 56.1% writeback | own check on the placed partitions | 4ea56b9 | met |
 | Top outline | about 2:1 | 472.2 x 244.1 um die, 1.93:1 (plan 350 x 190 um) | runs/021 | 9508dd6 | met, fixed by the freeze |
@@ -37,11 +38,11 @@ The RTL is frozen at commit 9508dd6, the last commit that changed rtl/. The free
 Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level and runs in CI, the two Murphi models pass (`make model`), gate-level runs pass from three random starts and from all ones on the synthesized netlists of every level (after the `bs_req_valid` mask of commit 9508dd6) and on the bank's final netlist (runs/019), and the four-state reset simulation passes at every level (`make xprop`).
 
 Open, besides the table:
-- The scan enable has no buffer tree: repair skips a port that case analysis holds. The fix is to repair it with the case analysis lifted, in the placement stage.
-- The bank's tag SRAMs see 1.2% of IR drop against 0.6%: the grid is fed over its M6 pins only.
-- The routed hold repair (an ECO stage on the routed database) stopped: its detailed route reported 434,235 markers in its first pass and was stopped. The bank needs none, since signoff finds no hold miss.
-- The writeback's side edges take about 330 pins each in 60 um, and its global route needed 15% of each layer kept back instead of 25% (runs/020).
+- The writeback's west edge takes bank 0's evict slice and the configuration and scan pins beside the park buffer, whose wires crowd below it (runs/020). The park buffer or the west pins must move.
 - The top's clock tree must be built on the routed writeback views, and its backing-store strip needs room for hold buffers (runs/021).
+- The rtl check of the bank leaves 331 registers unpaired and 3 with other next states. Synthesis replaces flops that only hold or load one constant by that constant; keeping them is the candidate fix (runs/019).
+- A routed hold repair stage (an ECO on the routed database) was tried and dropped, because its detailed route reported 434,235 markers in its first pass. The bank needs none, since sign-off finds no hold miss.
+- The flat timing, the budget record and the flat clock tree check need every level's final netlist and parasitics, and have run only on placed stand-ins. `make signoff` has not yet run end to end.
 - A second core reset before the first fence read has returned can take the old fence response for the new one (doc/plan.rst, Known limitations).
 - Mutants that survive within the bars, each still owed a better test (runs/016).
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
