@@ -15,7 +15,7 @@ report_stage 5_0_tree
 # Repair setup first, then hold at the fast corner
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 30
+repair_hold $hold_margin_ps 30 -setup_margin 0
 detailed_placement
 check_placement -verbose
 

@@ -8,7 +8,7 @@ read_constraints func
 # Route on the same layers as the global route
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 detailed_route -output_drc $out/6_2_droute.drc.rpt -output_maze $out/6_2_droute.maze.log \
-  -verbose 1
+  -droute_end_iter $route_passes -verbose 1
 check_antennas -report_file $out/6_2_droute.antenna.rpt
 if {![design_is_routed]} {
   utl::error FLW 150 "Detailed routing left nets unrouted."

@@ -26,7 +26,7 @@ global_route -end_incremental -congestion_report_file $out/6_1_groute.repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 10
+repair_hold $hold_margin_ps 10 -setup_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_1_groute.repair.rpt

@@ -68,3 +68,11 @@ proc report_stage {stage} {
   report_design_area >> $file
   puts "[string toupper $stage]: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
+
+# Repair hold with the delay cells allowed, and bar them again for the stages that follow
+proc repair_hold {margin percent args} {
+  global hold_cells place_dont_use
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $percent {*}$args
+  set_dont_use $place_dont_use
+}

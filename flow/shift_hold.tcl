@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_stage 5_2_shift_before
 
 # Repair the chains' hold, which functional mode does not time
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+repair_hold $hold_margin_ps 20
 detailed_placement
 check_placement -verbose
 

@@ -46,3 +46,6 @@ set hold_margin_ps 10
 set scan_chains {
   clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 }
+
+# routing: stop after twelve passes, since markers left by then have not cleared in later passes
+set route_passes 12

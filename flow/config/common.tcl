@@ -37,6 +37,14 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set hold_buffer BUFx2_ASAP7_75t_L
 set port_driver BUFx4_ASAP7_75t_L
 
+# Hold repair may use the delay cells, which the placement list bars with the other xp cells.
+# HB4xp67 gives about 2.4 times the delay of a BUFx2 for 1.4 times its area, so short input
+# paths need fewer cells and fewer nets.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Detailed routing passes; the router's own limit is 64
+set route_passes 64
+
 # scan flop that replaces each plain flop, by drive strength
 set scan_swap {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -45,4 +53,6 @@ set scan_swap {
 }
 
 set clock_period_ps 943
+# Results repeat only at a fixed thread count; FLOW_THREADS is for trials beside a running build
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} { set thread_count $::env(FLOW_THREADS) }
