@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the tree on the register sinks
+# Build the tree on the register sinks, at the top below its own trunk
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer
+if {$level eq "cmc_top"} {
+  source flow/top_clock.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer
+}
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

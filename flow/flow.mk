@@ -28,6 +28,9 @@ FLOW_GDS_cmc_top := build/cmc_bank/6_final.gds build/cmc_writeback/6_final.gds
 # The top is placed on the partitions' abstracts
 FLOW_VIEWS_cmc_top := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p).ss.lib build/$(p)/$(p).ff.lib)
 
+# The top builds its own clock trunk
+FLOW_CTS_cmc_top := flow/top_clock.tcl
+
 # Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
 define flow_stamp
 	@mkdir -p $(@D)
@@ -69,7 +72,7 @@ build/$(1)/4_place.odb: build/$(1)/4_place.stamp
 	@grep -E "^4_PLACE:" build/$(1)/4_place.log
 
 # Clock tree, shift hold, global and detailed route, fill and final views
-build/$(1)/5_1_cts.stamp: FORCE build/$(1)/4_place.odb flow/cts.tcl flow/cts_repair.tcl flow/scan.tcl flow/scan_restitch.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+build/$(1)/5_1_cts.stamp: FORCE build/$(1)/4_place.odb flow/cts.tcl flow/cts_repair.tcl $$(FLOW_CTS_$(1)) flow/scan.tcl flow/scan_restitch.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
 	$$(flow_stamp)
 build/$(1)/5_1_cts.odb: build/$(1)/5_1_cts.stamp
 	@echo "flow: clock tree of $(1)"

@@ -39,3 +39,6 @@ set scan_chains {
         {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}
   pclk {{scan_in[15] scan_out[15]}}
 }
+
+# routing: stop after twelve passes, as for the writeback partition
+set route_passes 12

@@ -1,0 +1,262 @@
+# Top clock trunk
+
+# Place the trunk's BUFx12s in the top logic only. The core clock runs from the west pin through
+# the corner region and the spine, up the channel between banks 1 and 2 into the ingress band,
+# and straight down over the writeback partition (on M7) into the backing-store strip.
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $clock_buffers]
+set trunk_index 0
+
+# Create one trunk buffer at x y (um) on the input net, and return its output net
+proc trunk_buffer {x y input} {
+  global block trunk_master trunk_index site_width row_height
+  set inst [odb::dbInst_create $block $trunk_master clktrunk_$trunk_index]
+  set output [odb::dbNet_create $block clktrunk_${trunk_index}_net]
+  $output setSigType CLOCK
+  incr trunk_index
+  $inst setLocation [expr {round(round($x / $site_width) * $site_width * 1000)}] \
+    [expr {round(round($y / $row_height) * $row_height * 1000)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Chain trunk buffers through a list of x y points in um
+proc trunk_chain {input points} {
+  foreach {x y} $points { set input [trunk_buffer $x $y $input] }
+  return $input
+}
+
+# Read a partition's clock insertion delay at FF from its view, in seconds: the cell_rise values of
+# the clock pin's min_clock_tree_path and max_clock_tree_path groups
+proc view_insertion {master pin} {
+  set path build/$master/$master.ff.lib
+  if {![file readable $path]} { utl::error FLW 171 "No FF view $path for $master." }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit]} { utl::error FLW 172 "No time unit in $path." }
+  set pattern [string map [list PIN $pin] {pin\s*\(\s*"?PIN"?\s*\)\s*\{}]
+  if {![regexp -indices $pattern $text found]} { utl::error FLW 172 "No pin $pin in $path." }
+  set text [string range $text [lindex $found 1] end]
+  if {[regexp -indices {\n\s*(pin|bus|bundle)\s*\(} $text next]} { set text [string range $text 0 [lindex $next 0]] }
+  set insertion {}
+  foreach group [split [regsub -all {timing\s*\(\s*\)} $text \x01] \x01] {
+    foreach side {min max} {
+      set pattern [string map [list SIDE $side] {timing_type\s*:\s*"?SIDE_clock_tree_path"?\s*;}]
+      if {![regexp $pattern $group]} continue
+      if {[regexp {cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"\s*([-+0-9.eE]+)} $group -> value]} {
+        dict set insertion $side [expr {$value * [dict get {ps 1e-12 ns 1e-9} $unit]}]
+      }
+    }
+  }
+  foreach side {min max} {
+    if {![dict exists $insertion $side]} { utl::error FLW 172 "No ${side}_clock_tree_path cell_rise on $master $pin in $path." }
+  }
+  return $insertion
+}
+
+# Collect the core clock's sinks, then take them off the pin's net
+set root_net [$block findNet clk]
+set bank_pins {}
+set writeback_pin ""
+set gates {}
+set registers {}
+foreach term [$root_net getITerms] {
+  set master [[$term getInst] getMaster]
+  if {[$master isBlock]} {
+    if {[$master getName] eq "cmc_writeback"} { set writeback_pin $term } else { lappend bank_pins $term }
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $term
+  } else {
+    lappend registers $term
+  }
+}
+if {[llength $bank_pins] != 4 || $writeback_pin eq ""} {
+  utl::error FLW 170 "Found [llength $bank_pins] bank clock pins on clk, and the writeback clock pin [expr {$writeback_pin eq "" ? "missing" : "present"}]."
+}
+
+# Balance a bank on the midpoint of its view's insertion delay and the writeback partition on its
+# minimum. The writeback's outputs drive the strip's registers with no logic between, so its
+# earliest register must clock with them for hold, while a bank's outputs pass the crossbar first.
+set insertion_ff {}
+foreach term [concat $bank_pins $writeback_pin] {
+  set master [[[$term getInst] getMaster] getName]
+  if {[dict exists $insertion_ff $master]} continue
+  set view [view_insertion $master [[$term getMTerm] getName]]
+  set min [dict get $view min]
+  set max [dict get $view max]
+  set balance [expr {$term eq $writeback_pin ? $min : ($min + $max) / 2}]
+  dict set insertion_ff $master $balance
+  utl::info FLW 173 [format "Clock insertion of %s at FF: %.1f to %.1f ps, balanced on %.1f ps." \
+    $master [expr {$min * 1e12}] [expr {$max * 1e12}] [expr {$balance * 1e12}]]
+}
+
+foreach term [concat $bank_pins $writeback_pin $gates $registers] { $term disconnect }
+
+# Find the bands from the partitions
+set writeback_box [[$writeback_pin getInst] getBBox]
+set bank_bottom 1e12
+foreach term $bank_pins { set bank_bottom [expr {min($bank_bottom, [[[$term getInst] getBBox] yMin] / 1000.0)}] }
+set bank_top [expr {[[[[lindex $bank_pins 0] getInst] getBBox] yMax] / 1000.0}]
+set die_width [expr {[[$block getDieArea] xMax] / 1000.0}]
+set die_height [expr {[[$block getDieArea] yMax] / 1000.0}]
+set center [expr {$die_width / 2}]
+set ingress_y [expr {($bank_top + $die_height) / 2}]
+set spine_y [expr {([$writeback_box yMax] / 1000.0 + $bank_bottom) / 2}]
+set strip_y [expr {[$writeback_box yMin] / 2000.0}]
+set west_x 4.0
+
+# Run the root down the west side into the spine, to its middle
+set clock_pin_y [expr {[[[$block findBTerm clk] getBBox] yMin] / 1000.0}]
+set root [trunk_buffer $west_x $clock_pin_y $root_net]
+set corner [trunk_buffer $west_x [expr {($clock_pin_y + $spine_y) / 2}] $root]
+set spine [trunk_chain $corner [list 30 $spine_y 85 $spine_y 140 $spine_y 190 $spine_y $center $spine_y]]
+
+# Drive the writeback partition from the corner region, next to its clock pin
+lassign [$writeback_pin getAvgXY] found pin_x pin_y
+set writeback_net [trunk_chain $corner [list 40 [expr {$spine_y - 25}] [expr {$pin_x / 1000.0 - 30}] [expr {$pin_y / 1000.0 + 10}]]]
+$writeback_pin connect $writeback_net
+
+# Cross the writeback partition to the strip, where the backing-store gates stand
+set strip [trunk_buffer $center $strip_y $spine]
+foreach term $gates { $term connect $strip }
+
+# Climb the channel between banks 1 and 2 into the ingress band
+set ingress [trunk_chain $spine [list $center [expr {$spine_y + 50}] $center [expr {$spine_y + 100}] $center $ingress_y]]
+
+# Run the banks' clock from the root up the west side and east along the ingress band, so that
+# it reaches the bank pins a bank's insertion delay ahead of the top registers. Each bank hangs
+# on the station just west of its pin.
+set bank_net [trunk_chain $root [list $west_x [expr {($clock_pin_y + $ingress_y) / 2}] $west_x $ingress_y]]
+set stations {}
+for {set x 40} {$x < $die_width - 30} {set x [expr {$x + 58}]} {
+  set bank_net [trunk_buffer $x $ingress_y $bank_net]
+  lappend stations $x $bank_net
+}
+foreach term $bank_pins {
+  set pin_x [expr {[lindex [$term getAvgXY] 1] / 1000.0}]
+  foreach {x net} $stations { if {$x <= $pin_x} { set station $net } }
+  $term connect $station
+}
+
+# Spread the ingress band's registers over eight taps of a binary tree
+set quarter [expr {$die_width / 4}]
+set taps {}
+foreach half {-1 1} {
+  set branch [trunk_buffer [expr {$center + $half * $quarter}] $ingress_y $ingress]
+  foreach side {-1 1} {
+    set x [expr {$center + $half * $quarter + $side * $quarter / 2}]
+    set twig [trunk_buffer $x $ingress_y $branch]
+    foreach leaf {-1 1} {
+      lappend taps [expr {$x + $leaf * $quarter / 4}] [trunk_buffer [expr {$x + $leaf * $quarter / 4}] $ingress_y $twig]
+    }
+  }
+}
+
+# Hang each register on the ingress tap nearest to it, or on the strip's own tap
+set strip_tap [trunk_buffer $center $strip_y $strip]
+set strip_top [expr {[$writeback_box yMin] / 1000.0}]
+foreach term $registers {
+  lassign [$term getAvgXY] found x y
+  if {$y / 1000.0 < $strip_top} {
+    $term connect $strip_tap
+    continue
+  }
+  set best ""
+  set best_distance 1e12
+  foreach {tap_x net} $taps {
+    if {abs($x / 1000.0 - $tap_x) < $best_distance} {
+      set best $net
+      set best_distance [expr {abs($x / 1000.0 - $tap_x)}]
+    }
+  }
+  $term connect $best
+}
+
+# Build the leaves below the taps and the gates, and the APB clock's own tree
+set leaf_nets [list pclk [$strip_tap getName]]
+foreach {tap_x net} $taps { lappend leaf_nets [$net getName] }
+foreach term $gates {
+  foreach output [[$term getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend leaf_nets [[$output getNet] getName] }
+  }
+}
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_nets \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Pad each branch with BUFx12s (about 13.5 ps each at FF) until its registers arrive with the
+# latest branch. Branches are the ingress taps, the strip's tap, each backing-store gate and each
+# partition pin, whose registers arrive the balanced insertion delay after it. Padding one branch
+# unloads its trunk net and speeds up its neighbours, so the padding is measured and applied twice.
+proc pad_branches {} {
+  global taps strip_tap gates bank_pins writeback_pin insertion_ff
+  estimate_parasitics -placement
+  set branches {}
+  foreach {tap_x net} $taps { dict set branches [[$net getFirstOutput] getInst] {} }
+  dict set branches [[$strip_tap getFirstOutput] getInst] {}
+  foreach term $gates { dict set branches [$term getInst] {} }
+  set register_latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  dict for {pin corners} $register_latency {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[dict exists $branches $driver]} break
+      set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    if {$net ne "NULL"} { dict lappend branches $driver [dict get $corners ff] }
+  }
+  set arrivals {}
+  dict for {driver times} $branches {
+    if {![llength $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    utl::info FLW 174 [format "Clock branch %s: %d registers, %.1f to %.1f ps, mean %.1f ps at FF." [$driver getName] \
+      [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [expr {$mean * 1e12}]]
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lappend arrivals $input $mean
+  }
+  foreach term [concat $bank_pins $writeback_pin] {
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    set mean [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk ff]
+    set mean [expr {$mean + [dict get $insertion_ff [[[$term getInst] getMaster] getName]]}]
+    utl::info FLW 175 [format "Clock pin %s: registers at %.1f ps at FF." [[$term getInst] getName] [expr {$mean * 1e12}]]
+    lappend arrivals $term $mean
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set pad_delay_ff 13.5e-12
+  set counts {}
+  dict for {term mean} $arrivals { dict set counts $term [expr {round(($latest - $mean) / $pad_delay_ff)}] }
+
+  # Move the padding that every load of a trunk net shares ahead of the net's driver
+  set nets {}
+  dict for {term count} $counts { dict lappend nets [$term getNet] $term }
+  dict for {net terms} $nets {
+    set loads 0
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    if {$loads != [llength $terms]} continue
+    set shared [tcl::mathfunc::min {*}[lmap term $terms {dict get $counts $term}]]
+    if {$shared == 0} continue
+    foreach term $terms { dict incr counts $term [expr {-$shared}] }
+    dict set counts [[[$net getFirstOutput] getInst] findITerm A] $shared
+  }
+
+  # Insert the padding buffers at each branch's input
+  dict for {term count} $counts {
+    if {$count == 0} continue
+    set net [$term getNet]
+    $term disconnect
+    lassign [$term getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} { set net [trunk_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net] }
+    $term connect $net
+    utl::info FLW 176 "Padded the clock of [[$term getInst] getName] with $count buffers."
+  }
+}
+set_propagated_clock [all_clocks]
+pad_branches
+pad_branches
+
+# Estimate the parasitics once more after the last edit, or repair_clock_nets stops with
+# EST-0104, and leave the clocks ideal for the rest of the step
+estimate_parasitics -placement
+unset_propagated_clock [all_clocks]
