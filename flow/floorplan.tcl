@@ -85,7 +85,8 @@ foreach bterm [$block getBTerms] {
   set edge ""
   foreach rule $pin_rules {
     lassign $rule pattern part side from to
-    if {[string match $pattern $bus] && ($part eq "*" || $part == $slice)} {
+    set named [expr {[string match $pattern $bus] || [string match $pattern [$bterm getName]]}]
+    if {$named && ($part eq "*" || $part == $slice)} {
       # An optional span along the edge, in um, may use the plan's variables
       set edge [list $side [subst -nocommands $from] [subst -nocommands $to]]
       break

@@ -2,7 +2,7 @@
 
 # Place the trunk's BUFx12s in the top logic only. The core clock runs from the west pin through
 # the corner region and the spine, up the channel between banks 1 and 2 into the ingress band,
-# and straight down over the writeback partition (on M7) into the backing-store strip.
+# and round the writeback partition's west end into the backing-store strip.
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $clock_buffers]
 set trunk_index 0
@@ -112,15 +112,20 @@ set west_x 4.0
 set clock_pin_y [expr {[[[$block findBTerm clk] getBBox] yMin] / 1000.0}]
 set root [trunk_buffer $west_x $clock_pin_y $root_net]
 set corner [trunk_buffer $west_x [expr {($clock_pin_y + $spine_y) / 2}] $root]
-set spine [trunk_chain $corner [list 30 $spine_y 85 $spine_y 140 $spine_y 190 $spine_y $center $spine_y]]
+set spine_west [trunk_chain $corner [list 30 $spine_y 85 $spine_y]]
+set spine [trunk_chain $spine_west [list 140 $spine_y 190 $spine_y $center $spine_y]]
 
 # Drive the writeback partition from the corner region, next to its clock pin
 lassign [$writeback_pin getAvgXY] found pin_x pin_y
 set writeback_net [trunk_chain $corner [list 40 [expr {$spine_y - 25}] [expr {$pin_x / 1000.0 - 30}] [expr {$pin_y / 1000.0 + 10}]]]
 $writeback_pin connect $writeback_net
 
-# Cross the writeback partition to the strip, where the backing-store gates stand
-set strip [trunk_buffer $center $strip_y $spine]
+# Go round the west end of the writeback partition to the strip, where the backing-store gates
+# stand. The global router took a drop straight over the partition round its east end instead,
+# 344 um of wire for 77, which clocked the strip 200 ps late.
+set round_x [expr {[$writeback_box xMin] / 1000.0 - 6}]
+set strip [trunk_chain $spine_west [list $round_x [expr {($spine_y + $strip_y) / 2}] $round_x $strip_y \
+  [expr {($round_x + $center) / 2}] $strip_y $center $strip_y]]
 foreach term $gates { $term connect $strip }
 
 # Climb the channel between banks 1 and 2 into the ingress band

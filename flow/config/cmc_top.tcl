@@ -16,7 +16,9 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # Pins by edge: request and response port p above bank p, the backing store under the
-# writeback partition, APB and the rest on the west edge. Spans come from the plan.
+# writeback partition, APB and the rest on the west edge. Spans come from the plan. A bank's
+# scan ports stand above it, next to its own scan pins, and the core reset beside the
+# backing-store outputs that it masks. A pattern with a bit matches the port's full name.
 set pin_rules {
   {req0* * top {$bank_from(0)} {$bank_to(0)}}
   {rsp0* * top {$bank_from(0)} {$bank_to(0)}}
@@ -27,6 +29,11 @@ set pin_rules {
   {req3* * top {$bank_from(3)} {$bank_to(3)}}
   {rsp3* * top {$bank_from(3)} {$bank_to(3)}}
   {bs_*  * bottom {$store_from} {$store_to}}
+  {rst_n * bottom {$store_from} {$store_to}}
+  {scan_*\[[01]\] * top {$bank_from(0)} {$bank_to(0)}}
+  {scan_*\[[23]\] * top {$bank_from(1)} {$bank_to(1)}}
+  {scan_*\[[45]\] * top {$bank_from(2)} {$bank_to(2)}}
+  {scan_*\[[67]\] * top {$bank_from(3)} {$bank_to(3)}}
   {*     * left}
 }
 

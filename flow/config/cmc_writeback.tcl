@@ -47,5 +47,5 @@ set scan_chains {
   clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 }
 
-# routing: stop after twelve passes, since markers left by then have not cleared in later passes
+# routing: stop after twelve passes; markers left by then cleared only slowly in run 025
 set route_passes 12
