@@ -700,11 +700,17 @@ Pins and macros
    * - Edge of the top
      - Pins
    * - North
-     - ``reqP_*`` and ``rspP_*``, port p above bank p, 83 pins per port
+     - ``reqP_*`` and ``rspP_*``, port p above bank p, 83 pins per port, and
+       bank b's scan ports ``scan_in`` and ``scan_out`` bits 2b and 2b+1
+       above bank b
    * - South
-     - ``bs_*``, under the writeback partition
+     - ``bs_*`` and ``rst_n``, under the writeback partition
    * - West
-     - ``apb_*``, ``pclk``, ``preset_n``
+     - ``apb_*``, ``pclk``, ``preset_n``, ``clk``, ``scan_en`` and the other
+       scan ports
+
+The partitions' origins lie on a 0.432 um grid, a multiple of the site and of
+the M3 and M5 pitches, so that their pins stand on the top's tracks.
 
 The macros block M1 to M4 and have their pins on their west edge on M4. In
 the bank the two data macros stand at the south corners, the west one mirrored
@@ -720,16 +726,29 @@ Clock tree and routing
 ----------------------
 
 Each level gets its clock tree from BUFx12 cells, with clock wires estimated
-on M5. The SRAMs' clock pins are taken off the clock net while the tree is
+on M5. At the top a trunk of placed BUFx12 cells follows the bands: from the
+west clock pin through the corner region and along the spine, up the channel
+between banks 1 and 2 to eight taps in the ingress band, and round the
+writeback partition's west end into the backing-store strip. The banks hang on
+a chain of their own along the ingress band, and the writeback partition on a
+branch through the west corner region. The tree builder works only below the
+taps and the clock gates. Each branch is then padded with BUFx12 cells until its
+registers arrive with the latest one at FF, counting a partition's insertion
+delay from its FF view: the midpoint for a bank, and the minimum for the
+writeback partition, whose outputs feed the strip's registers directly. The SRAMs' clock pins are taken off the clock net while the tree is
 built and are then hung on the nearest leaf of the register tree, so that an
 SRAM is clocked with the registers that feed it rather than on a tree of its
 own. The scan chains are then stitched again by leaf clock net, and the tree is
 saved. Setup and hold are repaired in functional mode in a session of its own
 on the saved tree, and hold is repaired once more with the shift constraints.
+Hold repair may use the delay cells HB1xp67 to HB4xp67, which the other steps
+do not use. Each HB4xp67 gives about 33 ps at FF, where a BUFx2 gives 14 ps,
+and most hold misses are short paths from input ports that need 30 to 60 ps.
 
 Global routing keeps back a quarter of each layer for detailed routing. The
 writeback partition keeps back 15%, because each of its 60 um side edges takes
-about 330 pins. After detailed routing, a routed setup repair swaps the LVT
+about 330 pins. Detailed routing stops after twelve passes at the writeback
+partition and the top, which needed eight and seven in runs 027 and 028. After detailed routing, a routed setup repair swaps the LVT
 cells on every path with less than 10 ps of slack for their SLVT twins. The two
 flavours share footprint and pins, so no wire moves. Fill cells go in next,
 SLVT fillers beside SLVT cells, and the GDS is streamed with the cells'

@@ -14,4 +14,6 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 800 $out/6_final.png
+# Draw at eight pixels a micron at least, or the viewer leaves out cells too small to see
+set width [expr {max(800, round(8 * [lindex $area 2]))}]
+save_image -area $area -width $width $out/6_final.png
