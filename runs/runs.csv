@@ -24,3 +24,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024,cmc_top,clock tree (stopped),-929.3,-3772.5,-190.4,,,,
 025,cmc_writeback,detailed route (stopped after 7 passes),-41.0,-214.6,8.1,0,2698,8178,
 026,cmc_top,clock tree trial (no repair),,,-59.4,,,,
+027,cmc_writeback,GDS,16.2,0.0,6.1,0,0,7628,48554
+028,cmc_top,GDS,-79.9,-97.2,-7.1,0,0,3125,20804

@@ -8,43 +8,48 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 ## Status
 
-The design is at its first full pass. The RTL is frozen (see below). The bank partition was rebuilt once synthesis stopped recoding state machines, and its routed layout passes every sign-off check in both modes but IR drop, 0.79% against 0.6% (runs/023). The writeback partition now routes globally with no overflow, but its detailed route does not converge at 68% utilization (runs/025). The top was placed and given its clock tree on the routed bank views and early writeback views, and its register tree spreads too far for the hold buffers to fit (runs/024). The writeback partition and the top have no GDS or sign-off run yet, so no level is signed off.
+The design is at its first full pass. The RTL is frozen (see below). Every level now has a routed GDS and a full `signoff run`, and no level is signed off yet. The bank passes every check but IR drop, 0.79% against 0.6% (runs/023). The writeback partition, which now repairs hold with delay cells, routes clean and passes 24 checks, with IR drop, one slew net and one clock leaf open (runs/027). The top, with its own clock trunk, routes clean and misses setup by 80 ps on the core reset and hold by 12 ps on some port inputs (runs/028). Flat timing over all three levels misses by more than the top's own run (see below).
 
 | Target (the specification's) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Hit latency, request to response | at most 9 cycles | 7 (edges as sampled) | bench `+test=workload`, runs/016; signoff bench, runs/023 | 9508dd6; 382b933 | met |
-| Sustained lookups, four ports | at least 3,960 per 1,000 cycles | 4,000 | bench `+test=workload`, runs/016; signoff bench, runs/023 | 9508dd6; 382b933 | met |
+| Hit latency, request to response | at most 9 cycles | 7 (edges as sampled) | bench `+test=workload`, runs/016; signoff bench, runs/023, 027 | 9508dd6; 382b933; 22f233e | met |
+| Sustained lookups, four ports | at least 3,960 per 1,000 cycles | 4,000 | bench `+test=workload`, runs/016; signoff bench, runs/023, 027 | 9508dd6; 382b933; 22f233e | met |
 | All accesses in one data macro | about 3,200, as stated | 3,200 | bench `+test=same_macro`, runs/016 | 73c79bb | as stated |
 | Bank cells (planned 20,000) | 40,000 | 29,076 synthesized, 31,282 placed | runs/023 | 382b933 | over plan, under the limit |
-| Writeback cells (planned 20,000) | 40,000 | 40,238 synthesized | runs/025 | 8fb9b5a | over plan and 0.6% over the limit file's figure, which the sign-off size check allows 1.5 times at synthesis |
-| Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized | runs/024 | 8fb9b5a | over plan, under the limit |
-| Bank setup and hold, routed, every mode and corner | no negative slack | +19.1 ps setup (SS), +3.6 ps hold (FF); signoff `slack`, 36 of 36 items | runs/023 | 382b933 | met |
-| Bank routing, DRC, LVS, antenna | no violation | 0 router markers; drc, lvs and routing pass, antenna not applicable in ASAP7 | runs/023 | 382b933 | met |
-| Bank IR drop | at most 0.6% | 0.79% on VDD and VSS, at tag SRAM `g_tag[0]` (1.21% in runs/019) | runs/023 | 382b933 | open |
-| Bank slew, capacitance, fanout | Liberty's limits | none over (5,146 scan enable pins over in runs/019) | runs/023 | 382b933 | met |
-| Writeback setup and hold | no negative slack | -41.0 ps and +8.1 ps at global route, with the route's estimate | runs/025 | 8fb9b5a | open |
-| Writeback routing | no overflow, no router marker | global route 0 overflows; detailed route stopped with 2,698 markers after seven passes | runs/025 | 8fb9b5a | open |
-| SLVT share | at most 32% of cells | 1.3% on the routed bank (own check); 0% writeback and top as placed | runs/023; runs/013 to 015 | 382b933; 4ea56b9 | met |
+| Writeback cells (planned 20,000) | 40,000 | 40,237 synthesized, 48,554 placed | runs/027 | 22f233e | over plan and 0.6% over the limit file's figure, which the sign-off size check allows 1.5 times at synthesis |
+| Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized | runs/028 | a04a15f | over plan, under the limit |
+| Bank setup and hold, routed, every mode and corner | no negative slack | +19.1 ps setup (SS), +3.6 ps hold (FF) | runs/023 | 382b933 | met |
+| Writeback setup and hold, routed | no negative slack | +3.7 ps setup (SS), +6.1 ps hold (FF) | runs/027 | 22f233e | met |
+| Top setup and hold, routed, on the partitions' views | no negative slack | -79.9 ps setup (SS, core reset to the writeback partition, 3 endpoints), -12.2 ps hold (FF, 16 port inputs) | runs/028 | a04a15f | open |
+| Flat timing over all levels, functional mode | no negative slack | -134.4 ps setup, -73.6 ps hold (SS) | `make flat-timing`, runs/028 | a04a15f | open |
+| Routing, DRC, LVS, antenna | no violation | 0 router markers at every level; drc, lvs and routing pass at every level; antenna not applicable in ASAP7 | runs/023, 027, 028 | 382b933; 22f233e; a04a15f | met |
+| IR drop, each partition | at most 0.6% | 0.79% bank (tag SRAM `g_tag[0]`), 0.95% writeback (park register file) | runs/023, 027 | 382b933; 22f233e | open |
+| Slew, capacitance, fanout | Liberty's limits | none over in the bank; 46 pins of one writeback net; 44 pins of the top's tie net | runs/023, 027, 028 | | open |
+| SLVT share | at most 32% of cells | 1.3% on the routed bank (own check) | runs/023 | 382b933 | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
 | Top outline | about 2:1 | 472.2 x 244.1 um die, 1.93:1 (plan 350 x 190 um) | runs/021 | 9508dd6 | met, fixed by the freeze |
 | Plain channels between partitions | at most 10 um | 7.99 um between banks | own check on the placed top of run 015 | 4ea56b9 | met |
-| Top global route (DR-10, DR-11) | no overflow | 0 in the ingress band, spine and corner regions, 6 in the backing-store strip, 630 over the writeback partition | runs/015 | 4ea56b9 | open |
-| Top clock tree | balanced, hold repair fits | register tree spreads 485 to 643 ps at FF; 7,512 hold buffers, 470 cells do not fit | runs/024 | 551d3fb | open |
-| Top and writeback sign-off, flat timing, budget record | the specification's limits | not run | | | open |
+| Top global route | no overflow | 0 | runs/028 | a04a15f | met |
+| Top clock tree | balanced, hold repair fits | sign-off skew 33.2 ps over the top's registers, 642.9 ps latency; 2,700 HB4xp67 hold cells placed | runs/028 | a04a15f | met |
+| Top power and IR drop | 2.4% drop at the bump array | not judged: the check stops on the SRAMs' power entries, which name macros inside the partitions | runs/028 | a04a15f | open |
+
+The top's full run passes 22 checks, drc, lvs, equiv, rtl, gatesim, clocks and the bench among them (runs/028). Its crossing and unused-bit entries were added after that run, and `signoff run --only crossings` and `--only structure` each pass on the same layout. The rest of its misses are in signoff/pending, each with its figure.
 
 ### RTL freeze
 
 The RTL is frozen at commit 9508dd6, the last commit that changed rtl/. The freeze fixes the top's outline at a die of 472.176 x 244.080 um (115,249 um2, 1.93:1), with a core of 467.856 x 239.760 um, which the partitions' sizes and the bands of the plan set (runs/015, 021). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level and runs in CI, the two Murphi models pass (`make model`), gate-level runs pass on the bank's final netlist (runs/023), the bank's scan chains flush on its routed netlist (`make scan-flush-cmc_bank`, 2 chains of 2,568 flops), and the four-state reset simulation passes at every level (`make xprop`).
+Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level and runs in CI, the two Murphi models pass (`make model`), gate-level runs pass on the final netlists of the bank and the writeback partition (runs/023, 027) and of the top (runs/028), the scan chains flush on the routed netlists (`make scan-flush-LEVEL`: 2 chains of 2,568 flops in the bank, 2 of 4,888 in the writeback partition, and all 16 chains of the top through the partitions' netlists, runs/028), and the four-state reset simulation passes at every level (`make xprop`).
 
 Open, besides the table:
-- The writeback partition needs a lower routed utilization: 8,028 hold buffers after the tree and 1,599 after global route take it from 56% to 68% (runs/025). Nearly all of its hold endpoints are short paths from input ports, which the derates on its clock latency make miss.
-- The top needs a clock tree that follows its bands. The builder legalised its branch buffers off the banks into the channels and the spine, and port registers of banks 0 and 1 are clocked up to 158 ps late at FF (runs/024). A trunk along the bands, tried outside the flow, brings the spread to 20 ps at FF. About 780 port inputs then still miss hold by up to 59 ps at FF, from the derates on 445 ps of latency (runs/026).
-- The bank's IR drop is 0.79% against 0.6% at the tag SRAM in its north-west corner, the furthest from its M6 pins (runs/023).
-- The bank's layout of run 023 was made at commit 382b933. The clock tree stage has since been split in two and the scan restitch deletes buffers through the timer (commits 2f2436f, 551d3fb), so `make` rebuilds the bank from its tree. The partitions removed no buffer in the restitch.
-- The flat timing, the budget record and the flat clock tree check need every level's final netlist and parasitics, and have run only on placed stand-ins. `make signoff` has not yet run end to end.
-- Gate-level runs of the writeback and the top passed on netlists synthesized before state machines kept their encoding (commit 9508dd6), and have not run since.
+- The top's core reset crosses the die. Its port was moved beside the backing-store outputs that it masks, so its synchronizer now stands in the strip, and the reset misses setup into the writeback partition by 80 ps and into bank 3 by 13 ps (runs/028). The port and its mask need another place.
+- Hold misses by up to 12 ps at 16 port inputs of the top and at bank 2's scan input, which now stands right above the bank. The flow has no hold repair on the routed database yet.
+- One TIELO cell in the strip drives the banks' constant ID pins and the buffers of the constant outputs across the die, with slews up to 2.6 ns: synthesis maps every constant to one tie cell, and placement does not split the net.
+- Flat timing over the final netlists and parasitics (`make flat-timing`, runs/028) misses setup by 134 ps into the writeback partition and hold by 74 ps from its outputs into the strip. The writeback partition's registers are clocked 76 ps ahead of the top's at SS, where the trunk is balanced at FF only, and the flat clock tree check fails at SS (582 port registers beyond 47 ps of the mean, worst 56 ps) and passes at FF. The budget record finds 31 of 50 bank port buses over their 300 ps budget at SS.
+- `signoff` cannot yet judge the top's power and IR drop: both stop on the specification's SRAM power entries, because at this level the SRAMs sit inside the hardened partitions (signoff/pending, rows marked 'tool:'). No check of the project's own stands in for them yet; the partitions' own runs judge their power and drop with the same SRAM figures.
+- IR drop at the small macros: the bank's tag SRAMs (0.79%) and the writeback partition's park register file (0.95%), each reached by few vias from the M5 straps. A macro grid of wider M5 straps at half the pitch over the tag SRAMs was tried on the bank's power grid alone: OpenROAD's drop analysis, with only the tag SRAMs drawing current, gave less than half the drop of the present grid. The bank has not been rebuilt with it.
+- The writeback partition's leaf clock net that also carries the park register file's two clock pins has 72 ps of slew at TT, against 60 ps.
+- The bank's layout of run 023 was made at commit 382b933. The clock tree stage has since been split in two, and the shared flow files have changed, so `make` rebuilds the bank from synthesis. The same holds for the writeback partition and the top, whose layouts were made at commits 22f233e and a04a15f. `make signoff` has not yet run end to end.
 - A second core reset before the first fence read has returned can take the old fence response for the new one (doc/plan.rst, Known limitations).
 - Mutants that survive within the bars, each still owed a better test (runs/016).
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
