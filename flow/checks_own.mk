@@ -158,6 +158,15 @@ switch $$::env(FAULT) {
     $$taller init [$$die xMin] [$$die yMin] [$$die xMax] [expr {[$$die yMax] + 60000}]
     $$block setDieArea $$taller
   }
+  chain {
+    foreach inst [$$block getInsts] {
+      if {![string match SDF* [[$$inst getMaster] getName]]} continue
+      set scan_input [$$inst findITerm SI]
+      if {[$$scan_input getNet] eq "NULL"} continue
+      $$scan_input disconnect
+      break
+    }
+  }
   start {
     foreach name {flow_cell_area flow_macro_area} {
       set record [odb::dbDoubleProperty_find $$block $$name]
@@ -173,11 +182,14 @@ selftest-floorplan: | $(OWN_BAD)
 	@for fault in channel spine outline; do \
 	  FAULT=$$fault DB=$(DB_cmc_top) BAD=$(OWN_BAD)/top_$$fault.odb $(OWN_OPENROAD) $(OWN_BAD)/spoil_floorplan.tcl > $(OWN_BAD)/top_$$fault.build.log 2>&1 || exit 1; \
 	done
-	@FAULT=start DB=$(DB_cmc_bank) BAD=$(OWN_BAD)/bank_start.odb $(OWN_OPENROAD) $(OWN_BAD)/spoil_floorplan.tcl > $(OWN_BAD)/bank_start.build.log 2>&1
+	@for fault in start chain; do \
+	  FAULT=$$fault DB=$(DB_cmc_bank) BAD=$(OWN_BAD)/bank_$$fault.odb $(OWN_OPENROAD) $(OWN_BAD)/spoil_floorplan.tcl > $(OWN_BAD)/bank_$$fault.build.log 2>&1 || exit 1; \
+	done
 	$(call own_expect_fail,top floorplan with u_bank0 moved 5 um west,$(OWN_BAD)/top_channel.log,FAIL channel between u_bank0 and u_bank1,LEVEL=cmc_top DB=$(OWN_BAD)/top_channel.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 	$(call own_expect_fail,top floorplan with u_writeback moved 8.64 um north,$(OWN_BAD)/top_spine.log,FAIL channel between u_bank1 and u_writeback,LEVEL=cmc_top DB=$(OWN_BAD)/top_spine.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 	$(call own_expect_fail,top floorplan 60 um taller,$(OWN_BAD)/top_outline.log,FAIL outline,LEVEL=cmc_top DB=$(OWN_BAD)/top_outline.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 	$(call own_expect_fail,bank sized 10% small,$(OWN_BAD)/bank_start.log,FAIL starting utilization,LEVEL=cmc_bank DB=$(OWN_BAD)/bank_start.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl)
+	$(call own_expect_fail,bank with one scan input cut,$(OWN_BAD)/bank_chain.log,FAIL chain scan_in,LEVEL=cmc_bank DB=$(OWN_BAD)/bank_chain.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl)
 
 # The clock tree check must fail without its files, and on placed netlists, which have no tree
 selftest-clock-tree: own-trial-netlists | $(OWN_BAD)

@@ -214,7 +214,8 @@ proc clock_root {iterm} {
   }
   return ""
 }
-# The next link of a chain from a net: a scan input, or the chain's output port, through buffers
+# The next link of a chain from a net: a scan input, or the chain's output port, through buffers,
+# inverters and the delay cells that hold repair puts on shift paths
 proc chain_step {net scan_out} {
   set queue [list $net]
   for {set depth 0} {$depth < 64 && [llength $queue]} {incr depth} {
@@ -227,7 +228,7 @@ proc chain_step {net scan_out} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-      if {[string match {BUF*} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend queue $next }
       }
