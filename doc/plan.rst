@@ -761,8 +761,24 @@ core reset reached the writeback partition through an inverter among the banks'
 pins, 150 um away. Slew and capacitance are repaired next, then setup and hold,
 with the delay cells allowed. The cells are legalized, the global route is run
 again for guides, and every net on a new, moved or resized cell loses its wires
-and is routed again. The other nets keep theirs. The stage fails when the
-router ends with markers. An incremental global route, which gives new guides
+and is routed again. The other nets keep theirs. Where the router still ends
+with markers, every signal net loses its wires and is routed again on the
+stage's global route, with the cells where the repair left them; the stage
+fails when that route too ends with markers.
+
+The top has a second routed repair (``make eco2-cmc_top``) on the wires of the
+first, timed on parasitics extracted after it. A session with only the slow
+corner loaded, as sign-off times it, first plans clock repairs: a register's
+arrival is taken midway between its early and late arrival, and a leaf buffer
+whose earliest register lies more than 80% of the port-skew window (5% of the
+period) ahead of the registers' mean gets a BUFx12 ahead of it, where its
+latest register leaves room; a clock net with a register pin slower than
+64 ps at SS, which reads about 57.5 ps at TT against the bar of 60 ps, gets a
+BUFx16f driver. The trunk is balanced at FF, and at SS one half of the
+ingress band's central branch arrived up to 54.6 ps ahead of the mean (run
+036). The repair then runs again with a slew margin of 10%: after the first one,
+sign-off found 15 pins over the slew limit, on long nets into the banks
+(run 036). An incremental global route, which gives new guides
 only to the changed nets, was tried on the bank (runs/033): the router still
 took a pass over the whole die in each of its first three iterations, and it
 ended with 159 markers on clock nets that the repair had not touched. Fill cells go in next,
@@ -779,12 +795,15 @@ figures equal sign-off's. A partition's timing views are written the same way,
 one corner a session, without the port drivers. Early views are written the
 same way from the global route (``make abstract-early-LEVEL``, files named
 ``LEVEL.early.*``). The top is floorplanned, placed, clocked and routed on the
-early views, so that it is built while the partitions are in detailed routing,
-and its trunk is balanced to their clock latency at the global route's
-estimate. The top's routed repair, its final timing and its sign-off read the
-routed views, whose LEF has the same outline, pins and obstructions. A change of
-a partition's routed views therefore reruns the top from its routed repair, and
-a change of its early views reruns the top from its floorplan.
+partitions' routed views, and its trunk is balanced to the clock latency that
+they give. With ``PARTITION_VIEWS=early`` it is built on the early views
+instead, so that it can be built while the partitions are in detailed routing;
+its routed repair, final timing and sign-off then still read the routed views,
+whose LEF has the same outline, pins and obstructions. Run 035 was built so:
+the early views put the bank's clock 10 to 12 ps later at FF than its routed
+views do, and the routed repair had 33 slew misses and 11 hold buffers to
+route. A change of a partition's routed views reruns the top from its
+floorplan.
 
 The core reset's last register drives the rst_n pin of every partition and the
 top's registers in all three bands. Global placement pulled it to the bottom

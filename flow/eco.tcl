@@ -1,17 +1,75 @@
 # Routed repair: SLVT swaps for setup, then slew, setup and hold repair with the new and moved
-# cells' nets routed again
+# cells' nets routed again. ECO_FROM and ECO_STAGE name the database that it reads and the
+# stage that it writes (6_2_droute and 6_3_eco unless given); with ECO_CLOCK_PLAN it first
+# applies the clock repairs that flow/eco_clock_plan.tcl wrote.
 
 source flow/load.tcl
-read_stage $out/6_2_droute.odb
+set eco_from 6_2_droute
+set eco_stage 6_3_eco
+set eco_slew_margin 5
+if {[info exists ::env(ECO_FROM)]} { set eco_from $::env(ECO_FROM) }
+if {[info exists ::env(ECO_STAGE)]} { set eco_stage $::env(ECO_STAGE) }
+if {[info exists ::env(ECO_SLEW_MARGIN)]} { set eco_slew_margin $::env(ECO_SLEW_MARGIN) }
+read_stage $out/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints func
 
 # Time on the wires extracted in a session of their own, since extraction drops the router's
 # patches from the database that this stage writes
 foreach corner $corners {
-  read_spef -corner $corner $out/6_2_droute.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
-report_stage 6_3_eco_before
+report_stage ${eco_stage}_before
+
+# Clock repairs planned at SS in a session of their own: a BUFx12 ahead of each leaf buffer
+# whose registers arrive too early, and a stronger driver for each clock net whose register pins
+# are slow. The cells that this adds or changes are legalized and routed with the others below.
+set clock_changed {}
+if {[info exists ::env(ECO_CLOCK_PLAN)]} {
+  source flow/config/backend.tcl
+  set clock_strong_buffer BUFx16f_ASAP7_75t_L
+  set block [ord::get_db_block]
+  set channel [open $::env(ECO_CLOCK_PLAN)]
+  set plan [split [string trim [read $channel]] "\n"]
+  close $channel
+  set padded 0
+  foreach line $plan {
+    if {$line eq ""} continue
+    lassign $line action name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 189 "Clock plan names $name, which is not in the database." }
+    switch $action {
+      pad {
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffers] clkpad_$padded]
+        set padded_net [odb::dbNet_create $block clkpad_${padded}_net]
+        $padded_net setSigType CLOCK
+        lassign [$inst getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        $input disconnect
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $padded_net
+        $input connect $padded_net
+        lappend clock_changed [$pad getName] $name
+        incr padded
+      }
+      upsize {
+        replace_cell $name $clock_strong_buffer
+        lappend clock_changed $name
+      }
+      default { utl::error FLW 189 "Clock plan line '$line' is not understood." }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/$eco_from.spef
+  }
+  utl::info FLW 190 "Clock plan applied: $padded leaf buffers padded, [expr {[llength $plan] - $padded}] drivers upsized."
+  report_stage ${eco_stage}_clock
+}
 
 # Paths that end under the target get their LVT cells swapped for the SLVT twins, which have
 # the same footprint and pins, so no wire moves. A cell whose hold slack is under the floor
@@ -51,7 +109,7 @@ for {set round 1} {$round <= 10} {incr round} {
 
   # Annotate again, since a swap drops the parasitics of the nets on the swapped cell
   foreach corner $corners {
-    read_spef -corner $corner $out/6_2_droute.spef
+    read_spef -corner $corner $out/$eco_from.spef
   }
   utl::info FLW 160 [format "Round %d: %d endpoints under %.0f ps, %d cells swapped to SLVT, setup WNS %.1f ps, hold WNS %.1f ps." \
     $round [llength $ends] $setup_target_ps $count [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -68,6 +126,8 @@ set layout_before {}
 foreach inst [$block getInsts] {
   dict set layout_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+
+foreach name $clock_changed { dict unset layout_before $name }
 
 # Re-tap a partition pin whose late path passes by it and comes back, from the nearest point of
 # its tail of buffers and inverters, with an inverter of its own where the polarity needs one.
@@ -165,9 +225,9 @@ if {$retapped} { global_connect }
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/6_2_droute.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 }
@@ -215,7 +275,7 @@ if {[dict size $touched]} {
   global_connect
   set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/6_3_eco.congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/$eco_stage.congestion.rpt
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -223,39 +283,58 @@ if {[dict size $touched]} {
 
   # Route, and where the router stops on a pin with no access point (DRT-1231), which happens
   # on untouched nets beside moved cells, strip that pin's net too and route again
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $out/6_3_eco.drc.rpt -droute_end_iter $route_passes -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error $message
+  proc route_eco {block report} {
+    global route_passes
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $report -droute_end_iter $route_passes -verbose 1
+      } message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} break
+      if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+        error $message
+      }
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      set net [[$inst findITerm $pin_name] getNet]
+      utl::info FLW 166 "Routing again with the wires of [$net getName] stripped, for $pin."
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    set net [[$inst findITerm $pin_name] getNet]
-    utl::info FLW 166 "Routing again with the wires of [$net getName] stripped, for $pin."
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {![design_is_routed]} {
+      utl::error FLW 163 "The routed repair left nets unrouted."
+    }
+    # The router ends after its last pass with or without markers, so count them
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $markers
   }
-  if {![design_is_routed]} {
-    utl::error FLW 163 "The routed repair left nets unrouted."
-  }
-  # The router ends after its last pass with or without markers, so count them
-  set channel [open $out/6_3_eco.drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
+  set markers [route_eco $block $out/$eco_stage.drc.rpt]
+
+  # Where the kept wires hem the new ones in so that markers stay, route every signal net again
+  # on this stage's global route: the cells stay where they are, so the timing moves little
   if {$markers} {
-    utl::error FLW 167 "The routed repair's detailed route ended with $markers markers ($out/6_3_eco.drc.rpt)."
+    utl::warn FLW 168 "The incremental detailed route ended with $markers markers; routing every signal net again on the global route."
+    set stripped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr stripped }
+    }
+    utl::info FLW 169 "Wires of $stripped nets stripped."
+    set markers [route_eco $block $out/$eco_stage.drc.rpt]
+  }
+  if {$markers} {
+    utl::error FLW 167 "The routed repair's detailed route ended with $markers markers ($out/$eco_stage.drc.rpt)."
   }
 }
 
-write_db $out/6_3_eco.odb
+write_db $out/$eco_stage.odb
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/6_2_droute.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
-report_stage 6_3_eco
+report_stage $eco_stage

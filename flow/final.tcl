@@ -2,7 +2,9 @@
 
 source flow/load.tcl
 source flow/config/backend.tcl
-read_stage $out/6_3_eco.odb
+set final_from 6_3_eco
+if {[info exists ::env(FINAL_FROM)]} { set final_from $::env(FINAL_FROM) }
+read_stage $out/$final_from.odb
 set ::clock_tree_built 1
 read_constraints func
 

@@ -25,15 +25,24 @@ FLOW_LEFS_cmc_writeback := $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
 FLOW_LEFS_cmc_top := build/cmc_bank/cmc_bank.lef build/cmc_writeback/cmc_writeback.lef
 FLOW_GDS_cmc_top := build/cmc_bank/6_final.gds build/cmc_writeback/6_final.gds
 
-# The top is placed, clocked and routed on the partitions' early views, from their global route,
-# so that it is built while they are routed. Its routed repair and final views take the routed
-# partitions' views; the LEF of each has the same outline, pins and obstructions.
-FLOW_VIEWS_cmc_top := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).early.lef build/$(p)/$(p).early.ss.lib build/$(p)/$(p).early.ff.lib)
+# The top is placed, clocked and routed on the partitions' routed views. With
+# PARTITION_VIEWS=early it takes their early views, written from their global route, so that it
+# can be built while they are routed; its routed repair and final views then take the routed
+# views, whose LEF has the same outline, pins and obstructions. The early views' clock latency
+# and pin loads differ from the routed ones, which leaves the routed repair more to do.
+PARTITION_VIEWS ?= final
 FLOW_FINAL_VIEWS_cmc_top := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p).ss.lib build/$(p)/$(p).ff.lib)
+ifeq ($(PARTITION_VIEWS),early)
+FLOW_VIEWS_cmc_top := $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).early.lef build/$(p)/$(p).early.ss.lib build/$(p)/$(p).early.ff.lib)
 FLOW_EARLY := PARTITION_VIEWS=early
+else
+FLOW_VIEWS_cmc_top := $(FLOW_FINAL_VIEWS_cmc_top)
+FLOW_EARLY := PARTITION_VIEWS=final
+endif
 
-# The top builds its own clock trunk
+# The top builds its own clock trunk, and has a second routed repair with the clock plan
 FLOW_CTS_cmc_top := flow/top_clock.tcl
+FLOW_FINAL_FROM_cmc_top := 6_4_eco
 
 # Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
 define flow_stamp
@@ -114,11 +123,11 @@ build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
 	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/6_3_eco.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_eco.log | tail -20; exit 1)
 	@grep -E "^6_3_ECO|FLW-0161" build/$(1)/6_3_eco.log
 
-build/$(1)/6_final.stamp: FORCE build/$(1)/6_3_eco.odb flow/final.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
+build/$(1)/6_final.stamp: FORCE build/$(1)/$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_eco).odb flow/final.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
 	@echo "flow: fill and final views of $(1)"
-	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/final.tcl > build/$(1)/6_final.log 2>&1 || (grep -v STA-1212 build/$(1)/6_final.log | tail -20; exit 1)
+	@LEVEL=$(1) OUT=build/$(1) FINAL_FROM=$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_eco) $$(OPENROAD_RUN) flow/final.tcl > build/$(1)/6_final.log 2>&1 || (grep -v STA-1212 build/$(1)/6_final.log | tail -20; exit 1)
 	@grep -E "^6_FINAL:" build/$(1)/6_final.log
 
 # Stream the layout with the cells' and partitions' GDS; the SRAMs have none
@@ -165,6 +174,24 @@ check-$(1): build/$(1)/4_place.odb
 	  status=$$$$?; grep count_slvt build/$(1)/count_slvt.log; exit $$$$status
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The top's second routed repair, on the wires of the first: the clock plan at SS (leaf buffers
+# padded where their registers arrive too early, stronger drivers where clock pins are slow),
+# then slew, setup and hold once more on parasitics extracted after the first repair
+build/cmc_top/6_4_eco.stamp: FORCE build/cmc_top/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_clock_plan.tcl flow/config/backend.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+	$(flow_stamp)
+build/cmc_top/6_4_eco.odb: build/cmc_top/6_4_eco.stamp
+	@echo "flow: second routed repair of cmc_top, with the clock plan"
+	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_4_extract.log 2>&1 || (tail -20 build/cmc_top/6_4_extract.log; exit 1)
+	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef PLAN=build/cmc_top/6_4_clock_plan.txt \
+	  $(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/cmc_top/6_4_clock_plan.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_4_clock_plan.log | tail -20; exit 1)
+	@grep -E "FLW-0195" build/cmc_top/6_4_clock_plan.log
+	@LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_3_eco ECO_STAGE=6_4_eco ECO_CLOCK_PLAN=build/cmc_top/6_4_clock_plan.txt ECO_SLEW_MARGIN=10 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_4_eco.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_4_eco.log | tail -20; exit 1)
+	@grep -E "^6_4_ECO|FLW-0161|FLW-0190" build/cmc_top/6_4_eco.log
+.PHONY: eco2-cmc_top
+eco2-cmc_top: build/cmc_top/6_4_eco.odb
 
 # Abstracts of a placed partition: LEF, and Liberty written one corner a session (the top's
 # sign-off also times the typical corner)
