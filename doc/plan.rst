@@ -778,7 +778,15 @@ BUFx16f driver. The trunk is balanced at FF, and at SS one half of the
 ingress band's central branch arrived up to 54.6 ps ahead of the mean (run
 036). The repair then runs again with a slew margin of 10%: after the first one,
 sign-off found 15 pins over the slew limit, on long nets into the banks
-(run 036). An incremental global route, which gives new guides
+(run 036). In this stage every pin is held to the slow corner's limit of
+320 ps, the partitions' input pins too, whose views carry no limit: after the
+first repair, 1,309 partition pins on 407 long nets read over 320 ps at SS,
+up to 875 ps at the far bank of a configuration bit, where each partition was
+built for a BUFx4 at its inputs. A driver whose own pin still reads over the
+limit on the extracted wires gets a stronger cell. A last stage swaps LVT
+cells for their SLVT twins on the paths that the new buffers left under
+10 ps of setup slack, timed on the second repair's extracted wires; the swaps
+keep every footprint and pin, so no wire moves. An incremental global route, which gives new guides
 only to the changed nets, was tried on the bank (runs/033): the router still
 took a pass over the whole die in each of its first three iterations, and it
 ended with 159 markers on clock nets that the repair had not touched. Fill cells go in next,

@@ -117,6 +117,14 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 utl::info FLW 161 "$swapped cells swapped to SLVT in all."
 
+# With ECO_SWAP_ONLY the stage ends here: the swaps keep every cell's footprint and pins, so the
+# routed wires stand as they are
+if {[info exists ::env(ECO_SWAP_ONLY)]} {
+  write_db $out/$eco_stage.odb
+  report_stage $eco_stage
+  exit 0
+}
+
 
 # Repair what the extracted wires show: slew and capacitance (a net that met its limits on the
 # global route's estimate can miss them routed), then setup, then hold with the delay cells.
@@ -227,7 +235,71 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$eco_from.spef
 }
+# ECO_MAX_SLEW (ps, the slow corner's Liberty max_transition) holds every pin to the limit,
+# the hardened partitions' input pins too, whose views carry none: at the top, 1,309 partition
+# pins on 407 long nets read over 320 ps at SS after the first routed repair (run 036), where
+# the partitions were built for a BUFx4 at each input
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# repair_design times the nets that it repairs on placement estimates, which read a long routed
+# net short: with ECO_MAX_SLEW, a driver whose output still reads over the slew limit less the
+# margin on the extracted wires gets a stronger cell of its kind, in up to three rounds.
+proc stronger_cell {master} {
+  if {![regexp {^([A-Z]+[A-Z0-9]*?)x(p?\d+)(f?)_ASAP7_75t_(L|SL)$} $master -> kind size fast flavour]} { return "" }
+  set strength [expr {[string match p* $size] ? 0.5 : $size}]
+  set best ""
+  set best_strength 1e9
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}x(p?\\d+)(f?)_ASAP7_75t_$flavour\$" $name -> other other_fast]} continue
+    set barred 0
+    foreach pattern $::place_dont_use { if {[string match $pattern $name]} { set barred 1 } }
+    if {$barred} continue
+    set other_strength [expr {[string match p* $other] ? 0.5 : $other}]
+    if {$other_strength >= 2 * $strength && $other_strength < $best_strength} {
+      set best $name
+      set best_strength $other_strength
+    }
+  }
+  return $best
+}
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition [expr {(1 - $eco_slew_margin / 100.0) * $::env(ECO_MAX_SLEW)}] [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 2
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      # Only a driver's own pin: a load far along a long net needs a buffer, which repair_design
+      # places, and a stronger driver there only loads the net ahead of it
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst findITerm $pin_name] isOutputSignal]} continue
+      dict set drivers [$inst getName] [[$inst getMaster] getName]
+    }
+    if {![dict size $drivers]} break
+    set count 0
+    dict for {name master} $drivers {
+      set stronger [stronger_cell $master]
+      if {$stronger eq ""} {
+        utl::warn FLW 196 "No stronger cell than $master for $name, which misses the slew limit."
+        continue
+      }
+      replace_cell $name $stronger
+      incr count
+    }
+    foreach corner $corners {
+      read_spef -corner $corner $out/$eco_from.spef
+    }
+    utl::info FLW 197 "Round $round: [dict size $drivers] drivers over the slew limit less $eco_slew_margin%, $count given a stronger cell."
+    if {$count == 0} break
+  }
+}
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 }

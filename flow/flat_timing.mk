@@ -37,13 +37,14 @@ $(FLAT_OUT)/$(1)/$(2)/summary.txt: $(FLAT_NETLISTS) $(call FLAT_SPEFS,$(2)) flow
 	  grep -Eq "^setup worst slack -?[0-9.]+ ps" summary.txt && \
 	  grep -Eq "^hold worst slack -?[0-9.]+ ps" summary.txt && \
 	  grep -Eq "^setup total negative slack -?[0-9.]+ ps" summary.txt && \
+	  grep -Eq "^max slew violations [0-9]+ pins, [0-9]+ of them inside the partitions, worst slack -?[0-9.]+ ps" summary.txt && \
 	  test `grep -Ec "^boundary u_(bank[0-3]|writeback) +(input|output) +setup (-?[0-9.]+|none) ps" summary.txt` -eq 10 && \
 	  test `grep -c "^clk mean arrival" summary.txt` -eq 6 && \
 	  grep -q "slack" setup_paths.rpt && grep -q "slack" hold_paths.rpt && \
 	  test `grep -c "^===" boundary.rpt` -eq 20 && \
 	  test `grep -Ec "^u_bank[0-3],.*,-?[0-9.]+,(-?[0-9.]+|none)$$$$" ports.csv` -gt 0 || \
 	  (echo "flat-timing: a report section of $(1) $(2) is empty or unreadable"; rm -f summary.txt; exit 1)
-	@grep -E "^(parasitics|setup worst|hold worst)" $$@ | sed "s/^/flat-timing: $(1) $(2) /"
+	@grep -E "^(parasitics|setup worst|hold worst|max slew)" $$@ | sed "s/^/flat-timing: $(1) $(2) /"
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 

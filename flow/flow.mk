@@ -42,7 +42,7 @@ endif
 
 # The top builds its own clock trunk, and has a second routed repair with the clock plan
 FLOW_CTS_cmc_top := flow/top_clock.tcl
-FLOW_FINAL_FROM_cmc_top := 6_4_eco
+FLOW_FINAL_FROM_cmc_top := 6_5_swap
 
 # Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
 define flow_stamp
@@ -187,11 +187,23 @@ build/cmc_top/6_4_eco.odb: build/cmc_top/6_4_eco.stamp
 	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef PLAN=build/cmc_top/6_4_clock_plan.txt \
 	  $(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/cmc_top/6_4_clock_plan.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_4_clock_plan.log | tail -20; exit 1)
 	@grep -E "FLW-0195" build/cmc_top/6_4_clock_plan.log
-	@LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_3_eco ECO_STAGE=6_4_eco ECO_CLOCK_PLAN=build/cmc_top/6_4_clock_plan.txt ECO_SLEW_MARGIN=10 \
+	@LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_3_eco ECO_STAGE=6_4_eco ECO_CLOCK_PLAN=build/cmc_top/6_4_clock_plan.txt ECO_SLEW_MARGIN=10 ECO_MAX_SLEW=320 \
 	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_4_eco.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_4_eco.log | tail -20; exit 1)
-	@grep -E "^6_4_ECO|FLW-0161|FLW-0190" build/cmc_top/6_4_eco.log
+	@grep -E "^6_4_ECO|FLW-0161|FLW-0190|FLW-0197" build/cmc_top/6_4_eco.log
+
+# SLVT swaps on the paths that the second repair's new buffers left under the target, timed on
+# its extracted wires; a swap keeps the cell's footprint and pins, so no wire moves
+build/cmc_top/6_5_swap.stamp: FORCE build/cmc_top/6_4_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+	$(flow_stamp)
+build/cmc_top/6_5_swap.odb: build/cmc_top/6_5_swap.stamp
+	@echo "flow: SLVT swaps on the second routed repair of cmc_top"
+	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_4_eco.odb SPEF=build/cmc_top/6_4_eco.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_5_extract.log 2>&1 || (tail -20 build/cmc_top/6_5_extract.log; exit 1)
+	@LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_4_eco ECO_STAGE=6_5_swap ECO_SWAP_ONLY=1 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_5_swap.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_5_swap.log | tail -20; exit 1)
+	@grep -E "^6_5_SWAP|FLW-0161" build/cmc_top/6_5_swap.log
 .PHONY: eco2-cmc_top
-eco2-cmc_top: build/cmc_top/6_4_eco.odb
+eco2-cmc_top: build/cmc_top/6_5_swap.odb
 
 # Abstracts of a placed partition: LEF, and Liberty written one corner a session (the top's
 # sign-off also times the typical corner)

@@ -178,6 +178,30 @@ puts $summary "hold worst slack $hold_wns ps"
 puts $summary "hold total negative slack $hold_tns ps"
 step "setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps, TNS $hold_tns ps"
 
+# Slew against Liberty's limits on every pin of the flat netlist, the partitions' inside too,
+# where a slow edge arriving from the top meets a cell that the partition's own run timed behind
+# its SDC's driving cell
+sta::redirect_file_begin $out/slew.rpt
+report_check_types -max_slew -violators -digits 1
+sta::redirect_file_end
+set channel [open $out/slew.rpt]
+set slew_lines [split [read $channel] "\n"]
+close $channel
+set slew_count 0
+set slew_worst 0.0
+set slew_inside 0
+foreach line $slew_lines {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    incr slew_count
+    set slew_worst [expr {min($slew_worst, $slack)}]
+    if {[regexp {^u_(bank[0-3]|writeback)/\S+/} $pin]} { incr slew_inside }
+  } elseif {[string match *VIOLATED* $line]} {
+    error "flat_timing: unread line in slew.rpt: $line"
+  }
+}
+puts $summary "max slew violations $slew_count pins, $slew_inside of them inside the partitions, worst slack $slew_worst ps (slew.rpt)"
+step "max slew: $slew_count pins over, $slew_inside inside the partitions, worst slack $slew_worst ps"
+
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
