@@ -8,7 +8,7 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 ## Status
 
-The design is at its first full pass. The RTL is frozen (see below). Both partitions are signed off: the bank (SIGNOFF PASS, 27 checks, runs/033) and the writeback partition (SIGNOFF PASS, 27 checks, runs/034), both rebuilt from an empty build folder. The top was rebuilt on the partitions' early views with a trunk for the core reset and a denser power grid, and routed clean (runs/035); its own IR check passes at 1.80% on that route. Its routed repair on the partitions' routed views stopped with 455 router markers, so the top has no GDS of this layout and its last full `signoff run` is still run 028. Flat timing over all three levels was last run on run 028 and missed (see below).
+The design is at its first full pass. The RTL is frozen (see below). Both partitions are signed off: the bank (SIGNOFF PASS, 27 checks, runs/033) and the writeback partition (SIGNOFF PASS, runs/034; a rerun on the same layout in this pass gave SIGNOFF PASS with 28 checks). The top is now built on the partitions' routed views, routed clean, and has a GDS (runs/036, 037). Its full `signoff run` of run 037 is SIGNOFF OPEN: 26 checks pass, slack, clocks, electrical, lvs, routing, equiv, rtl and gatesim among them; power, ir and drc stay open on rows that name a limitation of signoff 1.6d (signoff/pending). Flat timing over all three levels misses setup and hold (see below).
 
 | Target (the specification's) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -20,34 +20,35 @@ The design is at its first full pass. The RTL is frozen (see below). Both partit
 | Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized | runs/028 | a04a15f | over plan, under the limit |
 | Bank setup and hold, routed, every mode and corner | no negative slack | +14.8 ps setup (SS), +6.5 ps hold (FF) | runs/029, 033 | 918eb42; aec3544 | met |
 | Writeback setup and hold, routed, every mode and corner | no negative slack | +1.3 ps setup (SS), +9.0 ps hold (FF) | runs/034 | 3e9ce62 | met |
-| Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: -79.9 ps setup, -12.2 ps hold (runs/028); detailed route of runs/035 on the routed views: -7.6 ps setup, -5.1 ps hold, before a routed repair that could not be routed | runs/028, 035 | a04a15f; 3e9ce62 | open |
-| Flat timing over all levels, functional mode | no negative slack | -134.4 ps setup, -73.6 ps hold (SS) | `make flat-timing`, runs/028 | a04a15f | open |
-| Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/033, 034); top: run 028's sign-off passed them, and run 035's routed repair ended with 455 markers | runs/028, 033, 034, 035 | a04a15f; aec3544; 3e9ce62 | met in the partitions, open at the top |
+| Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +8.7 ps setup, +6.7 ps hold, every mode and corner | runs/037 | 00fbf66 | met |
+| Flat timing over all levels, functional mode | no negative slack | -18.4 ps setup (SS, into bank 3), -60.4 ps hold (SS) and -45.2 ps hold (FF), from the writeback partition's outputs into the strip; the script drops the partitions' inner port wires (see below) | `make flat-timing`, runs/037 | 00fbf66 | open |
+| Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/033, 034); top: 0 router markers, lvs and routing pass; drc finds 824 M4.W.3 markers, all inside the banks' SRAM footprints (signoff/pending, 'tool:') | runs/033, 034, 036, 037 | aec3544; 3e9ce62; 00fbf66 | met in the partitions; at the top open on a tool row |
 | IR drop, each partition | at most 0.6% | 0.37% bank; 0.41% writeback | runs/033, 034 | aec3544; 3e9ce62 | met |
-| Slew, capacitance, fanout | Liberty's limits | none over in either partition; 33 pins over on the top's detailed route (runs/035) | runs/033, 034, 035 | aec3544; 3e9ce62 | met in the partitions, open at the top |
-| SLVT share | at most 32% of cells | 1.3% on the routed bank (own check) | runs/023 | 382b933 | met |
+| Slew, capacitance, fanout | Liberty's limits | none over at any level (sign-off electrical); the partitions' input pins, which their views leave without a limit, are held to 320 ps in the top's second routed repair | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
+| SLVT share | at most 32% of cells | 1.4% bank, 2.2% writeback, 6.5% top (own check) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
 | Top outline | about 2:1 | 472.2 x 244.1 um die, 1.93:1 (plan 350 x 190 um) | runs/021 | 9508dd6 | met, fixed by the freeze |
 | Plain channels between partitions | at most 10 um | 7.99 um between banks | own check on the placed top of run 015 | 4ea56b9 | met |
-| Top global route | no overflow | 0 | runs/035 | 3e9ce62 | met |
-| Top clock tree | balanced, hold repair fits | sign-off skew 33.2 ps over the top's registers, 642.9 ps latency; 2,700 HB4xp67 hold cells placed | runs/028 | a04a15f | met |
-| Top power and IR drop | 2.4% drop at the bump array | sign-off cannot judge it (the SRAMs' power entries name macros inside the partitions; signoff 1.6d, runs/035); own check `make check-top-power-ir` on the detailed route: 179.3 mW, VDD 1.80%, VSS 1.66% | runs/032, 035 | 3e9ce62 | met by the own check; sign-off open |
+| Top global route | no overflow | 0 | runs/036 | 3f125f6 | met |
+| Top clock tree | balanced, hold repair fits | sign-off clocks pass: port registers within 47.15 ps of the mean at every corner (SS -38.3 to +24.0 ps by the flow's clock plan), clock slew under 60 ps at TT | runs/037 | 00fbf66 | met |
+| Top power and IR drop | 2.4% drop at the bump array | sign-off cannot judge it (the SRAMs' power entries name macros inside the partitions; signoff 1.6d, runs/037); own check `make check-top-power-ir` on the final layout: 182.1 mW, VDD 1.97%, VSS 1.72% | runs/032, 037 | 00fbf66 | met by the own check; sign-off open |
 
-The top's last full run passes 22 checks, drc, lvs, equiv, rtl, gatesim, clocks and the bench among them (runs/028, on an older layout). Its crossing and unused-bit entries were added after that run, and `signoff run --only crossings` and `--only structure` each pass on the same layout. The rest of its misses are in signoff/pending, each with its figure.
+The top's full run of run 037 (`signoff run signoff/cmc_top.toml -j 8 --record`) ends SIGNOFF OPEN: 26 checks pass, and power, ir and drc fail only where their 'tool:' rows in signoff/pending say, so the top is not signed off. Run 036, the same layout before its second routed repair, failed electrical (15 slew pins), clocks (port skew at SS, 4.9 ps over; clock slew at TT, 0.09 ps over) and record.
 
 ### RTL freeze
 
 The RTL is frozen at commit 9508dd6, the last commit that changed rtl/. The freeze fixes the top's outline at a die of 472.176 x 244.080 um (115,249 um2, 1.93:1), with a core of 467.856 x 239.760 um, which the partitions' sizes and the bands of the plan set (runs/015, 021). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level and runs in CI, the two Murphi models pass (`make model`), gate-level runs pass on the final netlists of the bank and the writeback partition (sign-off gatesim, runs/033, 034) and of the top (runs/028), the scan chains flushed on the routed netlists of runs 023, 027 and 028 (`make scan-flush-LEVEL`: 2 chains of 2,568 flops in the bank, 2 of 4,888 in the writeback partition, and all 16 chains of the top through the partitions' netlists; not run on the layouts of runs 033 to 035), and the four-state reset simulation passes at every level (`make xprop`).
+Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level and runs in CI, the two Murphi models pass (`make model`), gate-level runs pass on the final netlists of the bank and the writeback partition (sign-off gatesim, runs/033, 034) and of the top (runs/028), the scan chains flushed on the routed netlists (`make scan-flush-LEVEL`: 2 chains of 2,568 flops in the bank and 2 of 4,888 in the writeback partition on the layouts of runs 033 and 034, and all 16 chains of the top through the partitions' netlists on the layout of run 037, 2,334 s of simulation), and the four-state reset simulation passes at every level (`make xprop`).
 
 Open, besides the table:
-- The top's routed repair (runs/035) stops with 455 router markers, 207 in the backing-store strip and 238 at the foot of the ingress band, mostly round the new nets of its slew repair; 64 passes end where 12 do, and stripping the nets of the neighbouring cells as well left 2,074, 1,766 of them at the foot of the band. Run 031's repair, on the old power grid, routed clean, and this grid has twice the M5 straps in both regions; the cause has not been established. Until it routes, the top has no GDS of this layout and no sign-off run since run 028.
-- The routed repair runs a fresh global route, after which the detailed router takes whole passes over the die. An incremental global route was tried on the bank and left 159 markers on untouched clock nets (runs/033), so it was not adopted. The stage now fails on any marker.
-- Flat timing over the final netlists and parasitics (`make flat-timing`) was last run on run 028: it missed setup by 134 ps into the writeback partition and hold by 74 ps from its outputs into the strip, with the writeback partition's registers clocked 76 ps ahead of the top's at SS, where the trunk is balanced at FF only. The flat clock tree check failed at SS and passed at FF, and the budget record found 31 of 50 bank port buses over their 300 ps budget at SS. Of the 3,037 driver pins without parasitics that run reported, the bank's own share was read again on run 033's netlist and SPEF: 464 are the clock tree's dummy loads, whose outputs are unconnected, 16 are unread input ports and 8 unread SRAM outputs.
-- `signoff` 1.6d still cannot judge the top's power and IR drop: both stop on the specification's SRAM power entries, because at this level the SRAMs sit inside the hardened partitions (signoff/pending, rows marked 'tool:'). The own check `make check-top-power-ir` stands in (1.80% on run 035's detailed route, against 2.4%).
-- The top's trunk is balanced on the early views' clock insertion, which at FF is 10 to 12 ps later than the routed views' for the bank (124.1 to 155.7 ps against 111.9 to 146.0 ps); the routed repair is left to absorb the difference.
-- `make signoff` has not yet run end to end. A stage reruns when the content of its inputs changes, and the shared stage scripts changed in this pass, so `make` reruns every level from global placement; when that was tried once in this pass, the partitions' global placement came out byte for byte the same, and the later stages were then not rerun.
+- Flat timing (`make flat-timing`, on run 037's sign-off netlists and parasitics) misses setup by 18.4 ps at SS into bank 3 and hold by 60.4 ps at SS and 45.2 ps at FF from the writeback partition's outputs into the strip, where sign-off on the partitions' views passes. The script's reading is not to be trusted at the partitions' edges: it keeps the top's wire of a boundary net and drops the partition's own wire from its port to its first cell. On the writeback partition's clock, that wire is about 120 um from the west-edge pin to the tree's first buffer (28.9 ps and 87 ps of slew at FF in the partition's own timing, 0.0 ps and 8.3 ps in the flat run), so the partitions' registers read early in the flat run. The budget record (build/flat_timing/budget.csv) finds 34 of 50 timed bank port buses over their budget at SS and 14 at FF in functional mode, and 2 in shift mode (scan_in, scan_out). Its slew check finds no pin over the limit, with the same weakness at the edges.
+- `signoff` 1.6d cannot judge the top's power, IR drop and drc: power and ir stop on the specification's SRAM power entries, and drc judges the banks' via arrays onto the SRAMs' M4 supply pins without the SRAMs' pins, because at this level the SRAMs sit inside the hardened partitions (signoff/pending, rows marked 'tool:'). The own check `make check-top-power-ir` stands in for power and IR (1.97% on run 037's layout, against 2.4%), and the bank's own drc for the markers inside its SRAMs.
+- The top's trunk pads whole branches at FF. At SS one half of the ingress band's central branch arrived up to 54.6 ps ahead of the mean after the first routed repair (run 036); the second routed repair pads its 18 leaves by a BUFx12 each, on the routed database, rather than the clock tree stage.
+- The partitions' input pins are held to the slew limit only in the top's second routed repair, which buffered 438 long nets on the routed database (run 037); placement and the earlier repairs leave them without a limit.
+- The writeback partition's clock pin is on its west edge, 120 um from the root of its tree; its views count that wire into their clock insertion.
+- The top's build in this pass took `-o` for every partition view, GDS and final database, so make did not walk the partitions' stages. The routed repair and final scripts changed after the partitions were built (new options that are off for them, and a reroute on markers that their builds did not need), so a clean `make` reruns both partitions from their routed repair; whether they come out the same has not been checked. `make signoff` has not run end to end.
+- The routed repair's reroute on markers (FLW-0168) and the second repair's driver upsizing (FLW-0197) have not yet had to act in a run.
 - A second core reset before the first fence read has returned can take the old fence response for the new one (doc/plan.rst, Known limitations).
 - Mutants that survive within the bars, each still owed a better test (runs/016).
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
@@ -62,7 +63,7 @@ You need the installed tools of this machine: `signoff` (the project's sign-off 
 | `make bench` | the eleven testbench runs on the RTL with Verilator |
 | `make model` | the message and bank pipeline Murphi models (outside CI, about five minutes) |
 | `make place-LEVEL` | synthesis, floorplan, power grid and placement of `cmc_bank`, `cmc_writeback` or `cmc_top` |
-| `make gds-LEVEL` | the same through the clock tree, shift hold repair, global and detailed routing, routed setup repair, fill and GDS |
+| `make gds-LEVEL` | the same through the clock tree, shift hold repair, global and detailed routing, routed repair, fill and GDS; the top also has a second routed repair with its clock plan and SLVT swaps (`make eco2-cmc_top`), and is built on the partitions' routed views unless `PARTITION_VIEWS=early` is given |
 | `make abstract-LEVEL`, `make abstract-early-LEVEL` | a partition's LEF and timing views from its routed database, or early views from its global route |
 | `make signoff` | every level to GDS and through a full `signoff run`, the partitions first, then the own checks and the flat timing (outside CI, several hours) |
 | `make own-checks` | SLVT share, floorplan and channels, top aspect ratio, flat clock tree and the workload figures; `make own-checks-selftest` shows each failing on a bad input |
