@@ -47,7 +47,7 @@ Open, besides the table:
 - The top's trunk pads whole branches at FF. At SS one half of the ingress band's central branch arrived up to 54.6 ps ahead of the mean after the first routed repair (run 036); the second routed repair pads its 18 leaves by a BUFx12 each, on the routed database, rather than the clock tree stage.
 - The partitions' input pins are held to the slew limit only in the top's second routed repair, which buffered 438 long nets on the routed database (run 037); placement and the earlier repairs leave them without a limit.
 - The writeback partition's clock pin is on its west edge, 120 um from the root of its tree; its views count that wire into their clock insertion.
-- The top's build in this pass took `-o` for every partition view, GDS and final database, so make did not walk the partitions' stages. The routed repair and final scripts changed after the partitions were built (new options that are off for them, and a reroute on markers that their builds did not need), so a clean `make` reruns both partitions from their routed repair; whether they come out the same has not been checked. `make signoff` has not run end to end.
+- The top's build in this pass took `-o` for every partition view, GDS and final database, so make did not walk the partitions' stages. The routed repair and final scripts changed after the partitions were built (new options that are off for them, and a reroute on markers that their builds did not need), so a clean `make` reruns both partitions from their routed repair. That stage was rerun apart with the changed script on each partition's detailed route, and wrote a DEF identical to the signed-off one for both (the final stage's change only names its input); the later stages were not rerun. `make signoff` has not run end to end.
 - The routed repair's reroute on markers (FLW-0168) and the second repair's driver upsizing (FLW-0197) have not yet had to act in a run.
 - A second core reset before the first fence read has returned can take the old fence response for the new one (doc/plan.rst, Known limitations).
 - Mutants that survive within the bars, each still owed a better test (runs/016).
