@@ -17,7 +17,7 @@ The design is at its first full pass. The RTL is frozen (see below). Both partit
 | All accesses in one data macro | about 3,200, as stated | 3,200 | bench `+test=same_macro`, runs/016 | 73c79bb | as stated |
 | Bank cells (planned 20,000) | 40,000 | 29,070 synthesized, 30,299 placed | runs/029, 033 | 918eb42; aec3544 | over plan, under the limit |
 | Writeback cells (planned 20,000) | 40,000 | 40,237 synthesized, 48,700 placed | runs/034 | e36669b | over plan and 0.6% over the limit file's figure, which the sign-off size check allows 1.5 times at synthesis |
-| Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized | runs/028 | a04a15f | over plan, under the limit |
+| Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized; 21,963 in the final layout, repair buffers and clock tree included | runs/028, 037 | a04a15f; 00fbf66 | over plan, under the limit |
 | Bank setup and hold, routed, every mode and corner | no negative slack | +14.8 ps setup (SS), +6.5 ps hold (FF) | runs/029, 033 | 918eb42; aec3544 | met |
 | Writeback setup and hold, routed, every mode and corner | no negative slack | +1.3 ps setup (SS), +9.0 ps hold (FF) | runs/034 | 3e9ce62 | met |
 | Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +8.7 ps setup, +6.7 ps hold, every mode and corner | runs/037 | 00fbf66 | met |
@@ -28,7 +28,7 @@ The design is at its first full pass. The RTL is frozen (see below). Both partit
 | SLVT share | at most 32% of cells | 1.4% bank, 2.2% writeback, 6.5% top (own check) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
 | Top outline | about 2:1 | 472.2 x 244.1 um die, 1.93:1 (plan 350 x 190 um) | runs/021 | 9508dd6 | met, fixed by the freeze |
-| Plain channels between partitions | at most 10 um | 7.99 um between banks | own check on the placed top of run 015 | 4ea56b9 | met |
+| Plain channels between partitions | at most 10 um | 7.78 to 8.21 um between banks | own check (`make check-floorplan-cmc_top`) on run 037's layout | 00fbf66 | met |
 | Top global route | no overflow | 0 | runs/036 | 3f125f6 | met |
 | Top clock tree | balanced, hold repair fits | sign-off clocks pass: port registers within 47.15 ps of the mean at every corner (SS -38.3 to +24.0 ps by the flow's clock plan), clock slew under 60 ps at TT | runs/037 | 00fbf66 | met |
 | Top power and IR drop | 2.4% drop at the bump array | sign-off cannot judge it (the SRAMs' power entries name macros inside the partitions; signoff 1.6d, runs/037); own check `make check-top-power-ir` on the final layout: 182.1 mW, VDD 1.97%, VSS 1.72% | runs/032, 037 | 00fbf66 | met by the own check; sign-off open |
