@@ -51,8 +51,8 @@ $(OWN_FLOORPLAN): check-floorplan-%:
 check-clock-tree:
 	@mkdir -p $(OWN_DIR)
 	@status=0; for corner in $(OWN_CORNERS); do \
-	  CORNER=$$corner REPORT=$(OWN_DIR)/clock_tree.$$corner.rpt $(OWN_STA) scripts/check_clock_tree.tcl \
-	    > $(OWN_DIR)/clock_tree.$$corner.log 2>&1 || status=1; \
+	  CORNER=$$corner REPORT=$(OWN_DIR)/clock_tree.$$corner.rpt STITCHED=$(FLAT_OUT)/stitched/{corner} \
+	    $(OWN_STA) scripts/check_clock_tree.tcl > $(OWN_DIR)/clock_tree.$$corner.log 2>&1 || status=1; \
 	  grep "^check_clock_tree" $(OWN_DIR)/clock_tree.$$corner.log || tail -5 $(OWN_DIR)/clock_tree.$$corner.log; \
 	  grep -q "^check_clock_tree: PASS" $(OWN_DIR)/clock_tree.$$corner.log || status=1; \
 	done; exit $$status

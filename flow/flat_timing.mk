@@ -24,14 +24,38 @@ FLAT_NETLISTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_WRITEBACK_NETLIS
 FLAT_SPEFS = $(if $(filter 1,$(FLAT_NO_PARASITICS)),,$(subst {corner},$(1),$(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_WRITEBACK_SPEF)))
 FLAT_SCRIPTS := scripts/flat_timing.tcl flow/config/common.tcl flow/config/cmc_bank.tcl flow/config/cmc_writeback.tcl
 
+# A net that crosses a partition's edge is stitched into one network from the top's and the
+# partition's pieces (scripts/stitch_spef.py), and each instance reads its partition's file less
+# those nets. FLAT_STITCH=0 reads the files as they are, which lost the partitions' wires from
+# their pins in the flat timing run (run 037).
+FLAT_STITCH ?= 1
+FLAT_BANKS := u_bank0 u_bank1 u_bank2 u_bank3
+FLAT_STITCHED = $(FLAT_OUT)/stitched/$(1)/cmc_top.spef
+define flat_stitch
+$(FLAT_OUT)/stitched/$(1)/cmc_top.spef: $(call FLAT_SPEFS,$(1)) scripts/stitch_spef.py
+	@rm -rf $(FLAT_OUT)/stitched/$(1)
+	@mkdir -p $(FLAT_OUT)/stitched/$(1)
+	@$(PYTHON3) scripts/stitch_spef.py $(FLAT_OUT)/stitched/$(1) $(subst {corner},$(1),$(FLAT_TOP_SPEF)) \
+	  $(foreach bank,$(FLAT_BANKS),$(bank)=$(subst {corner},$(1),$(FLAT_BANK_SPEF))) \
+	  u_writeback=$(subst {corner},$(1),$(FLAT_WRITEBACK_SPEF)) > $(FLAT_OUT)/stitched/$(1).log 2>&1 || \
+	  (tail -5 $(FLAT_OUT)/stitched/$(1).log; rm -rf $(FLAT_OUT)/stitched/$(1); exit 1)
+	@cat $(FLAT_OUT)/stitched/$(1).log
+endef
+PYTHON3 ?= python3
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_stitch,$(corner))))
+# The flat clock tree check reads the same stitched files
+check-clock-tree: $(foreach corner,$(FLAT_CORNERS),$(call FLAT_STITCHED,$(corner)))
+FLAT_SESSION_SPEFS = $(if $(filter 1,$(FLAT_NO_PARASITICS)),,$(if $(filter 1,$(FLAT_STITCH)),$(call FLAT_STITCHED,$(1)),$(call FLAT_SPEFS,$(1))))
+FLAT_SESSION_ENV = $(if $(filter 1,$(FLAT_STITCH)),FLAT_TOP_SPEF=$(FLAT_OUT)/stitched/{corner}/cmc_top.spef FLAT_INSTANCE_SPEF=$(FLAT_OUT)/stitched/{corner}/{instance}.spef)
+
 # One session for each mode and corner. Old reports are removed first, so that a failed
 # session never leaves a stale one behind, and every section must hold figures.
 define flat_session
-$(FLAT_OUT)/$(1)/$(2)/summary.txt: $(FLAT_NETLISTS) $(call FLAT_SPEFS,$(2)) flow/sdc/cmc_top.$(1).sdc $(FLAT_SCRIPTS) FORCE
+$(FLAT_OUT)/$(1)/$(2)/summary.txt: $(FLAT_NETLISTS) $(call FLAT_SESSION_SPEFS,$(2)) flow/sdc/cmc_top.$(1).sdc $(FLAT_SCRIPTS) FORCE
 	@rm -rf $(FLAT_OUT)/$(1)/$(2)
 	@mkdir -p $(FLAT_OUT)/$(1)/$(2)
 	@echo "flat-timing: $(1) mode at $(2)"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)/$(2)/flat_timing.log 2>&1 || \
+	@$(FLAT_SESSION_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)/$(2)/flat_timing.log 2>&1 || \
 	  (grep -v "Warning 1212" $(FLAT_OUT)/$(1)/$(2)/flat_timing.log | tail -20; rm -f $$@; exit 1)
 	@cd $(FLAT_OUT)/$(1)/$(2) && \
 	  grep -Eq "^setup worst slack -?[0-9.]+ ps" summary.txt && \

@@ -82,8 +82,27 @@ if {abs($period - 943) > 0.5} {
   fail "clk has a period of $period, not the specification's 943 ps"
 }
 
-# Annotate each level's parasitics
-if {$with_parasitics} {
+# Annotate each level's parasitics. With STITCHED (a folder, {corner} replaced by SS or FF) the
+# files of scripts/stitch_spef.py are read, as the flat timing reads them: there a net that
+# crosses a partition's edge is one network in the top's file.
+set stitched ""
+if {[info exists ::env(STITCHED)]} {
+  set stitched [string map [list {{corner}} [string toupper $corner]] $::env(STITCHED)]
+}
+if {$with_parasitics && $stitched ne ""} {
+  foreach file [concat cmc_top $partition_instances] {
+    if {![file readable $stitched/$file.spef]} {
+      puts "check_clock_tree: FAIL cannot read $stitched/$file.spef"
+      exit 1
+    }
+  }
+  puts "check_clock_tree: reading $stitched/cmc_top.spef"
+  read_spef $stitched/cmc_top.spef
+  foreach inst $partition_instances {
+    puts "check_clock_tree: reading $stitched/$inst.spef for $inst"
+    read_spef -path $inst $stitched/$inst.spef
+  }
+} elseif {$with_parasitics} {
   puts "check_clock_tree: reading $spef(cmc_top)"
   read_spef $spef(cmc_top)
   foreach inst $partition_instances {

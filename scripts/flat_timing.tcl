@@ -38,6 +38,10 @@ set spef_names [dict create \
   cmc_bank [setting FLAT_BANK_SPEF build/signoff/cmc_bank/parasitics/{corner}.spef] \
   cmc_writeback [setting FLAT_WRITEBACK_SPEF build/signoff/cmc_writeback/parasitics/{corner}.spef]]
 set spefs [dict map {level name} $spef_names { string map [list {{corner}} $corner] $name }]
+# With FLAT_INSTANCE_SPEF ({corner} and {instance} replaced), each partition instance reads a file
+# of its own: the stitched files, in which a net that crosses a partition's edge is one network
+# in the top's file and has left the partition's file (scripts/stitch_spef.py)
+set instance_spef [setting FLAT_INSTANCE_SPEF ""]
 set sdc [setting FLAT_SDC flow/sdc/cmc_top.$mode.sdc]
 set with_parasitics [expr {[setting FLAT_NO_PARASITICS 0] ne "1"}]
 set propagated [expr {[setting FLAT_IDEAL_CLOCKS 0] ne "1"}]
@@ -114,8 +118,13 @@ if {$with_parasitics} {
   read_parasitics [dict get $spefs cmc_top] ""
   foreach instance $partition_instances {
     set level [get_property [get_cells $instance] ref_name]
-    step "reading [dict get $spefs $level] into $instance"
-    read_parasitics [dict get $spefs $level] $instance
+    set file [dict get $spefs $level]
+    if {$instance_spef ne ""} {
+      set file [string map [list {{corner}} $corner {{instance}} $instance] $instance_spef]
+      need_file $file "$corner parasitics of $instance"
+    }
+    step "reading $file into $instance"
+    read_parasitics $file $instance
   }
   report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 } else {
@@ -155,7 +164,14 @@ set period [format %.1f [get_property [get_clocks clk] period]]
 
 # Find the totals and worst paths
 step "timing the design"
-set parasitics_note [expr {$with_parasitics ? "read from [join [lsort -unique [dict values $spefs]] {, }]" : "NONE READ (wires have no delay; a check of the script, not a timing result)"}]
+set read_files [lsort -unique [dict values $spefs]]
+if {$instance_spef ne ""} {
+  set read_files [list [dict get $spefs cmc_top]]
+  foreach instance $partition_instances {
+    lappend read_files [string map [list {{corner}} $corner {{instance}} $instance] $instance_spef]
+  }
+}
+set parasitics_note [expr {$with_parasitics ? "read from [join $read_files {, }]" : "NONE READ (wires have no delay; a check of the script, not a timing result)"}]
 set summary [open $out/summary.txt w]
 puts $summary "corner $corner"
 puts $summary "mode $mode"
