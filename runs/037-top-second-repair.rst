@@ -83,7 +83,8 @@ Own checks on this layout
 - ``make check-top-power-ir``: 182.1 mW (top cells 31.1 mW), VDD 1.97%, VSS 1.72% against 2.4%.
 - SLVT share 6.5% (1,423 of 21,963 cells); floorplan check passes.
 - ``make scan-flush-cmc_top``: all 16 chains flush through the partitions' netlists (2,334 s).
-- ``make flat-timing`` (sign-off netlists and parasitics of runs 033, 034 rerun and 037):
+- ``make flat-timing`` (sign-off netlists and parasitics of runs 033, 034 rerun and 037). Read
+  as the files were, top and partitions apart, it gave:
 
   ====== ============ ============ ==========================================
   mode   corner       setup WNS    hold WNS
@@ -94,16 +95,34 @@ Own checks on this layout
   shift  FF           +4849.0 ps   +0.8 ps
   ====== ============ ============ ==========================================
 
-  No pin reads over its slew limit. The budget record finds 34 of 50 timed bank port buses over
-  budget at SS and 14 at FF in functional mode. The flat run keeps the top's wire of a boundary
-  net and drops the partition's own wire from its port to its first cell: on the writeback
-  partition's clock, whose pin is 120 um from its tree's first buffer, the partition's own
-  timing at FF gives 28.9 ps and 87 ps of slew at that buffer's input with an ideal driver, the
-  flat run 0.0 ps and 8.3 ps. Its mean clock arrival in the writeback partition (411.4 ps at FF)
-  is therefore early, and its hold misses out of that partition are not to be taken as they
-  stand.
+  The flat run showed the writeback partition's clock reaching its tree's first buffer with
+  0.0 ps of wire and 8.3 ps of slew at FF, where the partition's own timing gives 28.9 ps and
+  87 ps over its 120 um wire from the pin: the wire on one side of a net that crosses a
+  partition's edge was lost. A first stitching of each such net into one network, which named
+  a net driven inside a partition after its inner name, left 2,269 such drivers unannotated;
+  named after the top's net, every driver is annotated (3,053 unannotated
+  drivers, as without stitching; the banks' share was read in run 033 as unconnected dummy
+  clock loads, unread inputs and unread SRAM outputs, and the rest was not looked into). With
+  ``scripts/stitch_spef.py`` (4,097 nets stitched; commit 1996e5e):
+
+  ====== ============ ============ ========== =====================================
+  mode   corner       setup WNS    hold WNS   pins over the slew limit
+  ====== ============ ============ ========== =====================================
+  func   SS           -60.0 ps     +12.1 ps   15, all inside partitions, worst 487.5 ps
+  func   FF           +171.9 ps    +4.4 ps    6, worst 398.9 ps
+  shift  SS           +4745.2 ps   +18.2 ps   15
+  shift  FF           +4849.0 ps   +6.6 ps    6
+  ====== ============ ============ ========== =====================================
+
+  The setup misses are the writeback partition's fill outputs into bank 3 (-60.0 ps; 261 ps of
+  slew at bank 3's input buffer) and bank 0's inputs (-38.9 ps). The partitions' mean clock
+  arrivals at SS lie within 704.2 to 759.3 ps against the top's 728.3 ps. The budget record
+  finds 49 of 50 timed bank port buses over budget at SS and 17 at FF in functional mode, 2 in
+  shift mode.
 - ``make check-clock-tree``: passes at FF (all partitions' means within 489 to 505 ps, the top's
-  490 ps) and fails at SS, with 1,004 of 19,835 port registers beyond 47.2 ps of the mean, the
-  worst in bank 1 at 59.0 ps. Its partition means differ from the flat timing's by up to 89 ps
-  at FF on the same files; which of the two scripts reads the boundary nets right has not been
-  established.
+  490 ps, late arrivals) and fails at SS, with 1,004 of 19,835 port registers beyond 47.2 ps of
+  the mean, the worst in bank 1 at 59.0 ps. It gave the same figures on the files read apart
+  and on the stitched files; it reads them after the constraints, where the flat timing read
+  them before. Its partition means differed from the unstitched flat timing's by up to 89 ps at
+  FF, and agree with the stitched run's to within the derates. What made the unstitched timing
+  run lose the wire was not established.

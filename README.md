@@ -21,7 +21,7 @@ The design is at its first full pass. The RTL is frozen (see below). Both partit
 | Bank setup and hold, routed, every mode and corner | no negative slack | +14.8 ps setup (SS), +6.5 ps hold (FF) | runs/029, 033 | 918eb42; aec3544 | met |
 | Writeback setup and hold, routed, every mode and corner | no negative slack | +1.3 ps setup (SS), +9.0 ps hold (FF) | runs/034 | 3e9ce62 | met |
 | Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +8.7 ps setup, +6.7 ps hold, every mode and corner | runs/037 | 00fbf66 | met |
-| Flat timing over all levels, functional mode | no negative slack | -18.4 ps setup (SS, into bank 3), -60.4 ps hold (SS) and -45.2 ps hold (FF), from the writeback partition's outputs into the strip; the script drops the partitions' inner port wires (see below) | `make flat-timing`, runs/037 | 00fbf66 | open |
+| Flat timing over all levels, functional mode | no negative slack | -60.0 ps setup at SS, from the writeback partition's fill outputs into bank 3 (bank 0's inputs -38.9 ps); hold +12.1 ps (SS), +4.4 ps (FF); setup +171.9 ps at FF; 15 pins inside the partitions over the slew limit at SS | `make flat-timing` with stitched parasitics, runs/037 | 1996e5e | open |
 | Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/033, 034); top: 0 router markers, lvs and routing pass; drc finds 824 M4.W.3 markers, all inside the banks' SRAM footprints (signoff/pending, 'tool:') | runs/033, 034, 036, 037 | aec3544; 3e9ce62; 00fbf66 | met in the partitions; at the top open on a tool row |
 | IR drop, each partition | at most 0.6% | 0.37% bank; 0.41% writeback | runs/033, 034 | aec3544; 3e9ce62 | met |
 | Slew, capacitance, fanout | Liberty's limits | none over at any level (sign-off electrical); the partitions' input pins, which their views leave without a limit, are held to 320 ps in the top's second routed repair | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
@@ -42,7 +42,7 @@ The RTL is frozen at commit 9508dd6, the last commit that changed rtl/. The free
 Closed: the eleven testbench runs pass at every level, the mutant checks pass at every level, coverage reaches 99% of lines and 98% of branches at every level and runs in CI, the two Murphi models pass (`make model`), gate-level runs pass on the final netlists of the bank and the writeback partition (sign-off gatesim, runs/033, 034) and of the top (runs/028), the scan chains flushed on the routed netlists (`make scan-flush-LEVEL`: 2 chains of 2,568 flops in the bank and 2 of 4,888 in the writeback partition on the layouts of runs 033 and 034, and all 16 chains of the top through the partitions' netlists on the layout of run 037, 2,334 s of simulation), and the four-state reset simulation passes at every level (`make xprop`).
 
 Open, besides the table:
-- Flat timing (`make flat-timing`, on run 037's sign-off netlists and parasitics) misses setup by 18.4 ps at SS into bank 3 and hold by 60.4 ps at SS and 45.2 ps at FF from the writeback partition's outputs into the strip, where sign-off on the partitions' views passes. The script's reading is not to be trusted at the partitions' edges: it keeps the top's wire of a boundary net and drops the partition's own wire from its port to its first cell. On the writeback partition's clock, that wire is about 120 um from the west-edge pin to the tree's first buffer (28.9 ps and 87 ps of slew at FF in the partition's own timing, 0.0 ps and 8.3 ps in the flat run), so the partitions' registers read early in the flat run. The budget record (build/flat_timing/budget.csv) finds 34 of 50 timed bank port buses over their budget at SS and 14 at FF in functional mode, and 2 in shift mode (scan_in, scan_out). Its slew check finds no pin over the limit, with the same weakness at the edges.
+- Flat timing (`make flat-timing`, on run 037's sign-off netlists and parasitics) misses setup by 60.0 ps at SS, on paths from the writeback partition's fill outputs across the top into bank 3 (bank 0's inputs by 38.9 ps), and 15 pins inside the partitions read over the slew limit at SS (up to 487.5 ps, at the writeback partition's hold cells behind its inputs, and at bank 3's input buffers, 341.5 ps), where each partition was timed behind a BUFx4 at its inputs; hold is met in both modes and corners (+4.4 ps at FF in functional mode). The budget record (build/flat_timing/budget.csv) finds 49 of 50 timed bank port buses over their budget at SS and 17 at FF in functional mode. The script now first stitches each net that crosses a partition's edge into one network from the top's and the partition's SPEF (scripts/stitch_spef.py, 4,097 nets). Read apart, the same files gave -18.4 ps setup and -60.4 ps hold at SS, with the writeback partition's registers clocked 85 ps early and its 120 um clock wire from the pin to its tree read as 0.0 ps. Stitched, the partitions' clock arrivals agree with the flat clock tree check's, which reads the files after the constraints and gives the same figures with and without stitching; what made the timing run lose the wire was not established. The flat clock tree check passes at FF and fails at SS, with 1,004 of 19,835 port registers beyond 47.2 ps of the mean, the worst 59.0 ps off in bank 1.
 - `signoff` 1.6d cannot judge the top's power, IR drop and drc: power and ir stop on the specification's SRAM power entries, and drc judges the banks' via arrays onto the SRAMs' M4 supply pins without the SRAMs' pins, because at this level the SRAMs sit inside the hardened partitions (signoff/pending, rows marked 'tool:'). The own check `make check-top-power-ir` stands in for power and IR (1.97% on run 037's layout, against 2.4%), and the bank's own drc for the markers inside its SRAMs.
 - The top's trunk pads whole branches at FF. At SS one half of the ingress band's central branch arrived up to 54.6 ps ahead of the mean after the first routed repair (run 036); the second routed repair pads its 18 leaves by a BUFx12 each, on the routed database, rather than the clock tree stage.
 - The partitions' input pins are held to the slew limit only in the top's second routed repair, which buffered 438 long nets on the routed database (run 037); placement and the earlier repairs leave them without a limit.
@@ -68,7 +68,7 @@ You need the installed tools of this machine: `signoff` (the project's sign-off 
 | `make signoff` | every level to GDS and through a full `signoff run`, the partitions first, then the own checks and the flat timing (outside CI, several hours) |
 | `make own-checks` | SLVT share, floorplan and channels, top aspect ratio, flat clock tree and the workload figures; `make own-checks-selftest` shows each failing on a bad input |
 | `make xprop`, `make scan-flush-LEVEL` | the four-state reset simulation in Icarus, and the scan shift flush of a routed netlist |
-| `make flat-timing` | flat timing of the top over the partitions' final netlists and parasitics, and the bank's budget record |
+| `make flat-timing` | flat timing of the top over the partitions' final netlists and parasitics, stitched at the partitions' pins, and the bank's budget record |
 
 Only `signoff run` signs a level off. The own checks cover what it does not judge: the scan chains' order, X after reset, the floorplan's channels and aspect ratio, and clock skew across the hierarchy.
 
