@@ -8,7 +8,7 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 ## Status
 
-The design is at its first full pass. The RTL is frozen (see below). Both partitions are signed off: the bank (SIGNOFF PASS, 27 checks, runs/033) and the writeback partition (SIGNOFF PASS, runs/034; a rerun on the same layout in this pass gave SIGNOFF PASS with 28 checks). The top is now built on the partitions' routed views, routed clean, and has a GDS (runs/036, 037). Its full `signoff run` of run 037 is SIGNOFF OPEN: 26 checks pass, slack, clocks, electrical, lvs, routing, equiv, rtl and gatesim among them; power, ir and drc stay open on rows that name a limitation of signoff 1.6d (signoff/pending). Flat timing over all three levels misses setup and hold (see below).
+The design is at its first full pass. The RTL is frozen (see below). Both partitions are signed off: the bank (SIGNOFF PASS, 27 checks, runs/033) and the writeback partition (SIGNOFF PASS, runs/034; a rerun on the same layout in this pass gave SIGNOFF PASS with 28 checks). The top is now built on the partitions' routed views, routed clean, and has a GDS (runs/036, 037). Its full `signoff run` of run 037 is SIGNOFF OPEN: 26 checks pass, slack, clocks, electrical, lvs, routing, equiv, rtl and gatesim among them; power, ir and drc stay open on rows that name a limitation of signoff 1.6d (signoff/pending). Flat timing over all three levels, on parasitics stitched at the partitions' pins, meets hold and misses setup by 60.0 ps at SS (see below).
 
 | Target (the specification's) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
