@@ -21,71 +21,16 @@ foreach corner $corners {
 }
 report_stage ${eco_stage}_before
 
-# Track every net that the repair changes in the global router from here on, so that only those
-# nets get new guides, and every other net keeps the guide of the global route stage that its
-# wires were routed in. A fresh global route of the whole design gave the kept wires guides that
-# no longer matched them, and the detailed router then stopped on pins of untouched cells
-# (DRT-1231) or ended with markers against the kept wires (the bank's routed repair in run 039).
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-global_route -start_incremental
-
-# Clock repairs planned at SS in a session of their own: a BUFx12 ahead of each leaf buffer
-# whose registers arrive too early, and a stronger driver for each clock net whose register pins
-# are slow. The cells that this adds or changes are legalized and routed with the others below.
-set clock_changed {}
-if {[info exists ::env(ECO_CLOCK_PLAN)]} {
-  source flow/config/backend.tcl
-  set clock_strong_buffer BUFx16f_ASAP7_75t_L
-  set block [ord::get_db_block]
-  set channel [open $::env(ECO_CLOCK_PLAN)]
-  set plan [split [string trim [read $channel]] "\n"]
-  close $channel
-  set padded 0
-  foreach line $plan {
-    if {$line eq ""} continue
-    lassign $line action name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 189 "Clock plan names $name, which is not in the database." }
-    switch $action {
-      pad {
-        set input [$inst findITerm A]
-        set net [$input getNet]
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffers] clkpad_$padded]
-        set padded_net [odb::dbNet_create $block clkpad_${padded}_net]
-        $padded_net setSigType CLOCK
-        lassign [$inst getLocation] x y
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        $input disconnect
-        [$pad findITerm A] connect $net
-        [$pad findITerm Y] connect $padded_net
-        $input connect $padded_net
-        lappend clock_changed [$pad getName] $name
-        incr padded
-      }
-      upsize {
-        replace_cell $name $clock_strong_buffer
-        lappend clock_changed $name
-      }
-      default { utl::error FLW 189 "Clock plan line '$line' is not understood." }
-    }
-  }
-  global_connect
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $out/$eco_from.spef
-  }
-  utl::info FLW 190 "Clock plan applied: $padded leaf buffers padded, [expr {[llength $plan] - $padded}] drivers upsized."
-  report_stage ${eco_stage}_clock
-}
-
 # Paths that end under the target get their LVT cells swapped for the SLVT twins, which have
-# the same footprint and pins, so no wire moves. A cell whose hold slack is under the floor
-# keeps its flavour, and registers keep theirs: a swapped flop counts as changed, its nets are
-# routed again, and in the bank's routed repair of run 039 the router then found no access point
-# on the scan pins of swapped flops (DRT-1231). The walk stops at the capturing register, so the
-# clock tree is left alone.
+# the same footprint and pins, so no wire moves. The swaps come before the global router starts
+# to track changes (below): it takes every net of a cell whose master changes while it tracks as
+# changed, and its incremental end removes those nets' wires and gives them new guides. In the
+# writeback partition's routed repair of run 042 the 1,318 swaps thus sent every net on those
+# cells back to the detailed router, which stopped on a scan enable pin among them (DRT-1231)
+# three times. A cell whose hold slack is under the floor keeps its flavour, and registers keep
+# theirs: in the bank's routed repair of run 039 the router found no access point on the scan
+# pins of swapped flops (DRT-1231). The walk stops at the capturing register, so the clock tree
+# is left alone.
 set setup_target_ps 10.0
 set hold_floor_ps 20.0
 set swapped 0
@@ -139,6 +84,65 @@ if {[info exists ::env(ECO_SWAP_ONLY)]} {
   exit 0
 }
 
+# Track every net that the repair changes in the global router from here on, so that only those
+# nets get new guides, and every other net keeps the guide of the global route stage that its
+# wires were routed in. A fresh global route of the whole design gave the kept wires guides that
+# no longer matched them, and the detailed router then stopped on pins of untouched cells
+# (DRT-1231) or ended with markers against the kept wires (the bank's routed repair in run 039).
+# Every change below this point, a clock repair, buffer, resize or hold cell, is tracked.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+global_route -start_incremental
+
+# Clock repairs planned at SS in a session of their own: a BUFx12 ahead of each leaf buffer
+# whose registers arrive too early, and a stronger driver for each clock net whose register pins
+# are slow. The cells that this adds or changes are legalized and routed with the others below.
+set clock_changed {}
+if {[info exists ::env(ECO_CLOCK_PLAN)]} {
+  source flow/config/backend.tcl
+  set clock_strong_buffer BUFx16f_ASAP7_75t_L
+  set block [ord::get_db_block]
+  set channel [open $::env(ECO_CLOCK_PLAN)]
+  set plan [split [string trim [read $channel]] "\n"]
+  close $channel
+  set padded 0
+  foreach line $plan {
+    if {$line eq ""} continue
+    lassign $line action name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 189 "Clock plan names $name, which is not in the database." }
+    switch $action {
+      pad {
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffers] clkpad_$padded]
+        set padded_net [odb::dbNet_create $block clkpad_${padded}_net]
+        $padded_net setSigType CLOCK
+        lassign [$inst getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        $input disconnect
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $padded_net
+        $input connect $padded_net
+        lappend clock_changed [$pad getName] $name
+        incr padded
+      }
+      upsize {
+        replace_cell $name $clock_strong_buffer
+        lappend clock_changed $name
+      }
+      default { utl::error FLW 189 "Clock plan line '$line' is not understood." }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/$eco_from.spef
+  }
+  utl::info FLW 190 "Clock plan applied: $padded leaf buffers padded, [expr {[llength $plan] - $padded}] drivers upsized."
+  report_stage ${eco_stage}_clock
+}
 
 # Repair what the extracted wires show: slew and capacitance (a net that met its limits on the
 # global route's estimate can miss them routed), then setup, then hold with the delay cells.
@@ -481,11 +485,11 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 
-# Keep two sites free on each side of a new or resized cell. Abutted to an untouched flop, one
+# Keep a site free on each side of a new or resized cell. Abutted to an untouched flop, one
 # left that flop's scan pin with no access point, and the router stopped (DRT-1231 on the
 # bank's routed repair in run 039, after four tries that each stripped one more net).
 set_placement_padding -global -left 0 -right 0
-if {[llength $moving]} { set_placement_padding -instances $moving -left 2 -right 2 }
+if {[llength $moving]} { set_placement_padding -instances $moving -left 1 -right 1 }
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 if {[llength $moving]} { set_placement_padding -instances $moving -left 0 -right 0 }
@@ -510,8 +514,8 @@ foreach inst [$block getInsts] {
 
 # Only the nets of changed cells are routed again. Routing the nets of every cell within 2 um of
 # a changed one too, an answer to run 039's stops, turned the writeback partition's two new
-# buffers into 359 nets in run 042, and its route then stopped on scan pins of untouched flops
-# (DRT-1231) twice; those stops came from the fresh global route that run 039 gave every net.
+# buffers into 359 nets in run 042; its stops there came from the swapped cells' nets, which the
+# global router still tracked then (see the SLVT swaps above).
 foreach name $retap_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set touched $name $net }
@@ -519,6 +523,10 @@ foreach name $retap_nets {
 utl::info FLW 162 "[dict size $touched] nets touch new, moved or resized cells."
 if {[dict size $touched]} {
   global_connect
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+  }
   global_route -end_incremental -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $out/$eco_stage.congestion.rpt
   dict for {name net} $touched {
@@ -526,53 +534,16 @@ if {[dict size $touched]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 
-  # The router finds a pin's access points anew where its net is routed again, and kept wires
-  # that only pass over the cell can cover them all (DRT-1231 on an untouched flop's scan enable,
-  # the writeback partition's routed repair in run 042). Strip, before the first pass, every
-  # signal net whose guide crosses a global routing cell that holds a cell with a pin on a
-  # changed net.
-  set gcell 0
+  # Count the nets that the detailed router will route: the changed ones, and any other whose
+  # wires the global router's incremental end removed
+  set taken {}
   foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set side [expr {min([$box dx], [$box dy])}]
-      if {$side > 0 && ($gcell == 0 || $side < $gcell)} { set gcell $side }
-    }
-    if {$gcell > 0} break
-  }
-  if {$gcell == 0} { utl::error FLW 170 "The routed repair finds no global route guides." }
-  set held {}
-  dict for {name net} $touched {
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      for {set gx [expr {[$box xMin] / $gcell}]} {$gx <= ([$box xMax] - 1) / $gcell} {incr gx} {
-        for {set gy [expr {[$box yMin] / $gcell}]} {$gy <= ([$box yMax] - 1) / $gcell} {incr gy} {
-          dict set held $gx,$gy 1
-        }
-      }
+    set name [$net getName]
+    if {[$net getWire] eq "NULL" && [dict exists $wired $name] && ![dict exists $touched $name]} {
+      lappend taken $name
     }
   }
-  set crossing 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set hit 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set gx [expr {[$box xMin] / $gcell}]} {$gx <= ([$box xMax] - 1) / $gcell && !$hit} {incr gx} {
-        for {set gy [expr {[$box yMin] / $gcell}]} {$gy <= ([$box yMax] - 1) / $gcell} {incr gy} {
-          if {[dict exists $held $gx,$gy]} { set hit 1; break }
-        }
-      }
-      if {$hit} break
-    }
-    if {$hit} {
-      odb::dbWire_destroy $wire
-      incr crossing
-    }
-  }
-  utl::info FLW 171 "Wires of $crossing more nets stripped, whose guides cross the cells of changed nets' pins."
+  utl::info FLW 172 "[expr {[dict size $touched] + [llength $taken]}] nets to route again: [dict size $touched] on changed cells, [llength $taken] more taken by the global router[expr {[llength $taken] ? " ([join [lrange $taken 0 4] {, }][expr {[llength $taken] > 5 ? ", ..." : ""}])" : ""}]."
 
   # Route, and where the router stops on a pin with no access point (DRT-1231), which happens
   # on untouched nets beside moved cells, strip that pin's net too and route again
