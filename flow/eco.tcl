@@ -7,6 +7,13 @@ source flow/load.tcl
 set eco_from 6_2_droute
 set eco_stage 6_3_eco
 set eco_slew_margin 5
+# The writeback partition's routed repair must keep to swaps that keep every footprint: its
+# detailed route database, routed again with no change at all, stops on a scan enable pin with
+# no access point (DRT-1231; the probe of run 043), so a buffer that the repair inserted could
+# not be routed. Its slew margin is therefore 2%, on extracted wires that sign-off extracts
+# afresh with the same rules; the SLVT swaps of its two slow nets' drivers leave their pins at
+# 312.3 ps against the 320 ps limit at SS (2.4% under).
+if {$level eq "cmc_writeback"} { set eco_slew_margin 2 }
 if {[info exists ::env(ECO_FROM)]} { set eco_from $::env(ECO_FROM) }
 if {[info exists ::env(ECO_STAGE)]} { set eco_stage $::env(ECO_STAGE) }
 if {[info exists ::env(ECO_SLEW_MARGIN)]} { set eco_slew_margin $::env(ECO_SLEW_MARGIN) }
@@ -75,6 +82,55 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$count == 0} break
 }
 utl::info FLW 161 "$swapped cells swapped to SLVT in all."
+
+# A net whose pins read over the slew limit less the margin on the extracted wires first gets
+# the SLVT twin of its driver, which drives harder from the same footprint and pins, so no wire
+# moves; repair_design below buffers only what is left. A driver whose hold slack is under the
+# floor keeps its flavour. In run 042 the writeback partition's repair buffered two nets for four
+# pins at 320.0 to 323.1 ps (limit 320 ps at SS), and the route of those nets stopped (DRT-1231).
+proc max_slew_report {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 2
+  return [sta::redirect_string_end]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -digits 2
+set text [sta::redirect_string_end]
+set slew_limit ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> slew_limit]} break
+}
+if {$slew_limit eq ""} { utl::error FLW 173 "The routed repair cannot read the slew limit from report_check_types." }
+set_max_transition [expr {(1 - $eco_slew_margin / 100.0) * $slew_limit}] [current_design]
+set slew_swapped 0
+set slew_drivers {}
+foreach line [split [max_slew_report] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]
+  }
+}
+dict for {name driver} $slew_drivers {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^(.*)_L$} $master -> stem] || [get_lib_cells -quiet */${stem}_SL] eq ""} continue
+  if {[sequential [get_cells $name]]} continue
+  if {[get_property [get_pins $driver] slack_min] < $hold_floor_ps} continue
+  replace_cell $name ${stem}_SL
+  incr slew_swapped
+}
+foreach corner $corners {
+  read_spef -corner $corner $out/$eco_from.spef
+}
+set left 0
+foreach line [split [max_slew_report] "\n"] {
+  if {[regexp {\(VIOLATED\)$} $line]} { incr left }
+}
+set_max_transition $slew_limit [current_design]
+utl::info FLW 174 "[dict size $slew_drivers] nets over the slew limit less $eco_slew_margin%, $slew_swapped drivers swapped to SLVT, $left pins left over it."
 
 # With ECO_SWAP_ONLY the stage ends here: the swaps keep every cell's footprint and pins, so the
 # routed wires stand as they are
