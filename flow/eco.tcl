@@ -11,8 +11,8 @@ set eco_slew_margin 5
 # detailed route database, routed again with no change at all, stops on a scan enable pin with
 # no access point (DRT-1231; the probe of run 043), so a buffer that the repair inserted could
 # not be routed. Its slew margin is therefore 2%, on extracted wires that sign-off extracts
-# afresh with the same rules; the SLVT swaps of its two slow nets' drivers leave their pins at
-# 312.3 ps against the 320 ps limit at SS (2.4% under).
+# afresh with the same rules; the SLVT twin of net2461's driver leaves that net's pins at
+# 312.3 ps against the 320 ps limit at SS (2.4% under), and no other pin is over 313.6 ps.
 if {$level eq "cmc_writeback"} { set eco_slew_margin 2 }
 if {[info exists ::env(ECO_FROM)]} { set eco_from $::env(ECO_FROM) }
 if {[info exists ::env(ECO_STAGE)]} { set eco_stage $::env(ECO_STAGE) }
@@ -83,31 +83,31 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 utl::info FLW 161 "$swapped cells swapped to SLVT in all."
 
-# A net whose pins read over the slew limit less the margin on the extracted wires first gets
-# the SLVT twin of its driver, which drives harder from the same footprint and pins, so no wire
-# moves; repair_design below buffers only what is left. A driver whose hold slack is under the
-# floor keeps its flavour. In run 042 the writeback partition's repair buffered two nets for four
-# pins at 320.0 to 323.1 ps (limit 320 ps at SS), and the route of those nets stopped (DRT-1231).
-proc max_slew_report {} {
+# A net with pins over their slew limit on the extracted wires first gets the SLVT twin of its
+# driver, which drives harder from the same footprint and pins, so no wire moves; repair_design
+# below buffers only what is left. Each pin keeps its own limit (Liberty's, or the 150 ps that a
+# partition's view gives its inputs at the top), and a driver whose hold slack is under the floor
+# keeps its flavour. In run 042 the writeback partition's repair buffered net2461 for four pins at
+# 322.1 to 323.1 ps (limit 320 ps at SS), and the route of that net stopped (DRT-1231).
+proc max_slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 2
-  return [sta::redirect_string_end]
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return $pins
 }
-sta::redirect_string_begin
-report_check_types -max_slew -digits 2
-set text [sta::redirect_string_end]
-set slew_limit ""
-foreach line [split $text "\n"] {
-  if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> slew_limit]} break
-}
-if {$slew_limit eq ""} { utl::error FLW 173 "The routed repair cannot read the slew limit from report_check_types." }
-set_max_transition [expr {(1 - $eco_slew_margin / 100.0) * $slew_limit}] [current_design]
 set slew_swapped 0
 set slew_drivers {}
-foreach line [split [max_slew_report] "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+foreach pin_name [max_slew_violators] {
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} continue
+  if {$pin eq ""} {
+    utl::warn FLW 175 "The slew report names $pin_name, which the timer does not find; its driver is not swapped."
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -125,12 +125,7 @@ dict for {name driver} $slew_drivers {
 foreach corner $corners {
   read_spef -corner $corner $out/$eco_from.spef
 }
-set left 0
-foreach line [split [max_slew_report] "\n"] {
-  if {[regexp {\(VIOLATED\)$} $line]} { incr left }
-}
-set_max_transition $slew_limit [current_design]
-utl::info FLW 174 "[dict size $slew_drivers] nets over the slew limit less $eco_slew_margin%, $slew_swapped drivers swapped to SLVT, $left pins left over it."
+utl::info FLW 174 "[dict size $slew_drivers] drivers of nets over the slew limit, $slew_swapped swapped to SLVT, [llength [max_slew_violators]] pins left over it."
 
 # With ECO_SWAP_ONLY the stage ends here: the swaps keep every cell's footprint and pins, so the
 # routed wires stand as they are
