@@ -19,13 +19,18 @@ if {[info exists ::env(ECO_STAGE)]} { set eco_stage $::env(ECO_STAGE) }
 if {[info exists ::env(ECO_SLEW_MARGIN)]} { set eco_slew_margin $::env(ECO_SLEW_MARGIN) }
 read_stage $out/$eco_from.odb
 set ::clock_tree_built 1
-read_constraints func
 
 # Time on the wires extracted in a session of their own, since extraction drops the router's
 # patches from the database that this stage writes
 foreach corner $corners {
   read_spef -corner $corner $out/$eco_from.spef
 }
+# Read the constraints on the extracted wires, so that every port delay refers to the register
+# nearest the mean clock arrival as sign-off picks it. Read before the parasitics, the writeback
+# partition's reference read 308.9 ps at SS where sign-off's read 324.1 ps, and its inputs met
+# setup by 10.5 ps here and missed it by 4.7 ps in sign-off (run 043). Read twice, the delays
+# would add (-add_delay), so they are read once, here.
+read_constraints func
 report_stage ${eco_stage}_before
 
 # Paths that end under the target get their LVT cells swapped for the SLVT twins, which have

@@ -9,8 +9,10 @@
 source flow/load.tcl
 read_stage $::env(DB)
 set ::clock_tree_built 1
-read_constraints func
+# The constraints are read on the extracted wires, so that each port delay refers to the register
+# nearest the mean clock arrival as sign-off picks it (run 043)
 read_spef $::env(SPEF)
+read_constraints func
 
 set period [get_property [get_clocks clk] period]
 set window [expr {max(0.05 * $period, 30.0)}]

@@ -6,7 +6,6 @@ set final_from 6_3_eco
 if {[info exists ::env(FINAL_FROM)]} { set final_from $::env(FINAL_FROM) }
 read_stage $out/$final_from.odb
 set ::clock_tree_built 1
-read_constraints func
 
 # Fill the rows and tie the new cells to the grid. The placer fills beside SLVT cells with
 # SLVT fillers, so both flavours are offered.
@@ -32,6 +31,9 @@ write_spef $out/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef
 }
+# Read the constraints on the extracted wires, so that each port delay refers to the register
+# nearest the mean clock arrival as sign-off picks it (run 043)
+read_constraints func
 report_stage 6_final
 report_skew $out/6_final.timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/6_final.timing.rpt
