@@ -7,12 +7,13 @@ source flow/load.tcl
 set eco_from 6_2_droute
 set eco_stage 6_3_eco
 set eco_slew_margin 5
-# The writeback partition's routed repair must keep to swaps that keep every footprint: its
-# detailed route database, routed again with no change at all, stops on a scan enable pin with
-# no access point (DRT-1231; the probe of run 043), so a buffer that the repair inserted could
-# not be routed. Its slew margin is therefore 2%, on extracted wires that sign-off extracts
-# afresh with the same rules; the SLVT twin of net2461's driver leaves that net's pins at
-# 312.3 ps against the 320 ps limit at SS (2.4% under), and no other pin is over 313.6 ps.
+# The writeback partition's routed repair keeps to swaps that keep every footprint where it
+# can: its detailed route database, routed again with no change at all, stops on a scan enable
+# pin with no access point (DRT-1231, run 043), so any new cell costs a route of every net in a
+# session of its own (below), 48 minutes. Its slew margin is therefore 2%, on extracted wires
+# that sign-off extracts afresh with the same rules; the SLVT twin of net2461's driver leaves
+# that net's pins at 312.3 ps against the 320 ps limit at SS (2.4% under), and no other pin is
+# over 313.6 ps.
 if {$level eq "cmc_writeback"} { set eco_slew_margin 2 }
 if {[info exists ::env(ECO_FROM)]} { set eco_from $::env(ECO_FROM) }
 if {[info exists ::env(ECO_STAGE)]} { set eco_stage $::env(ECO_STAGE) }
@@ -601,95 +602,61 @@ if {[dict size $touched]} {
   }
   utl::info FLW 172 "[expr {[dict size $touched] + [llength $taken]}] nets to route again: [dict size $touched] on changed cells, [llength $taken] more taken by the global router[expr {[llength $taken] ? " ([join [lrange $taken 0 4] {, }][expr {[llength $taken] > 5 ? ", ..." : ""}])" : ""}]."
 
-  # Route, and where the router stops on a pin with no access point (DRT-1231), which happens
-  # on untouched nets beside moved cells, strip that pin's net too and route again
-  proc route_eco {block report {incremental 1}} {
-    global route_passes
-    for {set attempt 1} {1} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {
-        detailed_route -output_drc $report -droute_end_iter $route_passes -verbose 1
-      } message]
-      set route_log [utl::teeStringEnd]
-      if {!$failed} break
+  # Route the changed nets on the kept wires. Where the router stops on a pin with no access
+  # point (DRT-1231) or ends with markers, every net loses its wires and a session of its own
+  # routes them all on the kept guides (flow/eco_route.tcl). The detailed router does not come
+  # back clean from such a stop within its session: after stripping the nets round the pin, its
+  # second start stopped again, and its route of every net ended with 7,406 markers after twelve
+  # passes (the writeback partition, run 042). In run 043 the writeback partition's routed
+  # database stopped in a new session too, with nothing changed, while the same database
+  # stripped of its wires routed again from a new session as the detailed route stage had:
+  # 21,830 markers after the first pass, as in that stage. The writeback partition goes straight
+  # to that route, since its incremental route always stops.
+  set fresh [expr {$level eq "cmc_writeback"}]
+  set markers 0
+  if {!$fresh} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $out/$eco_stage.drc.rpt -droute_end_iter $route_passes -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
       if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
         error $message
       }
-
-      # An incremental route that keeps stopping on pins gives way to a route of every net
-      if {$incremental && $attempt >= 2} {
-        utl::warn FLW 199 "The incremental detailed route stopped again on $pin; routing every signal net again."
-        return -1
+      utl::warn FLW 199 "The incremental detailed route stopped on $pin with no access point; routing every net again in a session of its own."
+      set fresh 1
+    } else {
+      if {![design_is_routed]} {
+        utl::error FLW 163 "The routed repair left nets unrouted."
       }
-      if {$attempt >= 6} { error $message }
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-
-      # The kept wires of the cell's neighbours, not only the pin's own net, can cover every
-      # access point of the pin, so strip the nets of every cell within 2 um of it
-      set box [$inst getBBox]
-      set reach [$block micronsToDbu 2.0]
-      set stripped {}
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
-        foreach term [$other getITerms] {
-          set net [$term getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-          set wire [$net getWire]
-          if {$wire ne "NULL"} { odb::dbWire_destroy $wire; lappend stripped [$net getName] }
-        }
+      # The router ends after its last pass with or without markers, so count them
+      set channel [open $out/$eco_stage.drc.rpt]
+      set markers [regexp -all -line {^violation type:} [read $channel]]
+      close $channel
+      if {$markers} {
+        utl::warn FLW 168 "The incremental detailed route ended with $markers markers; routing every net again in a session of its own."
+        set fresh 1
       }
-      # Wires that only pass over the cell can cover them too: strip every net whose global
-      # route guide crosses it
-      foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach guide [$net getGuides] {
-          set guide_box [$guide getBox]
-          if {[$guide_box xMax] < [$box xMin] || [$guide_box xMin] > [$box xMax]} continue
-          if {[$guide_box yMax] < [$box yMin] || [$guide_box yMin] > [$box yMax]} continue
-          odb::dbWire_destroy $wire
-          lappend stripped [$net getName]
-          break
-        }
-      }
-      utl::info FLW 166 "Routing again with the wires of [llength $stripped] nets round $pin stripped."
     }
-    if {![design_is_routed]} {
-      utl::error FLW 163 "The routed repair left nets unrouted."
-    }
-    # The router ends after its last pass with or without markers, so count them
-    set channel [open $report]
-    set markers [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    return $markers
   }
-  set markers [route_eco $block $out/$eco_stage.drc.rpt]
-
-  # Where the kept wires hem the new ones in so that markers stay, or the router keeps stopping
-  # on pins with no access point (DRT-1231 on the bank's routed repair in run 039), route every
-  # net again, the clock nets too, on the guides that the detailed route stage converged on: the
-  # cells stay where they are, so the timing moves little. Kept clock wires took 148 of the 794
-  # markers of such a route in run 039, which had also given every net a new guide.
-  if {$markers} {
-    if {$markers > 0} {
-      utl::warn FLW 168 "The incremental detailed route ended with $markers markers; routing every net again on the kept guides."
-    }
+  if {$fresh} {
     set stripped_nets 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr stripped_nets }
     }
-    utl::info FLW 169 "Wires of $stripped_nets nets stripped."
-    set markers [route_eco $block $out/$eco_stage.drc.rpt 0]
-  }
-  if {$markers} {
-    utl::error FLW 167 "The routed repair's detailed route ended with $markers markers ($out/$eco_stage.drc.rpt)."
+    utl::info FLW 169 "Wires of $stripped_nets nets stripped; every net is routed in a session of its own."
+    write_db $out/${eco_stage}_unrouted.odb
+    set status [catch {
+      exec env ECO_FROM=$eco_from ECO_STAGE=$eco_stage openroad -no_init -no_splash \
+        -threads $thread_count -exit flow/eco_route.tcl >@stdout 2>@stderr
+    } message]
+    if {$status} {
+      utl::error FLW 176 "The routed repair's route of every net failed: $message"
+    }
+    exit 0
   }
 }
 

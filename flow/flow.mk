@@ -114,7 +114,7 @@ build/$(1)/6_2_droute.odb: build/$(1)/6_2_droute.stamp
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/detail_route.tcl > build/$(1)/6_2_droute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_2_droute.log | tail -20; exit 1)
 	@grep -E "DRT-0198|Number of violations" build/$(1)/6_2_droute.log | tail -2
 
-build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
+build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
 	@echo "flow: routed setup repair of $(1)"
@@ -178,7 +178,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # The top's second routed repair, on the wires of the first: the clock plan at SS (leaf buffers
 # padded where their registers arrive too early, stronger drivers where clock pins are slow),
 # then slew, setup and hold once more on parasitics extracted after the first repair
-build/cmc_top/6_4_eco.stamp: FORCE build/cmc_top/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_clock_plan.tcl flow/config/backend.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+build/cmc_top/6_4_eco.stamp: FORCE build/cmc_top/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_clock_plan.tcl flow/config/backend.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
 	$(flow_stamp)
 build/cmc_top/6_4_eco.odb: build/cmc_top/6_4_eco.stamp
 	@echo "flow: second routed repair of cmc_top, with the clock plan"
@@ -193,7 +193,7 @@ build/cmc_top/6_4_eco.odb: build/cmc_top/6_4_eco.stamp
 
 # SLVT swaps on the paths that the second repair's new buffers left under the target, timed on
 # its extracted wires; a swap keeps the cell's footprint and pins, so no wire moves
-build/cmc_top/6_5_swap.stamp: FORCE build/cmc_top/6_4_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+build/cmc_top/6_5_swap.stamp: FORCE build/cmc_top/6_4_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
 	$(flow_stamp)
 build/cmc_top/6_5_swap.odb: build/cmc_top/6_5_swap.stamp
 	@echo "flow: SLVT swaps on the second routed repair of cmc_top"
