@@ -158,6 +158,9 @@ set clock_changed {}
 if {[info exists ::env(ECO_CLOCK_PLAN)]} {
   source flow/config/backend.tcl
   set clock_strong_buffer BUFx16f_ASAP7_75t_L
+  # ECO_CLOCK_STRONG names another: the writeback partition's one slow register clock pin reads
+  # 59.9 ps at TT behind a BUFx16f SLVT, against a bar of 60 ps (run 043)
+  if {[info exists ::env(ECO_CLOCK_STRONG)]} { set clock_strong_buffer $::env(ECO_CLOCK_STRONG) }
   set block [ord::get_db_block]
   set channel [open $::env(ECO_CLOCK_PLAN)]
   set plan [split [string trim [read $channel]] "\n"]
@@ -165,7 +168,10 @@ if {[info exists ::env(ECO_CLOCK_PLAN)]} {
   set padded 0
   foreach line $plan {
     if {$line eq ""} continue
-    lassign $line action name
+    # Names keep their escapes (clkbuf_..._g_slot\[1\]...), which a list split would drop
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> action name]} {
+      utl::error FLW 189 "Clock plan line '$line' is not understood."
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 189 "Clock plan names $name, which is not in the database." }
     switch $action {
