@@ -71,13 +71,13 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.stamp
 	@echo "flow: power grid of $(1)"
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/pdn.tcl > build/$(1)/3_pdn.log 2>&1 || (grep -v STA-1212 build/$(1)/3_pdn.log | tail -20; exit 1)
 
-build/$(1)/4_1_global.stamp: FORCE build/$(1)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(wildcard flow/plan/$(1).anchors.tcl)
+build/$(1)/4_1_global.stamp: FORCE build/$(1)/3_pdn.odb flow/global_place.tcl flow/scan.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1)) $$(wildcard flow/plan/$(1).anchors.tcl)
 	$$(flow_stamp)
 build/$(1)/4_1_global.odb: build/$(1)/4_1_global.stamp
 	@echo "flow: global placement of $(1)"
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/global_place.tcl > build/$(1)/4_1_global.log 2>&1 || (grep -v STA-1212 build/$(1)/4_1_global.log | tail -20; exit 1)
 
-build/$(1)/4_place.stamp: FORCE build/$(1)/4_1_global.odb flow/place.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+build/$(1)/4_place.stamp: FORCE build/$(1)/4_1_global.odb flow/place.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/4_place.odb: build/$(1)/4_place.stamp
 	@echo "flow: placement of $(1)"
@@ -85,7 +85,7 @@ build/$(1)/4_place.odb: build/$(1)/4_place.stamp
 	@grep -E "^4_PLACE:" build/$(1)/4_place.log
 
 # Clock tree, shift hold, global and detailed route, fill and final views
-build/$(1)/5_1_cts.stamp: FORCE build/$(1)/4_place.odb flow/cts.tcl flow/cts_repair.tcl $$(FLOW_CTS_$(1)) flow/scan.tcl flow/scan_restitch.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+build/$(1)/5_1_cts.stamp: FORCE build/$(1)/4_place.odb flow/cts.tcl flow/cts_repair.tcl $$(FLOW_CTS_$(1)) flow/scan.tcl flow/scan_restitch.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/5_1_cts.odb: build/$(1)/5_1_cts.stamp
 	@echo "flow: clock tree of $(1)"
@@ -93,14 +93,14 @@ build/$(1)/5_1_cts.odb: build/$(1)/5_1_cts.stamp
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/cts_repair.tcl > build/$(1)/5_1_cts.log 2>&1 || (grep -v STA-1212 build/$(1)/5_1_cts.log | tail -20; exit 1)
 	@grep -E "^5_(0_TREE|1_CTS):" build/$(1)/5_1_cts.log
 
-build/$(1)/5_2_shift.stamp: FORCE build/$(1)/5_1_cts.odb flow/shift_hold.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).shift.sdc
+build/$(1)/5_2_shift.stamp: FORCE build/$(1)/5_1_cts.odb flow/shift_hold.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).shift.sdc $$(FLOW_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/5_2_shift.odb: build/$(1)/5_2_shift.stamp
 	@echo "flow: shift hold repair of $(1)"
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/shift_hold.tcl > build/$(1)/5_2_shift.log 2>&1 || (grep -v STA-1212 build/$(1)/5_2_shift.log | tail -20; exit 1)
 	@grep -E "^5_2_SHIFT" build/$(1)/5_2_shift.log
 
-build/$(1)/6_1_groute.stamp: FORCE build/$(1)/5_2_shift.odb flow/global_route.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc
+build/$(1)/6_1_groute.stamp: FORCE build/$(1)/5_2_shift.odb flow/global_route.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_1_groute.odb: build/$(1)/6_1_groute.stamp
 	@echo "flow: global route of $(1)"
