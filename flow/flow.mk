@@ -44,6 +44,13 @@ endif
 FLOW_CTS_cmc_top := flow/top_clock.tcl
 FLOW_FINAL_FROM_cmc_top := 6_5_swap
 
+# The writeback partition's routed repair also applies the clock plan, with a BUFx24 SLVT for a
+# slow clock driver: one register clock pin on a branch of its tree read 65.3 ps at TT against
+# sign-off's 60 ps behind a BUFx12, 59.9 ps behind a BUFx16f SLVT and 58.9 ps behind a BUFx24
+# SLVT (run 043). Its repair routes every net afresh when any footprint changes, so the plan goes
+# into that one repair rather than a second stage.
+FLOW_ECO_CLOCK_cmc_writeback := BUFx24_ASAP7_75t_SL
+
 # Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
 define flow_stamp
 	@mkdir -p $(@D)
@@ -114,14 +121,18 @@ build/$(1)/6_2_droute.odb: build/$(1)/6_2_droute.stamp
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/detail_route.tcl > build/$(1)/6_2_droute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_2_droute.log | tail -20; exit 1)
 	@grep -E "DRT-0198|Number of violations" build/$(1)/6_2_droute.log | tail -2
 
-build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
+build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(if $$(FLOW_ECO_CLOCK_$(1)),flow/eco_clock_plan.tcl) $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
 	@echo "flow: routed setup repair of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef \
 	  $$(OPENROAD_RUN) flow/extract.tcl > build/$(1)/6_3_extract.log 2>&1 || (tail -20 build/$(1)/6_3_extract.log; exit 1)
-	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/6_3_eco.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_eco.log | tail -20; exit 1)
-	@grep -E "^6_3_ECO|FLW-0161" build/$(1)/6_3_eco.log
+	$$(if $$(FLOW_ECO_CLOCK_$(1)),@LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef PLAN=build/$(1)/6_3_clock_plan.txt \
+	  $$(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/$(1)/6_3_clock_plan.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_clock_plan.log | tail -20; exit 1))
+	$$(if $$(FLOW_ECO_CLOCK_$(1)),@grep -E "FLW-0195" build/$(1)/6_3_clock_plan.log)
+	@LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1))) \
+	  $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/6_3_eco.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_eco.log | tail -20; exit 1)
+	@grep -E "^6_3_ECO|FLW-0161|FLW-0190" build/$(1)/6_3_eco.log
 
 build/$(1)/6_final.stamp: FORCE build/$(1)/$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_eco).odb flow/final.tcl flow/config/backend.tcl $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
