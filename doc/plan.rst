@@ -769,30 +769,60 @@ partition and the top, which needed eight and seven in runs 027 and 028.
 
 After detailed routing, the routed repair works on the extracted wires. It
 first swaps the LVT cells on every path with less than 10 ps of slack for their
-SLVT twins, which share footprint and pins, so no wire moves. A partition pin
-whose late path runs past it and back is then fed from the nearest point of that
-path, with an inverter of its own where the polarity needs one. In run 028 the
-core reset reached the writeback partition through an inverter among the banks'
-pins, 150 um away. Slew and capacitance are repaired next, then setup and hold,
-with the delay cells allowed. Where repair_hold leaves a miss (run 042: the
-bank's ``req_wdata`` inputs, behind a hold buffer that the setup repair had
-swapped to SLVT), a buffer on the path is slowed, to its LVT twin and then to
-the hold cells, or, where the path has none, a hold cell is put at the pin,
-while the setup slack stays at 10 ps or more. From the start of the stage the
-global router tracks the changed nets, so that only they get new guides and
-every other net keeps the guide that its wires were routed in. The cells are
-legalized with two sites free on each side of every new or resized cell; the
-nets on new, moved or resized cells lose their wires, and so does every signal
-net whose guide crosses a global routing cell that holds a cell on a changed
-net; those nets are routed again and the others keep their wires. Where the
-router stops on a pin with no access point (DRT-1231), the nets round it are
-stripped and it routes again; after a second stop, or where it ends with
-markers, every net, the clock nets too, loses its wires and is routed again on
-the kept guides, and the stage fails when that route too ends with markers.
-With the kept guides the bank's routed repair ended clean on its first start
-(run 042). The writeback partition's stopped three times on the scan enable of
-one untouched flop, with 4 to 1,317 nets routed again, and its full route ended
-with 7,406 markers after twelve passes (run 042); that cause is not found.
+SLVT twins, which share footprint and pins, so no wire moves, and then gives the
+driver of every net with a pin over its slew limit its SLVT twin too. Both come
+before the global router starts to track changes: it takes every net of a cell
+whose master changes while it tracks as changed, and its incremental end removes
+those nets' wires, which in run 042 sent every net on the writeback partition's
+1,318 swapped cells back to the detailed router. A partition pin whose late path
+runs past it and back is then fed from the nearest point of that path, with an
+inverter of its own where the polarity needs one. In run 028 the core reset
+reached the writeback partition through an inverter among the banks' pins,
+150 um away. Slew and capacitance are repaired next, then setup and hold, with
+the delay cells allowed. Where repair_hold leaves a miss (run 042: the bank's
+``req_wdata`` inputs, behind a hold buffer that the setup repair had swapped to
+SLVT), a buffer on the path is slowed, to its LVT twin and then to the hold
+cells, or, where the path has none, a hold cell is put at the pin, while the
+setup slack stays at 10 ps or more. From the swaps on, the global router tracks
+the changed nets, so that only they get new guides and every other net keeps the
+guide that its wires were routed in. The cells are legalized with a site free on
+each side of every new or resized cell; the nets on new, moved or resized cells
+lose their wires and are routed again, and the others keep theirs. Where the
+router stops on a pin with no access point (DRT-1231) or ends with markers,
+every net, the clock nets too, loses its wires, and a session of its own routes
+them all on the kept guides (flow/eco_route.tcl); the stage fails when that
+route too ends with markers. The detailed router cannot route again a database
+that it has routed: run 043's probes on the writeback partition's detailed
+route, with nothing changed, stopped on the scan enable of one flop in a new
+session, with and without its stored pin access, while the same database
+stripped of its wires routed as the detailed route stage had (21,830 markers
+after the first pass in both). The bank's routed repair routed its changed nets
+incrementally and ended clean (32 nets in run 042, 28 in run 043); the top's
+first repair stopped on a scan enable pin in run 043's first try.
+
+Every session that times extracted wires reads the SDC after the parasitics:
+the port delays refer to the register nearest the mean clock arrival, which is
+picked when the SDC is read, and picked on unannotated wires it sat 15.2 ps
+early at SS in the writeback partition, whose inputs then met setup by 10.5 ps
+in the flow and missed it by 4.7 ps in sign-off (run 043).
+
+The writeback partition's routed repair changes no footprint. Its detailed
+route database, routed again with no change at all, stops on the scan enable of
+one flop with no access point (DRT-1231, run 043), so any cell that the repair
+adds costs a route of every net (48 minutes); in run 042 the repair's two
+buffers stopped the route the same way three times. The repair there keeps a slew margin of 2% in place of
+5%, on extracted wires that sign-off extracts afresh with the same rules: the
+SLVT twin of ``net2461``'s driver takes its four pins from 322.1 to 323.1 ps to
+312.3 ps against 320 ps at SS, and no other pin is over 313.6 ps, so nothing is
+buffered and no net is routed again. One register clock pin,
+``g_slot[1].u_slot.u_word.q[50]``, hangs on a branch of the clock tree, not a
+leaf, and reads 65.3 ps at TT against sign-off's 60 ps (73.1 ps at SS). Its
+fix is a stronger driver from the clock plan, which needs that route of every
+net, so the partition's one routed repair applies the clock plan
+(flow/eco_clock_plan.tcl, on the detailed route's extracted wires, whose wires
+the repair otherwise keeps) and upsizes a slow clock driver to a BUFx24 SLVT: a
+probe on run 043's final database read 63.3 ps at TT behind the BUFx12's SLVT
+twin, 59.9 ps behind a BUFx16f SLVT and 58.9 ps behind a BUFx24 SLVT.
 
 The top has a second routed repair (``make eco2-cmc_top``) on the wires of the
 first, timed on parasitics extracted after it. A session with only the slow

@@ -38,3 +38,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 039,cmc_bank,routed repair (stopped: DRT-1231 then 794 markers),6.4,0.0,-8.6,0,794,,
 042,cmc_bank,GDS and sign-off (SIGNOFF PASS; --release PASS),9.9,0.0,1.9,0,0,7754,30555
 042,cmc_writeback,routed repair (stopped: DRT-1231 on one scan enable pin three times),-36.2,-3728.9,4.3,0,7406,,
+043,cmc_bank,sign-off (SIGNOFF PASS),12.0,0.0,1.9,0,0,,
+043,cmc_writeback,sign-off (FAIL: clocks; one register clock pin 65.3 ps at TT),10.7,0.0,6.5,0,0,,
+043,cmc_top,routed repair (second repair and sign-off not run),10.8,0.0,-22.9,0,0,,
