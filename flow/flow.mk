@@ -50,6 +50,11 @@ FLOW_FINAL_FROM_cmc_top := 6_5_swap
 # SLVT (run 043). Its repair routes every net afresh when any footprint changes, so the plan goes
 # into that one repair rather than a second stage.
 FLOW_ECO_CLOCK_cmc_writeback := BUFx24_ASAP7_75t_SL
+# The stronger driver moves the capture of its branch's registers earlier, and that repair's route
+# of every net changes every wire: the final timing of run 044's repair read setup -7.7 ps (TNS
+# -32.1 ps) into g_slot[1].u_slot.u_word, where the repair's own estimate had read +1.6 ps. SLVT
+# swaps on the new wires, which keep every footprint and so move no wire, follow it.
+FLOW_FINAL_FROM_cmc_writeback := 6_4_swap
 
 # Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
 define flow_stamp
@@ -215,6 +220,17 @@ build/cmc_top/6_5_swap.odb: build/cmc_top/6_5_swap.stamp
 	@grep -E "^6_5_SWAP|FLW-0161" build/cmc_top/6_5_swap.log
 .PHONY: eco2-cmc_top
 eco2-cmc_top: build/cmc_top/6_5_swap.odb
+
+# The writeback partition's SLVT swaps on the wires of its routed repair's route of every net
+build/cmc_writeback/6_4_swap.stamp: FORCE build/cmc_writeback/6_3_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_writeback.tcl flow/sdc/cmc_writeback.func.sdc
+	$(flow_stamp)
+build/cmc_writeback/6_4_swap.odb: build/cmc_writeback/6_4_swap.stamp
+	@echo "flow: SLVT swaps on the routed repair of cmc_writeback"
+	@LEVEL=cmc_writeback OUT=build/cmc_writeback CORNER=ss DB=build/cmc_writeback/6_3_eco.odb SPEF=build/cmc_writeback/6_3_eco.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_writeback/6_4_extract.log 2>&1 || (tail -20 build/cmc_writeback/6_4_extract.log; exit 1)
+	@LEVEL=cmc_writeback OUT=build/cmc_writeback ECO_FROM=6_3_eco ECO_STAGE=6_4_swap ECO_SWAP_ONLY=1 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_writeback/6_4_swap.log 2>&1 || (grep -v STA-1212 build/cmc_writeback/6_4_swap.log | tail -20; exit 1)
+	@grep -E "^6_4_SWAP|FLW-016[01]|FLW-0174" build/cmc_writeback/6_4_swap.log
 
 # Floorplan picture of the routed top for the README: the partitions named, their macros taken
 # from their own databases, and the top's cells, without wires. It reads the final databases as
