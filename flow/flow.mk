@@ -55,11 +55,17 @@ FLOW_ECO_CLOCK_cmc_writeback := BUFx24_ASAP7_75t_SL
 # -32.1 ps) into g_slot[1].u_slot.u_word, where the repair's own estimate had read +1.6 ps. SLVT
 # swaps on the new wires, which keep every footprint and so move no wire, follow it.
 FLOW_FINAL_FROM_cmc_writeback := 6_4_swap
+# That route of every net also moves the wires that the repair's slew margin of 2% was set on:
+# net2461's four pins, 312.3 ps behind an SLVT driver on the detailed route's wires, read 326.6 to
+# 334.6 ps with four more pins on the new ones (run 044, limit 320 ps at SS). Where the clock plan
+# already costs that route, a buffer costs nothing more, so the repair keeps the 5% margin of the
+# other levels.
 
-# Rebuild a stage when the content of its inputs changes: the stamp is rewritten only then
+# Rebuild a stage when the content of its inputs changes, or the settings that a recipe passes
+# and FLOW_STAMP_ARGS names: the stamp is rewritten only then
 define flow_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@($(if $(FLOW_STAMP_ARGS),echo '$(FLOW_STAMP_ARGS)';) sha256sum $(filter-out FORCE,$^)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
@@ -126,6 +132,7 @@ build/$(1)/6_2_droute.odb: build/$(1)/6_2_droute.stamp
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/detail_route.tcl > build/$(1)/6_2_droute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_2_droute.log | tail -20; exit 1)
 	@grep -E "DRT-0198|Number of violations" build/$(1)/6_2_droute.log | tail -2
 
+build/$(1)/6_3_eco.stamp: FLOW_STAMP_ARGS = $$(if $$(FLOW_ECO_CLOCK_$(1)),clock plan with $$(FLOW_ECO_CLOCK_$(1)) and a slew margin of 5%)
 build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(if $$(FLOW_ECO_CLOCK_$(1)),flow/eco_clock_plan.tcl) $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
@@ -135,7 +142,7 @@ build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
 	$$(if $$(FLOW_ECO_CLOCK_$(1)),@LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef PLAN=build/$(1)/6_3_clock_plan.txt \
 	  $$(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/$(1)/6_3_clock_plan.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_clock_plan.log | tail -20; exit 1))
 	$$(if $$(FLOW_ECO_CLOCK_$(1)),@grep -E "FLW-0195" build/$(1)/6_3_clock_plan.log)
-	@LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1))) \
+	@LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1)) ECO_SLEW_MARGIN=5) \
 	  $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/6_3_eco.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_eco.log | tail -20; exit 1)
 	@grep -E "^6_3_ECO|FLW-0161|FLW-0190" build/$(1)/6_3_eco.log
 
@@ -146,15 +153,18 @@ build/$(1)/6_final.odb: build/$(1)/6_final.stamp
 	@LEVEL=$(1) OUT=build/$(1) FINAL_FROM=$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_eco) $$(OPENROAD_RUN) flow/final.tcl > build/$(1)/6_final.log 2>&1 || (grep -v STA-1212 build/$(1)/6_final.log | tail -20; exit 1)
 	@grep -E "^6_FINAL:" build/$(1)/6_final.log
 
-# Stream the layout with the cells' and partitions' GDS; the SRAMs have none
+# Stream the layout with the cells' and partitions' GDS; the SRAMs have none. KLayout also reads
+# every LEF beside the DEF, so the DEF is streamed from a folder of its own: beside a partition's
+# own abstract (cmc_writeback.lef) it stopped on a duplicate macro (run 044).
 build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(FLOW_GDS_$(1))
 	@echo "flow: GDS of $(1)"
+	@rm -rf build/$(1)/stream && mkdir -p build/$(1)/stream && cp build/$(1)/6_final.def build/$(1)/stream/6_final.def
 	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --output build/$(1)/stream/klayout.lyt --reference-dir build/$(1)/stream \
 	  --lef-files $$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $$(FLOW_CELL_LEFS) $$(FLOW_LEFS_$(1)) > build/$(1)/6_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	@GDS_ALLOW_EMPTY='fake.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/stream/6_final.def \
 	  -rd in_files="$$(FLOW_CELL_GDS) $$(FLOW_GDS_$(1))" -rd seal_file="" -rd out_file=build/$(1)/6_final.gds \
-	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> build/$(1)/6_gds.log 2>&1 \
+	  -rd tech_file=build/$(1)/stream/klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> build/$(1)/6_gds.log 2>&1 \
 	  || (tail -20 build/$(1)/6_gds.log; exit 1)
 	@grep -iE "error" build/$(1)/6_gds.log && exit 1 || true
 
