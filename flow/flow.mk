@@ -62,7 +62,8 @@ FLOW_FINAL_FROM_cmc_writeback := 6_4_swap
 # other levels.
 
 # Rebuild a stage when the content of its inputs changes, or the settings that a recipe passes
-# and FLOW_STAMP_ARGS names: the stamp is rewritten only then
+# and FLOW_STAMP_ARGS names: the stamp is rewritten only then. FLOW_STAMP_ARGS is set private to
+# its stamp: a prerequisite that inherited it got a new stamp and ran again (run 044)
 define flow_stamp
 	@mkdir -p $(@D)
 	@($(if $(FLOW_STAMP_ARGS),echo '$(FLOW_STAMP_ARGS)';) sha256sum $(filter-out FORCE,$^)) | sha256sum > $@.new
@@ -132,7 +133,7 @@ build/$(1)/6_2_droute.odb: build/$(1)/6_2_droute.stamp
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/detail_route.tcl > build/$(1)/6_2_droute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_2_droute.log | tail -20; exit 1)
 	@grep -E "DRT-0198|Number of violations" build/$(1)/6_2_droute.log | tail -2
 
-build/$(1)/6_3_eco.stamp: FLOW_STAMP_ARGS = $$(if $$(FLOW_ECO_CLOCK_$(1)),clock plan with $$(FLOW_ECO_CLOCK_$(1)) and a slew margin of 5%)
+build/$(1)/6_3_eco.stamp: private FLOW_STAMP_ARGS = $$(if $$(FLOW_ECO_CLOCK_$(1)),clock plan with $$(FLOW_ECO_CLOCK_$(1)) and a slew margin of 5%)
 build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(if $$(FLOW_ECO_CLOCK_$(1)),flow/eco_clock_plan.tcl) $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
