@@ -337,7 +337,9 @@ the plan and the flow. Each was fixed at its cause.
      - One ``make signoff`` from a clean checkout with an empty build folder.
      - Run 042, not to its end: the bank reached SIGNOFF PASS, with the release bars too;
        the writeback partition's routed repair stopped on one scan pin three times, so the
-       top was not built
+       top was not built. Run 044, from an empty build folder: the bank and the writeback
+       partition reached SIGNOFF PASS, with three changes to the writeback partition's
+       routed repair during the run; the top's build and sign-off had not ended (open)
    * - R7
      - The README opened with a picture of the bank, and run 037's picture of the top was
        nearly black at its size.

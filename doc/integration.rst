@@ -231,11 +231,11 @@ inside each partition.
    * - Static IR drop in a bank
      - 0.6%
      - 0.37%
-     - Sign-off, run 033
+     - Sign-off, run 044
    * - Static IR drop in the writeback partition
      - 0.6%
-     - 0.41%
-     - Sign-off, run 034
+     - 0.25%
+     - Sign-off, run 044
 
 Sign-off counts each partition with the power of its own run, which takes the
 specification's 3 mW for each data macro and 0.5 mW for each smaller one. The
@@ -458,7 +458,8 @@ What is not signed off
 A level is signed off only when its verdict is SIGNOFF PASS, and the design is
 signed off only when one ``make signoff`` run gives SIGNOFF PASS at every
 level and the project's own checks pass. ``make signoff`` has not yet run end
-to end.
+to end in one piece; run 044 rebuilt both partitions from an empty build folder
+to SIGNOFF PASS, and its top had not ended when this was written.
 
 .. list-table::
    :header-rows: 1
@@ -470,18 +471,19 @@ to end.
      - Open
    * - ``cmc_bank``
      - SIGNOFF PASS
-     - 033
-     - Closed on its first port budgets. Against the budgets derived since,
-       it misses by up to 107.3 ps (``fill_op``), and it is rebuilt on them
-       in the next build.
+     - 044
+     - Nothing: closed on the rebudgeted constraints, setup +12.0 ps and
+       hold +1.9 ps.
    * - ``cmc_writeback``
      - SIGNOFF PASS
-     - 034
-     - The same, by up to 30.9 ps (``evict_line``).
+     - 044
+     - Nothing: closed on the rebudgeted constraints, setup +11.6 ps and
+       hold +7.2 ps.
    * - ``cmc_top``
      - SIGNOFF OPEN
      - 037
-     - Not signed off. The drc check finds 824 M4.W.3 markers, all on the M4
+     - Not signed off, and not yet built on run 044's partitions; run 037's
+       layout predates the rebudget and the new clock pins. The drc check finds 824 M4.W.3 markers, all on the M4
        supply pins of the tag SRAMs inside banks 0 to 2, because signoff 1.6d
        does not draw the SRAMs' pins inside a hardened partition. The row
        stands in signoff/pending as a fault of the command, and ``make
@@ -496,7 +498,7 @@ read over the slew limit at SS. Hold is met. The flat clock tree check passes
 at FF and fails at SS, with 1,004 of 19,835 port registers more than 47.2 ps
 from the mean, the worst 59.0 ps off in bank 1.
 
-The next build brings the core clock pin to the north edge, gives each bank
-its own copy of the instance table, adds the fence count of `Resets`_, and
-rebuilds both partitions on their new budgets. None of it has been through
-layout or sign-off yet, and the views of run 037 contain none of it.
+Run 044 brings the core clock pin to the north edge, gives each bank its own
+copy of the instance table, adds the fence count of `Resets`_, and rebuilds
+both partitions on their new budgets; the partitions are through layout and
+sign-off, the top is not yet, and the views of run 037 contain none of it.

@@ -822,7 +822,14 @@ net, so the partition's one routed repair applies the clock plan
 (flow/eco_clock_plan.tcl, on the detailed route's extracted wires, whose wires
 the repair otherwise keeps) and upsizes a slow clock driver to a BUFx24 SLVT: a
 probe on run 043's final database read 63.3 ps at TT behind the BUFx12's SLVT
-twin, 59.9 ps behind a BUFx16f SLVT and 58.9 ps behind a BUFx24 SLVT.
+twin, 59.9 ps behind a BUFx16f SLVT and 58.9 ps behind a BUFx24 SLVT. Since that
+route moves every wire, the repair then keeps the 5% slew margin of the other
+levels (on the 2% margin, net2461 came back from the new route at up to
+334.6 ps against 320 ps), and a stage of SLVT swaps on the new wires follows
+it before the final stage (``6_4_swap``): the stronger driver brings its
+branch's registers in earlier, and the final timing of the repair alone read
+-7.7 ps (run 044). With both, the partition's final timing read +11.6 ps setup
+and +7.2 ps hold, and sign-off gave SIGNOFF PASS (run 044).
 
 The top has a second routed repair (``make eco2-cmc_top``) on the wires of the
 first, timed on parasitics extracted after it. A session with only the slow

@@ -41,3 +41,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 043,cmc_bank,sign-off (SIGNOFF PASS),12.0,0.0,1.9,0,0,,
 043,cmc_writeback,sign-off (FAIL: clocks; one register clock pin 65.3 ps at TT),10.7,0.0,6.5,0,0,,
 043,cmc_top,routed repair (second repair and sign-off not run),10.8,0.0,-22.9,0,0,,
+044,cmc_bank,GDS and sign-off (SIGNOFF PASS),12.0,0.0,1.9,0,0,,
+044,cmc_writeback,routed repair with the clock plan (final -7.7 ps; 8 pins over the slew limit),-7.7,-32.1,7.4,0,0,,
+044,cmc_writeback,GDS and sign-off (SIGNOFF PASS),11.6,0.0,7.2,0,0,,

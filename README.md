@@ -8,11 +8,16 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 ## Status
 
-The design is in closure after its first full pass. At the commit of this README the bank, `cmc_bank`, is signed off on the rebudgeted constraints: `signoff run` gave SIGNOFF PASS, and SIGNOFF PASS again with the release bars (`--release`), on the layout of run 042, built at commit b22301f. The writeback partition, `cmc_writeback`, and the top, `cmc_top`, are not signed off: their last signed-off or full runs (runs 034 and 037) predate the rebudget, the new clock pins and two RTL changes, and no level has been built with them to sign-off except the bank.
+The design is in closure. No release is marked, and the design is not signed off: a level is signed off only where `signoff run` gives SIGNOFF PASS, and the top has no sign-off run on its current layout.
 
-Run 042 was `make signoff` from a clean checkout with an empty build folder (runs/042-clean-signoff.rst). Every stage to detailed routing ran once from empty; the routed repair's script changed four times during the run, each time before its stage ran again. The bank reached SIGNOFF PASS. The writeback partition's routed repair, which had to buffer four pins over the slew limit, stopped three times on the scan enable of one untouched flop (DRT-1231), with three different answers, and its full route ended with 7,406 markers; the cause is not found. So the writeback partition's final stage and sign-off, the top, the own checks on final layouts, flat timing, the budget record's after column and the hand-off views did not run. Release 1.0 is not marked.
+Run 044 (runs/044-clean-rebuild.rst) rebuilt every level from an empty build folder, beginning at d57df23; the flow's changes during the run (ff07101 to a35f9ac) touched only the writeback partition's routed repair and the GDS stage, and each went in before the stage that reads it ran. At the commit of this README:
 
-The table gives the figures of the last layouts that were built and signed off (runs 033, 034, 037), which predate those changes, unless a row names run 042.
+- `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 044's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW.
+- `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 044's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW. Run 043's one miss, a register clock pin at 65.3 ps against 60 ps at TT, is fixed by the clock plan's stronger driver in the partition's routed repair.
+- `cmc_top`: not signed off. Its build on run 044's partition views had not finished at this commit. Its last full sign-off, run 037 (SIGNOFF OPEN), predates the rebudget, the new clock pins and two RTL changes, so its figures below do not describe the current design.
+- Not run on run 044's layouts: the top's sign-off, flat timing, the own checks on final layouts, the budget record's after column, the hand-off views and `signoff run --release` at any level. Release 1.0 is not marked.
+
+The table gives the figures of run 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
 
 | Target (the specification's) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -22,12 +27,12 @@ The table gives the figures of the last layouts that were built and signed off (
 | Bank cells (planned 20,000) | 40,000 | 29,070 synthesized, 30,299 placed | runs/029, 033 | 918eb42; aec3544 | over plan, under the limit |
 | Writeback cells (planned 20,000) | 40,000 | 40,237 synthesized, 48,700 placed | runs/034 | e36669b | over plan and 0.6% over the limit file's figure, which the sign-off size check allows 1.5 times at synthesis |
 | Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized; 21,963 in the final layout, repair buffers and clock tree included | runs/028, 037 | a04a15f; 00fbf66 | over plan, under the limit |
-| Bank setup and hold, routed, every mode and corner | no negative slack | sign-off: +9.9 ps setup, +1.9 ps hold, every mode and corner; SIGNOFF PASS, and with the release bars | runs/042 | b22301f | met |
-| Writeback setup and hold, routed, every mode and corner | no negative slack | +1.3 ps setup (SS), +9.0 ps hold (FF) | runs/034 | 3e9ce62 | met |
+| Bank setup and hold, routed, every mode and corner | no negative slack | sign-off: +12.0 ps setup, +1.9 ps hold, every mode and corner; SIGNOFF PASS | runs/044 | a35f9ac | met |
+| Writeback setup and hold, routed, every mode and corner | no negative slack | sign-off: +11.6 ps setup, +7.2 ps hold, every mode and corner; SIGNOFF PASS | runs/044 | a35f9ac | met |
 | Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +8.7 ps setup, +6.7 ps hold, every mode and corner | runs/037 | 00fbf66 | met |
 | Flat timing over all levels, functional mode | no negative slack | -60.0 ps setup at SS, from the writeback partition's fill outputs into bank 3 (bank 0's inputs -38.9 ps); hold +12.1 ps (SS), +4.4 ps (FF); setup +171.9 ps at FF; 15 pins inside the partitions over the slew limit at SS | `make flat-timing` with stitched parasitics, runs/037 | 1996e5e | open |
 | Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/033, 034); top: 0 router markers, lvs and routing pass; drc finds 824 M4.W.3 markers, all on M4 supply pins of the banks' tag SRAMs (`make check-top-drc-sram`; signoff/pending, 'tool:') | runs/033, 034, 036, 037 | aec3544; 3e9ce62; 00fbf66 | met in the partitions; at the top open on a tool row |
-| IR drop, each partition | at most 0.6% | 0.37% bank; 0.41% writeback | runs/033, 034 | aec3544; 3e9ce62 | met |
+| IR drop, each partition | at most 0.6% | 0.37% bank; 0.25% writeback (sign-off ir) | runs/044 | a35f9ac | met |
 | Slew, capacitance, fanout | Liberty's limits | none over at any level (sign-off electrical); flat timing found 15 pins inside the partitions over the limit at SS, which the partitions' views now guard with a 150 ps limit on every input (not yet built) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met per level, open flat |
 | SLVT share | at most 32% of cells | 1.4% bank, 2.2% writeback, 6.5% top (own check) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
@@ -46,12 +51,12 @@ The RTL was frozen at commit 9508dd6. The freeze fixes the top's outline at a di
 Closed on the RTL: the twelve testbench runs pass at every level, `double_reset` included; coverage reaches 99% of lines and 98% of branches at every level and runs in CI; the mutant checks pass at every level, and the eight survivors of runs/016 that a test can reach are now killed, while four that no test within the specification can reach are listed with their reasons (runs/041); the two Murphi models pass (`make model`, not rerun on the changed top); the four-state reset simulation passes at every level (`make xprop`). On the layouts of runs 033, 034 and 037, which predate the RTL changes: gate-level runs passed on the final netlists, and the scan chains flushed on the routed netlists, all 16 chains of the top through the partitions' netlists.
 
 Open, besides the table:
-- The writeback partition's routed repair (run 042). Placement to detailed route met the new budgets (global route +0.8 ps setup, +8.6 ps hold; detailed route 0 markers, -36.2 ps setup before the repair). The repair's SLVT swaps reach +10.5 ps setup and +4.3 ps hold, and it inserts two buffers for four pins at 320.0 to 323.1 ps on the extracted wires, which sign-off's electrical check needs. Its route then stops on `g_intake[1].u_intake.g_entry[2].u_control.q[20]$_DFF_P_/SE` with no access point (DRT-1231), with 359, 4 and 1,317 nets routed again, and with new cells padded by one and by two sites. Until it completes, the writeback partition, the top and flat timing are not rebuilt, and no level but the bank is signed off.
-- The routed repair script at this commit (83acd20 and later) differs from the one that built the signed-off bank (b22301f), so a `make` here repeats the bank's routed repair and the stages after it.
+- The top on run 044's partitions: its build had not reached its final stage at this commit, so it has no sign-off, and no level-crossing figure (flat timing, flat clock tree, budget record's after column) exists for the current design.
+- The writeback partition's routed repair routes every net again in a session of its own whenever it changes any footprint (about an hour): its detailed route database, routed again with no change, stops on the scan enable of one flop with no access point (DRT-1231, runs/043); the cause inside the router is not found. The bank's repair routes its changed nets incrementally.
 - Flat timing on run 037 missed setup by 60.0 ps at SS and had 15 pins inside the partitions over the slew limit. The rebudget (doc/budgets.rst) and the 150 ps input limit answer both, and flat timing has not yet run on rebuilt layouts. The budget record with its before and after columns is written by `make budget-record` once it has; its after column is not written.
 - The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on; in the early-view trial the branches read 499.2 to 539.4 ps at SS before their last padding (run 038). Not yet run on routed views.
 - `signoff` 1.6d does not draw the SRAMs inside a hardened partition at the top, so the top's drc stays open on a 'tool:' row in signoff/pending, with `make check-top-drc-sram` standing in.
-- `make signoff` has run from a clean checkout only as far as the writeback partition's routed repair (run 042), and `make handoff` has not run on signed-off databases of every level. Release 1.0 is not marked.
+- `make signoff` has not run end to end in one piece: run 044 rebuilt both partitions from an empty folder to SIGNOFF PASS, with the flow changed during the run, and the top's part had not ended. `make handoff` and `signoff run --release` have not run on run 044's databases. Release 1.0 is not marked.
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
 
 ## Using it
