@@ -144,7 +144,17 @@ views::
     [INFO DRT-0199]   Number of violations = 0.                        (33 min, 16.5 GB peak)
     6_3_ECO_BEFORE: setup WNS -14.0 ps, TNS -51.2 ps, hold WNS -7.7 ps  (final views)
 
-Neither top build had reached its final stage when this record was written, and the top has no
-sign-off run in run 044. Not run on run 044's layouts either: flat timing, the own checks on the
+The early-view build went on to its final stage::
+
+    6_3_ECO: setup WNS 14.2 ps, TNS 0.0 ps, hold WNS -15.5 ps         (39 nets routed incrementally)
+    6_4_ECO: setup WNS 11.7 ps, TNS 0.0 ps, hold WNS -12.7 ps         (clock plan: 0 pads, 1 upsize)
+    6_FINAL: setup WNS 11.8 ps, TNS 0.0 ps, hold WNS -9.1 ps
+
+So that top misses hold by 9.1 ps in its own final timing. Its worst hold path at FF meets
+(+2.3 ps, ``req3_data[47]``); the miss lies at another corner, and its path was not read in this
+run. The build on the final views reached global route at +0.4 ps setup and +9.9 ps hold, and
+its detailed route ended with 0 markers; its routed repair was stopped at the end of the session.
+A sign-off run of the early-view top was started last and had not ended when this was written;
+the top has no sign-off verdict in run 044. Not run on run 044's layouts either: flat timing, the own checks on the
 final layouts, the budget record's after column, the hand-off views and ``signoff run
 --release`` at any level.

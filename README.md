@@ -14,7 +14,7 @@ Run 044 (runs/044-clean-rebuild.rst) rebuilt every level from an empty build fol
 
 - `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 044's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW.
 - `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 044's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW. Run 043's one miss, a register clock pin at 65.3 ps against 60 ps at TT, is fixed by the clock plan's stronger driver in the partition's routed repair.
-- `cmc_top`: not signed off. Its build on run 044's partition views had not finished at this commit. Its last full sign-off, run 037 (SIGNOFF OPEN), predates the rebudget, the new clock pins and two RTL changes, so its figures below do not describe the current design.
+- `cmc_top`: not signed off. Its builds on run 044's partitions have no sign-off run; the one that reached its final stage misses hold by 9.1 ps in the flow's own timing. Its last full sign-off, run 037 (SIGNOFF OPEN), predates the rebudget, the new clock pins and two RTL changes, so its figures below do not describe the current design.
 - Not run on run 044's layouts: the top's sign-off, flat timing, the own checks on final layouts, the budget record's after column, the hand-off views and `signoff run --release` at any level. Release 1.0 is not marked.
 
 The table gives the figures of run 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
@@ -51,7 +51,7 @@ The RTL was frozen at commit 9508dd6. The freeze fixes the top's outline at a di
 Closed on the RTL: the twelve testbench runs pass at every level, `double_reset` included; coverage reaches 99% of lines and 98% of branches at every level and runs in CI; the mutant checks pass at every level, and the eight survivors of runs/016 that a test can reach are now killed, while four that no test within the specification can reach are listed with their reasons (runs/041); the two Murphi models pass (`make model`, not rerun on the changed top); the four-state reset simulation passes at every level (`make xprop`). On the layouts of runs 033, 034 and 037, which predate the RTL changes: gate-level runs passed on the final netlists, and the scan chains flushed on the routed netlists, all 16 chains of the top through the partitions' netlists.
 
 Open, besides the table:
-- The top on run 044's partitions: its build had not reached its final stage at this commit, so it has no sign-off, and no level-crossing figure (flat timing, flat clock tree, budget record's after column) exists for the current design.
+- The top on run 044's partitions has no sign-off verdict. A build placed on the partitions' early views and repaired on their final views reached its final stage at +11.8 ps setup and -9.1 ps hold, so it misses hold; the build on the final views was stopped in its routed repair (global route +0.4 ps setup, +9.9 ps hold). No level-crossing figure (flat timing, flat clock tree, budget record's after column) exists for the current design.
 - The writeback partition's routed repair routes every net again in a session of its own whenever it changes any footprint (about an hour): its detailed route database, routed again with no change, stops on the scan enable of one flop with no access point (DRT-1231, runs/043); the cause inside the router is not found. The bank's repair routes its changed nets incrementally.
 - Flat timing on run 037 missed setup by 60.0 ps at SS and had 15 pins inside the partitions over the slew limit. The rebudget (doc/budgets.rst) and the 150 ps input limit answer both, and flat timing has not yet run on rebuilt layouts. The budget record with its before and after columns is written by `make budget-record` once it has; its after column is not written.
 - The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on; in the early-view trial the branches read 499.2 to 539.4 ps at SS before their last padding (run 038). Not yet run on routed views.
