@@ -150,7 +150,9 @@ The early-view build went on to its final stage::
     6_4_ECO: setup WNS 11.7 ps, TNS 0.0 ps, hold WNS -12.7 ps         (clock plan: 0 pads, 1 upsize)
     6_FINAL: setup WNS 11.8 ps, TNS 0.0 ps, hold WNS -9.1 ps
 
-So that top misses hold by 9.1 ps in its own final timing. Its worst hold path at FF meets
+So that top misses hold by 9.1 ps in its own final timing. The second repair made it: on the
+first repair's extracted wires hold read +2.5 ps before it (``6_4_ECO_BEFORE``) and -12.7 ps
+after its one clock driver upsize and its repairs, and the SLVT swaps that follow left -9.1 ps. Its worst hold path at FF meets
 (+2.3 ps, ``req3_data[47]``); the miss lies at another corner, and its path was not read in this
 run. The build on the final views reached global route at +0.4 ps setup and +9.9 ps hold, and
 its detailed route ended with 0 markers; its routed repair was stopped at the end of the session.
