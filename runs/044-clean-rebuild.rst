@@ -160,3 +160,11 @@ A sign-off run of the early-view top was started last and had not ended when thi
 the top has no sign-off verdict in run 044. Not run on run 044's layouts either: flat timing, the own checks on the
 final layouts, the budget record's after column, the hand-off views and ``signoff run
 --release`` at any level.
+
+Top sign-off (early-view build, ``signoff run signoff/cmc_top.toml -j 12``, no ``--record``)::
+
+    SIGNOFF FAIL cmc_top (not signed off): 25 passed; failed: crossings, slack, clocks, record; open: drc
+    fail unlisted/func: rst_n (asynchronous) to u_store_response.fence_sent_q (clk), no [[crossing]] entry
+    fail setup/func/SS: -8.9 ps, u_port3.read_entry to u_bank3/req_op[1]; 1 endpoint
+    fail hold/func/SS: -9.2 ps, scan_in[13] to u_config.g_table[0].size_q[20]/SI; 1 endpoint (TT -0.8 ps)
+    fail slew/func/TT: 101.19 ps (at most 60), store_req_credit$_SDFF_PN0_/CLK; 1 pin
