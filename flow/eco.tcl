@@ -390,6 +390,26 @@ if {[sta::worst_slack_cmd max] < 0} {
 set eco_hold_margin_ps 2
 repair_hold $eco_hold_margin_ps 5 -setup_margin 0
 
+# The hold misses under the margin at each corner of eco_hold_corners (a level's setting; the fast
+# corner alone by default). At the top the slow corner binds on input ports: its clock arrives
+# later there against the same minimum input delay (run 044: scan_in[13] to a scan input at
+# -9.2 ps at SS, which repair_hold left and these steps, searching only the fast corner, did
+# not see).
+# Each path is returned as its pins, the endpoint first, taken before the next corner's search,
+# which frees the path ends of the one before.
+proc hold_path_pins {hold_margin} {
+  set corners ff
+  if {[info exists ::eco_hold_corners]} { set corners $::eco_hold_corners }
+  set paths {}
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend paths [[$path_end path] pins]
+    }
+  }
+  return $paths
+}
+
 # repair_hold can leave a miss that it does not touch: on the bank's global route it inserted
 # nothing ahead of u_input_queue.entry[6][31] (RSZ-0064, -9.6 ps), though the net there had 74 ps
 # of setup slack, behind a hold buffer that the setup repair had swapped to SLVT. Slow a buffer
@@ -397,11 +417,12 @@ repair_hold $eco_hold_margin_ps 5 -setup_margin 0
 # hold cells from the smallest, while its setup slack stays at the target or more.
 proc slow_path_buffers {hold_margin setup_keep} {
   set ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  set ends [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
-    -group_path_count 1000 -endpoint_path_count 1]
   set work {}
-  foreach path_end $ends {
-    set pins [[$path_end path] pins]
+  set seen {}
+  foreach pins [hold_path_pins $hold_margin] {
+    set end_name [get_full_name [lindex $pins 0]]
+    if {[dict exists $seen $end_name]} continue
+    dict set seen $end_name 1
     set buffers {}
     # The path's pins run from the endpoint back to the launching register, port or hardened
     # partition, and then on through the launching clock's tree, which stays as it is
@@ -411,7 +432,7 @@ proc slow_path_buffers {hold_margin setup_keep} {
       if {[get_property $pin direction] ne "output"} continue
       if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} { lappend buffers [get_full_name $cell] }
     }
-    lappend work [list [get_full_name [lindex $pins 0]] $buffers]
+    lappend work [list $end_name $buffers]
   }
   set slowed 0
   foreach item $work {
@@ -471,9 +492,9 @@ proc pad_hold_endpoints {hold_margin setup_keep spef corners} {
   set master [[ord::get_db] findMaster [lindex $ladder 0]]
   # Take the endpoints' names first: the paths go stale once timing updates or the netlist changes
   set names {}
-  foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend names [get_full_name [lindex [[$path_end path] pins] 0]]
+  foreach pins [hold_path_pins $hold_margin] {
+    set end_name [get_full_name [lindex $pins 0]]
+    if {[lsearch -exact $names $end_name] < 0} { lappend names $end_name }
   }
   # A hold cell's delay at SS is up to about 75 ps; start only with room for the smallest
   set ends {}

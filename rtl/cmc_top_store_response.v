@@ -34,7 +34,7 @@ module cmc_top_store_response (
   reg [575:0] output_data;
   reg [5:0]   fences_out;
   reg [5:0]   fences_stale;
-  reg         fence_sent_q;
+  wire        fence_sent_q;
   reg         fence_back_q;
   reg         dropped_q;
   reg         clear_q;
@@ -55,9 +55,10 @@ module cmc_top_store_response (
 
   // Drop every response up to the last fence sent before a core reset. The writeback partition
   // takes the first fence response as its own, and after a chain of resets a stale fence could
-  // otherwise let the reads issued behind it pass as new data. A fence is counted a cycle after
-  // it passes a port, to keep the port's input delay off the counters, so a stale fence that was
-  // dropped in the last cycle is taken off here.
+  // otherwise let the reads issued behind it pass as new data. A returned fence is counted a cycle
+  // after it passes the response port, to keep the port's input delay off the counters, so a
+  // stale fence that was dropped in the last cycle is taken off here; a sent fence is counted two
+  // cycles after it leaves, through the synchronizer below.
   assign stale_left = fences_stale - {5'd0, fence_back_q & dropped_q};
   assign dropping = (stale_left != 6'd0);
   assign take = accept & ~dropping;
@@ -99,17 +100,28 @@ module cmc_top_store_response (
     if (clear_q) begin
       fences_out <= 6'd0;
       fences_stale <= 6'd0;
-      fence_sent_q <= 1'b0;
       fence_back_q <= 1'b0;
       dropped_q <= 1'b0;
     end else begin
-      fence_sent_q <= fence_sent;
       fence_back_q <= accept & (bs_tag == 6'd63);
       dropped_q <= dropping;
       fences_out <= fences_out + {5'd0, fence_sent_q} - {5'd0, fence_back_q};
       fences_stale <= rst_n ? stale_left : fences_out;
     end
   end
+
+  // A fence is sent when the port's valid, which the rst_n pin gates without a register so that no
+  // power-up state leaves while it is low, meets the backing store's ready. The rst_n pin is
+  // asynchronous, so the sent fence is counted through a two-stage synchronizer rather than one
+  // register: a reset asserted near a clock edge may go either way, as it may at the backing
+  // store, but no metastable value reaches the counters. The second stage lands two edges after
+  // the fence, before the synchronized core reset takes the count as stale three edges after
+  // rst_n falls.
+  cmc_sync u_fence_sync (
+    .clk (clk),
+    .d   (fence_sent),
+    .q   (fence_sent_q)
+  );
 
   // Gate the clocks of both entries
   cmc_clock_gate u_input_gate (

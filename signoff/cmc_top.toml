@@ -387,6 +387,14 @@ reason = "the core reset is synchronized in the core domain before use"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_store_response.u_fence_sync.stage1"]
+gated_by = ["u_store_request.port_valid", "u_store_request.port_write", "u_store_request.port_tag", "bs_req_ready"]
+modes = ["func"]
+reason = "the rst_n pin masks the backing-store port's valid without a register, and a fence that the masked handshake sends is counted through a two-stage cmc_sync; the port's own valid, write and tag registers and the store's ready qualify it"
+
+[[crossing]]
+scheme = "reset"
 from = ["preset_n"]
 to = ["u_apb_reset_sync.stage1"]
 modes = ["func"]

@@ -61,3 +61,8 @@ set scan_chains {
 
 # routing: stop after twelve passes, as for the writeback partition
 set route_passes 12
+
+# routed repairs: hold misses are searched at the slow corner as well as the fast one, since the
+# top's input ports bind at SS, where the clock arrives later against the same minimum input
+# delay (run 044: scan_in[13] to a scan input at -9.2 ps at SS, missed by a search at FF alone)
+set eco_hold_corners {ss ff}
