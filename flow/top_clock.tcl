@@ -177,13 +177,25 @@ foreach half {-1 1} {
   }
 }
 
-# Hang each register on the ingress tap nearest to it, or on the strip's own tap
+# Hang each register on the ingress tap nearest to it, or on the strip's own tap. A strip register
+# more than 40 um from the strip's tap gets a tap of its own beside it: the strip's tap has only
+# a handful of plain registers, which the tree builder hangs on one leaf buffer, and
+# store_req_credit, placed at the writeback partition's credit pin 82 um west of that buffer,
+# read 101.2 ps of clock slew at TT against sign-off's 60 ps (run 044).
 set strip_tap [trunk_buffer $center $strip_y $strip]
+set strip_taps [list $strip_tap]
 set strip_top [expr {[$writeback_box yMin] / 1000.0}]
 foreach term $registers {
   lassign [$term getAvgXY] found x y
   if {$y / 1000.0 < $strip_top} {
-    $term connect $strip_tap
+    if {abs($x / 1000.0 - $center) > 40} {
+      set own_tap [trunk_buffer [expr {$x / 1000.0}] $strip_y $strip]
+      lappend strip_taps $own_tap
+      $term connect $own_tap
+      utl::info FLW 178 [format "Strip register %s at x %.1f um has a clock tap of its own." [[$term getInst] getName] [expr {$x / 1000.0}]]
+    } else {
+      $term connect $strip_tap
+    }
     continue
   }
   set best ""
@@ -198,7 +210,8 @@ foreach term $registers {
 }
 
 # Build the leaves below the taps and the gates, and the APB clock's own tree
-set leaf_nets [list pclk [$strip_tap getName]]
+set leaf_nets [list pclk]
+foreach net $strip_taps { lappend leaf_nets [$net getName] }
 foreach {tap_x net} $taps { lappend leaf_nets [$net getName] }
 foreach term $gates {
   foreach output [[$term getInst] getITerms] {
@@ -216,11 +229,11 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_
 # one branch unloads its trunk net and speeds up its neighbours, so the padding is measured and
 # applied twice.
 proc pad_branches {} {
-  global taps strip_tap gates bank_pins writeback_pin insertion
+  global taps strip_taps gates bank_pins writeback_pin insertion
   estimate_parasitics -placement
   set branches {}
   foreach {tap_x net} $taps { dict set branches [[$net getFirstOutput] getInst] {} }
-  dict set branches [[$strip_tap getFirstOutput] getInst] {}
+  foreach net $strip_taps { dict set branches [[$net getFirstOutput] getInst] {} }
   foreach term $gates { dict set branches [$term getInst] {} }
   set register_latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   dict for {pin corners} $register_latency {
