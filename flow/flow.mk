@@ -39,6 +39,11 @@ else
 FLOW_VIEWS_cmc_top := $(FLOW_FINAL_VIEWS_cmc_top)
 FLOW_EARLY := PARTITION_VIEWS=final
 endif
+# The routed repairs, the final stage and their extractions always load the routed views. make
+# hands a variable set on its command line to every recipe's environment, so without this
+# setting `make PARTITION_VIEWS=early` repaired and timed the top on the early views: its final
+# stage read +11.8 ps of setup where sign-off, on the routed views, read -8.9 ps (run 044).
+FLOW_ROUTED := PARTITION_VIEWS=final
 
 # The top builds its own clock trunk, and has a second routed repair with the clock plan
 FLOW_CTS_cmc_top := flow/top_clock.tcl
@@ -138,12 +143,12 @@ build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/
 	$$(flow_stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
 	@echo "flow: routed setup repair of $(1)"
-	@LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef \
+	@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef \
 	  $$(OPENROAD_RUN) flow/extract.tcl > build/$(1)/6_3_extract.log 2>&1 || (tail -20 build/$(1)/6_3_extract.log; exit 1)
-	$$(if $$(FLOW_ECO_CLOCK_$(1)),@LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef PLAN=build/$(1)/6_3_clock_plan.txt \
+	$$(if $$(FLOW_ECO_CLOCK_$(1)),@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef PLAN=build/$(1)/6_3_clock_plan.txt \
 	  $$(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/$(1)/6_3_clock_plan.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_clock_plan.log | tail -20; exit 1))
 	$$(if $$(FLOW_ECO_CLOCK_$(1)),@grep -E "FLW-0195" build/$(1)/6_3_clock_plan.log)
-	@LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1)) ECO_SLEW_MARGIN=5) \
+	@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1)) ECO_SLEW_MARGIN=5) \
 	  $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/6_3_eco.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_eco.log | tail -20; exit 1)
 	@grep -E "^6_3_ECO|FLW-0161|FLW-0190" build/$(1)/6_3_eco.log
 
@@ -151,7 +156,7 @@ build/$(1)/6_final.stamp: FORCE build/$(1)/$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_ec
 	$$(flow_stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
 	@echo "flow: fill and final views of $(1)"
-	@LEVEL=$(1) OUT=build/$(1) FINAL_FROM=$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_eco) $$(OPENROAD_RUN) flow/final.tcl > build/$(1)/6_final.log 2>&1 || (grep -v STA-1212 build/$(1)/6_final.log | tail -20; exit 1)
+	@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) FINAL_FROM=$$(or $$(FLOW_FINAL_FROM_$(1)),6_3_eco) $$(OPENROAD_RUN) flow/final.tcl > build/$(1)/6_final.log 2>&1 || (grep -v STA-1212 build/$(1)/6_final.log | tail -20; exit 1)
 	@grep -E "^6_FINAL:" build/$(1)/6_final.log
 
 # Stream the layout with the cells' and partitions' GDS; the SRAMs have none. KLayout also reads
@@ -172,7 +177,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(FLOW_GDS_$(1))
 # Picture of the routed level
 build/$(1)/6_final.png: build/$(1)/6_final.odb flow/picture.tcl
 	@echo "flow: picture of $(1)"
-	@LEVEL=$(1) OUT=build/$(1) $$(OPENROAD) -no_init -no_splash -threads 8 -gui -exit flow/picture.tcl > build/$(1)/6_picture.log 2>&1 || (grep -v STA-1212 build/$(1)/6_picture.log | tail -20; exit 1)
+	@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD) -no_init -no_splash -threads 8 -gui -exit flow/picture.tcl > build/$(1)/6_picture.log 2>&1 || (grep -v STA-1212 build/$(1)/6_picture.log | tail -20; exit 1)
 
 # Congestion estimate and picture of the placed level, outside the placement stage
 build/$(1)/4_congestion.png: build/$(1)/4_place.odb flow/congestion.tcl $$(FLOW_COMMON) flow/config/$(1).tcl $$(wildcard flow/plan/$(1).regions.tcl)
@@ -209,12 +214,12 @@ build/cmc_top/6_4_eco.stamp: FORCE build/cmc_top/6_3_eco.odb flow/extract.tcl fl
 	$(flow_stamp)
 build/cmc_top/6_4_eco.odb: build/cmc_top/6_4_eco.stamp
 	@echo "flow: second routed repair of cmc_top, with the clock plan"
-	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef \
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef \
 	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_4_extract.log 2>&1 || (tail -20 build/cmc_top/6_4_extract.log; exit 1)
-	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef PLAN=build/cmc_top/6_4_clock_plan.txt \
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_3_eco.odb SPEF=build/cmc_top/6_3_eco.spef PLAN=build/cmc_top/6_4_clock_plan.txt \
 	  $(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/cmc_top/6_4_clock_plan.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_4_clock_plan.log | tail -20; exit 1)
 	@grep -E "FLW-0195" build/cmc_top/6_4_clock_plan.log
-	@LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_3_eco ECO_STAGE=6_4_eco ECO_CLOCK_PLAN=build/cmc_top/6_4_clock_plan.txt ECO_SLEW_MARGIN=10 ECO_MAX_SLEW=320 \
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_3_eco ECO_STAGE=6_4_eco ECO_CLOCK_PLAN=build/cmc_top/6_4_clock_plan.txt ECO_SLEW_MARGIN=10 ECO_MAX_SLEW=320 \
 	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_4_eco.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_4_eco.log | tail -20; exit 1)
 	@grep -E "^6_4_ECO|FLW-0161|FLW-0190|FLW-0197" build/cmc_top/6_4_eco.log
 
@@ -224,9 +229,9 @@ build/cmc_top/6_5_swap.stamp: FORCE build/cmc_top/6_4_eco.odb flow/extract.tcl f
 	$(flow_stamp)
 build/cmc_top/6_5_swap.odb: build/cmc_top/6_5_swap.stamp
 	@echo "flow: SLVT swaps on the second routed repair of cmc_top"
-	@LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_4_eco.odb SPEF=build/cmc_top/6_4_eco.spef \
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_4_eco.odb SPEF=build/cmc_top/6_4_eco.spef \
 	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_5_extract.log 2>&1 || (tail -20 build/cmc_top/6_5_extract.log; exit 1)
-	@LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_4_eco ECO_STAGE=6_5_swap ECO_SWAP_ONLY=1 \
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_4_eco ECO_STAGE=6_5_swap ECO_SWAP_ONLY=1 \
 	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_5_swap.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_5_swap.log | tail -20; exit 1)
 	@grep -E "^6_5_SWAP|FLW-0161" build/cmc_top/6_5_swap.log
 .PHONY: eco2-cmc_top
@@ -237,9 +242,9 @@ build/cmc_writeback/6_4_swap.stamp: FORCE build/cmc_writeback/6_3_eco.odb flow/e
 	$(flow_stamp)
 build/cmc_writeback/6_4_swap.odb: build/cmc_writeback/6_4_swap.stamp
 	@echo "flow: SLVT swaps on the routed repair of cmc_writeback"
-	@LEVEL=cmc_writeback OUT=build/cmc_writeback CORNER=ss DB=build/cmc_writeback/6_3_eco.odb SPEF=build/cmc_writeback/6_3_eco.spef \
+	@$(FLOW_ROUTED) LEVEL=cmc_writeback OUT=build/cmc_writeback CORNER=ss DB=build/cmc_writeback/6_3_eco.odb SPEF=build/cmc_writeback/6_3_eco.spef \
 	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_writeback/6_4_extract.log 2>&1 || (tail -20 build/cmc_writeback/6_4_extract.log; exit 1)
-	@LEVEL=cmc_writeback OUT=build/cmc_writeback ECO_FROM=6_3_eco ECO_STAGE=6_4_swap ECO_SWAP_ONLY=1 \
+	@$(FLOW_ROUTED) LEVEL=cmc_writeback OUT=build/cmc_writeback ECO_FROM=6_3_eco ECO_STAGE=6_4_swap ECO_SWAP_ONLY=1 \
 	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_writeback/6_4_swap.log 2>&1 || (grep -v STA-1212 build/cmc_writeback/6_4_swap.log | tail -20; exit 1)
 	@grep -E "^6_4_SWAP|FLW-016[01]|FLW-0174" build/cmc_writeback/6_4_swap.log
 
