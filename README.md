@@ -10,14 +10,14 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 The design is in closure. No release is marked, and the design is not signed off: a level is signed off only where `signoff run` gives SIGNOFF PASS, and the top has no sign-off run on its current layout.
 
-Run 044 (runs/044-clean-rebuild.rst) rebuilt every level from an empty build folder, beginning at d57df23; the flow's changes during the run (ff07101 to a35f9ac) touched only the writeback partition's routed repair and the GDS stage, and each went in before the stage that reads it ran. At the commit of this README:
+Run 045 (runs/045-clean-rebuild-top.rst) rebuilt both partitions from an empty build folder, beginning at f0bcdda, with every stage's figures equal to those of run 044 (runs/044-clean-rebuild.rst); the commits made during it (897d885 to 1fe283e) change only the top's RTL, clock tree and routed repairs, and the flow's choice of partition views in the routed stages. At the commit of this README:
 
-- `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 044's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW.
-- `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 044's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW. Run 043's one miss, a register clock pin at 65.3 ps against 60 ps at TT, is fixed by the clock plan's stronger driver in the partition's routed repair.
-- `cmc_top`: not signed off. Its builds on run 044's partitions have no sign-off run; the one that reached its final stage misses hold by 9.1 ps in the flow's own timing. Its last full sign-off, run 037 (SIGNOFF OPEN), predates the rebudget, the new clock pins and two RTL changes, so its figures below do not describe the current design.
-- Not run on run 044's layouts: the top's sign-off, flat timing, the own checks on final layouts, the budget record's after column, the hand-off views and `signoff run --release` at any level. Release 1.0 is not marked.
+- `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW.
+- `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW.
+- `cmc_top`: not signed off. Run 044's sign-off of its early-view build failed on one crossing, one setup and one hold endpoint and one clock pin; run 045 names the cause of each and fixes it (an asynchronous reset into a register's data, routed stages that loaded the partitions' early views, a hold search at FF only, and a register far from its clock leaf). The top's builds on run 045's partitions had not ended at this commit.
+- Not run on run 045's layouts: the top's sign-off, flat timing, the own checks on final layouts, the budget record's after column, the hand-off views and `signoff run --release` at any level. Release 1.0 is not marked.
 
-The table gives the figures of run 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
+The table gives the figures of run 045 or 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
 
 | Target (the specification's) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -27,12 +27,12 @@ The table gives the figures of run 044 where a row names it, and otherwise those
 | Bank cells (planned 20,000) | 40,000 | 29,070 synthesized, 30,299 placed | runs/029, 033 | 918eb42; aec3544 | over plan, under the limit |
 | Writeback cells (planned 20,000) | 40,000 | 40,237 synthesized, 48,700 placed | runs/034 | e36669b | over plan and 0.6% over the limit file's figure, which the sign-off size check allows 1.5 times at synthesis |
 | Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized; 21,963 in the final layout, repair buffers and clock tree included | runs/028, 037 | a04a15f; 00fbf66 | over plan, under the limit |
-| Bank setup and hold, routed, every mode and corner | no negative slack | sign-off: +12.0 ps setup, +1.9 ps hold, every mode and corner; SIGNOFF PASS | runs/044 | a35f9ac | met |
-| Writeback setup and hold, routed, every mode and corner | no negative slack | sign-off: +11.6 ps setup, +7.2 ps hold, every mode and corner; SIGNOFF PASS | runs/044 | a35f9ac | met |
+| Bank setup and hold, routed, every mode and corner | no negative slack | sign-off: +12.0 ps setup, +1.9 ps hold, every mode and corner; SIGNOFF PASS | runs/044, 045 | a35f9ac; 1fe283e | met |
+| Writeback setup and hold, routed, every mode and corner | no negative slack | sign-off: +11.6 ps setup, +7.2 ps hold, every mode and corner; SIGNOFF PASS | runs/044, 045 | a35f9ac; 1fe283e | met |
 | Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +8.7 ps setup, +6.7 ps hold, every mode and corner | runs/037 | 00fbf66 | met |
 | Flat timing over all levels, functional mode | no negative slack | -60.0 ps setup at SS, from the writeback partition's fill outputs into bank 3 (bank 0's inputs -38.9 ps); hold +12.1 ps (SS), +4.4 ps (FF); setup +171.9 ps at FF; 15 pins inside the partitions over the slew limit at SS | `make flat-timing` with stitched parasitics, runs/037 | 1996e5e | open |
 | Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/033, 034); top: 0 router markers, lvs and routing pass; drc finds 824 M4.W.3 markers, all on M4 supply pins of the banks' tag SRAMs (`make check-top-drc-sram`; signoff/pending, 'tool:') | runs/033, 034, 036, 037 | aec3544; 3e9ce62; 00fbf66 | met in the partitions; at the top open on a tool row |
-| IR drop, each partition | at most 0.6% | 0.37% bank; 0.25% writeback (sign-off ir) | runs/044 | a35f9ac | met |
+| IR drop, each partition | at most 0.6% | 0.37% bank; 0.25% writeback (sign-off ir) | runs/044, 045 | a35f9ac; 1fe283e | met |
 | Slew, capacitance, fanout | Liberty's limits | none over at any level (sign-off electrical); flat timing found 15 pins inside the partitions over the limit at SS, which the partitions' views now guard with a 150 ps limit on every input (not yet built) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met per level, open flat |
 | SLVT share | at most 32% of cells | 1.4% bank, 2.2% writeback, 6.5% top (own check) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
