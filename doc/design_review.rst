@@ -347,3 +347,17 @@ the plan and the flow. Each was fixed at its cause.
      - ``make picture-top`` draws the partitions outlined and named, their SRAMs and the top's
        cells, without wires.
      - runs/037-top-floorplan.png
+   * - R8
+     - The top's sign-off of run 044 failed on four items: the rst_n pin reached the fence
+       counter's register through the port's valid mask; the early-view build's routed
+       repairs and final stage had loaded the partitions' early views, so that the flow read
+       +11.8 ps of setup where sign-off read -8.9 ps; the repairs' own hold steps searched
+       FF only, while an input port missed at SS; and a strip register 82 um from its clock
+       leaf read 101.2 ps of clock slew at TT.
+     - high
+     - A two-stage synchronizer counts the sent fence, listed as a reset crossing; every
+       routed stage loads the routed views; the top searches hold at SS and FF; a far strip
+       register gets a clock tap of its own.
+     - Run 045: ``signoff run --only crossings`` passes on the placed top; the flow's own
+       timing and a sign-off slack run of one database agree at -20.369 ps; the top's full
+       sign-off on run 045 (see the run's record)
