@@ -45,3 +45,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 044,cmc_writeback,routed repair with the clock plan (final -7.7 ps; 8 pins over the slew limit),-7.7,-32.1,7.4,0,0,,
 044,cmc_writeback,GDS and sign-off (SIGNOFF PASS),11.6,0.0,7.2,0,0,,
 044,cmc_top,final on early views (hold -9.1 ps; sign-off not ended),11.8,0.0,-9.1,0,0,,
+045,cmc_bank,GDS and sign-off (SIGNOFF PASS),12.0,0.0,1.9,0,0,,
+045,cmc_writeback,GDS and sign-off (SIGNOFF PASS),11.6,0.0,7.2,0,0,,
+045,cmc_top,global route on the routed views,-20.4,-99.0,10.1,,,,
+045,cmc_top,detailed route on the routed views,-22.5,-551.6,-9.0,,0,,
