@@ -458,8 +458,9 @@ What is not signed off
 A level is signed off only when its verdict is SIGNOFF PASS, and the design is
 signed off only when one ``make signoff`` run gives SIGNOFF PASS at every
 level and the project's own checks pass. ``make signoff`` has not yet run end
-to end in one piece; run 044 rebuilt both partitions from an empty build folder
-to SIGNOFF PASS, and its top had not ended when this was written.
+to end in one piece; runs 044 and 045 rebuilt both partitions from an empty
+build folder to SIGNOFF PASS with the same figures, and run 045's top is
+described in its record.
 
 .. list-table::
    :header-rows: 1
@@ -471,19 +472,21 @@ to SIGNOFF PASS, and its top had not ended when this was written.
      - Open
    * - ``cmc_bank``
      - SIGNOFF PASS
-     - 044
+     - 044, 045
      - Nothing: closed on the rebudgeted constraints, setup +12.0 ps and
        hold +1.9 ps.
    * - ``cmc_writeback``
      - SIGNOFF PASS
-     - 044
+     - 044, 045
      - Nothing: closed on the rebudgeted constraints, setup +11.6 ps and
        hold +7.2 ps.
    * - ``cmc_top``
      - SIGNOFF OPEN
      - 037
-     - Not signed off, and not yet built on run 044's partitions; run 037's
-       layout predates the rebudget and the new clock pins. The drc check finds 824 M4.W.3 markers, all on the M4
+     - Not signed off. Run 044's sign-off of a top built on its partitions
+       failed on one crossing, one setup and one hold endpoint and one clock
+       pin; run 045 fixes each at its cause (doc/design_review.rst, R8).
+       Run 037's layout predates the rebudget and the new clock pins. The drc check finds 824 M4.W.3 markers, all on the M4
        supply pins of the tag SRAMs inside banks 0 to 2, because signoff 1.6d
        does not draw the SRAMs' pins inside a hardened partition. The row
        stands in signoff/pending as a fault of the command, and ``make
