@@ -91,8 +91,91 @@ final (extracted)          +10.9 / +1.9 ps        +11.6 / +7.2 ps
 The top
 -------
 
-Two builds of the top run on these partitions: one on the routed views from synthesis (``make
-build/cmc_top/6_final.gds``, the flow of ``make signoff``), and one placed, clocked and routed on
-the early views and repaired on the routed views (``make PARTITION_VIEWS=early``). Neither had
-reached its final stage when this part of the record was written, and the top has no sign-off
-verdict in it.
+The top was built on these partitions' routed views from synthesis (``make
+build/cmc_top/6_final.gds``, the flow of ``make signoff``), at 1fe283e. A second build, placed,
+clocked and routed on the early views, was stopped twice in its routed repair by the kernel's
+out-of-memory killer: its repair's session (17 GB) waits while a session of its own routes every
+net (15 GB), beside the first build's detailed route, so it was given up. Only the first build
+is reported here.
+
+========================  ===========  ==========  ==========
+Top stage                 Setup WNS    Setup TNS   Hold WNS
+========================  ===========  ==========  ==========
+placement                 +17.4 ps     0           -30.2 ps
+clock tree repair         +1.3 ps      0           +9.1 ps
+shift-mode hold repair    (shift)      0           +10.3 ps
+global route              -20.4 ps     -99.0 ps    +10.1 ps
+detailed route            -22.5 ps     -551.6 ps   -9.0 ps
+routed repair, extracted  +12.4 ps     0           +2.3 ps
+second routed repair,     +7.6 ps      0           +3.3 ps
+extracted
+final (extracted)         +7.6 ps      0           +3.3 ps
+========================  ===========  ==========  ==========
+
+The detailed route ended with 0 markers in 35 min (16.9 GB peak). The clock tree stage gave
+``store_req_credit`` its own tap (``FLW-0178 Strip register store_req_credit$_SDFF_PN0_ at x
+135.6 um has a clock tap of its own``). The first routed repair swapped 435 cells to SLVT and
+inserted 13 slew buffers and 31 hold buffers; its incremental route of the 87 changed nets
+stopped on ``bs_req_data[541]$_DFF_P_/SE`` with no access point (DRT-1231), so it routed every
+net again in a session of its own, to 0 markers. The second repair's clock plan found nothing to
+pad or upsize (``-24.8 to +40.8 ps from the mean against a window of 47.2 ps``); it buffered 18
+nets over the slew limit less 10%, and its incremental route stopped the same way on
+``u_store_request.input_data[289]$_DFF_P_/SE`` and routed every net again (27 min, 18.3 GB
+peak). The repairs' own closing lines (hold -29.3 ps and -28.3 ps) are timed on the new wires
+before extraction; the next stage's extracted figures are those in the table.
+
+That second route of every net moved one wire past the limit: ``net13033``, from the SLVT
+BUFx24 ``wire13037`` at (275.0, 79.7) um down to ``store_rsp_data[271]$_DFF_P_/SI`` at
+(287.3, 8.4) um, 37.4 fF of wire, reads 334.9 ps against 320 ps at SS. The SLVT swaps that
+follow can do nothing for it: its driver is already the strongest cell of its footprint, and a
+buffer needs a route, which this flow's incremental route at the top does not finish (DRT-1231).
+
+Top sign-off, ``signoff run signoff/cmc_top.toml -j 12 --record --out build/signoff/cmc_top``
+(the command of ``make signoff-cmc_top``, run directly so that the partitions' sign-off runs of
+this run stand)::
+
+    FAIL  electrical   7 of 13 items passed, 80 s
+            fail slew/func/SS: 1 pins over; worst store_rsp_data[271]$_DFF_P_/SI 0.3349 ns (at most 0.32)
+            (the same pin in every mode and corner: TT 0.3323 ns, FF 0.3314 ns)
+    PASS  slack        30 of 30 items passed, 82 s
+    PASS  clocks       16 of 16 items passed, 412 s
+    PASS  crossings    9 of 9 items passed, 59 s
+    PASS  power        4 of 4 items passed, 196 s
+    PASS  ir           2 of 2 items passed, 651 s
+    OPEN  drc          3 of 4 items passed, 1714 s
+            fail rule/M4.W.3: 778 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    figures: ... synth_cells=16973 die_area_um2=1.1525e+05 core_area_um2=1.1217e+05 cell_area_um2=3570.4 wire_length_um=4.5146e+05 power_mw=159.16 period_ns=0.943 setup_slack_ns=0.007623 hold_slack_ns=0.000553 timed_endpoints=26282 exceptions=18 excepted_endpoints=1850 max_delays_ns=10.943
+    SIGNOFF FAIL cmc_top (not signed off): 27 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 044's four misses are gone: crossings, slack (setup +7.6 ps, hold +0.6 ps over every mode
+and corner) and clocks pass. IR drop reads 1.30% (VDD) and 1.52% (VSS, 10.6 mV) against 2.4%.
+The drc row stays open on the 'tool:' row of signoff/pending; ``make check-top-drc-sram``
+finds all 778 M4.W.3 markers on SRAM supply pins (u_bank0 266, u_bank1 400, u_bank2 112) and
+233,879 markers of 17 stock rules, as the run counted them. The top is not signed off: its one
+true miss is the slew on that scan input.
+
+Flat timing (``make flat-timing``, stitched parasitics, the partitions' and the top's sign-off
+netlists and SPEF of this run)::
+
+    flat-timing: func SS setup worst slack -18.3 ps        (u_writeback/fill_op[2] into u_bank0/u_op_queue.entry1[11])
+    flat-timing: func SS hold worst slack 4.1 ps
+    flat-timing: func FF setup worst slack 184.1 ps
+    flat-timing: func FF hold worst slack 1.1 ps
+    flat-timing: shift SS hold worst slack 4.1 ps, shift FF hold worst slack 3.3 ps
+    flat-timing: every session: max slew violations 1 pins, 0 of them inside the partitions
+    flat-timing: every session: parasitics missing on 3053 driver pins (annotation.rpt)
+
+Against run 037 (-60.0 ps at SS, 15 pins inside the partitions over the slew limit), setup at SS
+improved by 41.7 ps and no pin inside a partition is over the limit; the one pin over is the
+top's scan input above. Setup at SS still misses by 18.3 ps: 20 of 50 timed bank buses use more
+than their budget at SS (evict_credit in u_bank0 the most, 74.4 ps over), none at FF.
+``make budget-record`` wrote the after column of doc/budget_record.rst from this run. The 3,053
+driver pins without parasitics were not read in this run.
+
+Not run on this run's layouts: the own checks other than ``make check-top-drc-sram`` (flat clock
+tree, SLVT share, floorplan, figures, power cross-check), the scan flush and four-state reset
+simulations, ``make handoff``, and ``signoff run --release`` at any level. ``make signoff`` did
+not run as one command: its stages ran as the separate targets named above, from one empty build
+folder.
+
+.. image:: 045-top-floorplan.png

@@ -49,3 +49,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 045,cmc_writeback,GDS and sign-off (SIGNOFF PASS),11.6,0.0,7.2,0,0,,
 045,cmc_top,global route on the routed views,-20.4,-99.0,10.1,,,,
 045,cmc_top,detailed route on the routed views,-22.5,-551.6,-9.0,,0,,
+045,cmc_top,final (extracted),7.6,0.0,3.3,0,0,,
+045,cmc_top,GDS and sign-off (SIGNOFF FAIL: one scan input at 334.9 ps against 320 ps; drc open on the tool row),7.6,0.0,0.6,0,0,,
+045,flat,flat timing func SS (stitched parasitics),-18.3,,4.1,,,,
