@@ -481,27 +481,22 @@ described in its record.
      - Nothing: closed on the rebudgeted constraints, setup +11.6 ps and
        hold +7.2 ps.
    * - ``cmc_top``
-     - SIGNOFF OPEN
-     - 037
-     - Not signed off. Run 044's sign-off of a top built on its partitions
-       failed on one crossing, one setup and one hold endpoint and one clock
-       pin; run 045 fixes each at its cause (doc/design_review.rst, R8).
-       Run 037's layout predates the rebudget and the new clock pins. The drc check finds 824 M4.W.3 markers, all on the M4
-       supply pins of the tag SRAMs inside banks 0 to 2, because signoff 1.6d
-       does not draw the SRAMs' pins inside a hardened partition. The row
-       stands in signoff/pending as a fault of the command, and ``make
-       check-top-drc-sram`` accounts for every marker. Power and IR drop, open
-       in that run, were judged since on the same layout with the top's changed
-       limits (see `Power and bumps`_).
+     - SIGNOFF FAIL
+     - 045
+     - Not signed off. 27 checks pass, setup +7.6 ps and hold +0.6 ps in
+       every mode and corner. Electrical fails on one scan input,
+       ``store_rsp_data[271]$_DFF_P_/SI``, at 334.9 ps against 320 ps at SS.
+       The drc check finds 778 M4.W.3 markers, all on the M4 supply pins of
+       the tag SRAMs inside banks 0 to 2, because signoff 1.6d does not draw
+       the SRAMs' pins inside a hardened partition; the row stands in
+       signoff/pending as a fault of the command, and ``make
+       check-top-drc-sram`` accounts for every marker.
 
-The project's own checks are open on the layout of run 037 too. Flat timing
-misses setup by 60.0 ps at SS, from the writeback partition's fill outputs
-into bank 3, and by 38.9 ps into bank 0, and 15 pins inside the partitions
-read over the slew limit at SS. Hold is met. The flat clock tree check passes
-at FF and fails at SS, with 1,004 of 19,835 port registers more than 47.2 ps
-from the mean, the worst 59.0 ps off in bank 1.
-
-Run 044 brings the core clock pin to the north edge, gives each bank its own
-copy of the instance table, adds the fence count of `Resets`_, and rebuilds
-both partitions on their new budgets; the partitions are through layout and
-sign-off, the top is not yet, and the views of run 037 contain none of it.
+Flat timing on run 045's layouts misses setup by 18.3 ps at SS, from the
+writeback partition's ``fill_op`` into bank 0, where run 037 missed by
+60.0 ps; hold is met at SS and FF, and no pin inside a partition is over the
+slew limit. The budget record (doc/budget_record.rst) gives each bank bus's
+budget and its flat arrivals before and after the rebudget. The flat clock
+tree check, the other own checks and the hand-off views were not run on run
+045's layouts, so the hand-off views of this document's tables are not yet
+built from these databases.

@@ -2,20 +2,21 @@
 
 porpoise-cmc is the compression-metadata cache of one L2 slice of a multi-instance GPU. It holds the 4-bit comptag of every 128-byte sector, 256 bits per line, for up to eight GPU instances, and serves four request ports at one lookup per cycle per bank. It is built in ASAP7 for a 1.06 GHz core clock as one top level, `cmc_top`, with four copies of the hardened bank partition `cmc_bank`, one hardened writeback partition `cmc_writeback` and the top's own logic, 25 SRAM macros in all.
 
-![Routed top level of run 037: the four banks, the writeback partition, their SRAMs and the top's own cells](runs/037-top-floorplan.png)
+![Routed top level of run 045: the four banks, the writeback partition, their SRAMs and the top's own cells](runs/045-top-floorplan.png)
 
 The specification is in doc/: [interface](doc/interface.rst) (everything seen at the ports and registers), [plan](doc/plan.rst) (the implementation, floorplan, clocking and power grid), [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst).
 
 ## Status
 
-The design is in closure. No release is marked, and the design is not signed off: a level is signed off only where `signoff run` gives SIGNOFF PASS, and the top has no sign-off run on its current layout.
+The design is in closure. No release is marked, and the design is not signed off: a level is signed off only where `signoff run` gives SIGNOFF PASS, and the top's sign-off of run 045 is SIGNOFF FAIL on one pin's slew, with drc open on a 'tool:' row.
 
 Run 045 (runs/045-clean-rebuild-top.rst) rebuilt both partitions from an empty build folder, beginning at f0bcdda, with every stage's figures equal to those of run 044 (runs/044-clean-rebuild.rst); the commits made during it (897d885 to 1fe283e) change only the top's RTL, clock tree and routed repairs, and the flow's choice of partition views in the routed stages. At the commit of this README:
 
 - `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW.
 - `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW.
-- `cmc_top`: not signed off. Run 044's sign-off of its early-view build failed on one crossing, one setup and one hold endpoint and one clock pin; run 045 names the cause of each and fixes it (an asynchronous reset into a register's data, routed stages that loaded the partitions' early views, a hold search at FF only, and a register far from its clock leaf). The top's builds on run 045's partitions had not ended at this commit.
-- Not run on run 045's layouts: the top's sign-off, flat timing, the own checks on final layouts, the budget record's after column, the hand-off views and `signoff run --release` at any level. Release 1.0 is not marked.
+- `cmc_top`: **SIGNOFF FAIL**, not signed off (27 checks passed, electrical failed, drc open) on run 045's layout, built on the partitions' routed views from synthesis at 1fe283e. Setup +7.6 ps and hold +0.6 ps in every mode and corner, crossings and clocks pass, 159.16 mW, IR drop 1.30% (VDD) and 1.52% (VSS). The one true miss: the scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps of slew against 320 ps at SS, on a wire that the second routed repair's route of every net lengthened. drc stays open on the 'tool:' row of signoff/pending, with `make check-top-drc-sram` standing in (778 of 778 M4.W.3 markers on SRAM supply pins). Run 044's four misses (a crossing, one setup and one hold endpoint, one clock pin) are fixed at their causes (doc/design_review.rst, R8).
+- Flat timing on run 045 (`make flat-timing`): setup -18.3 ps at SS (run 037: -60.0 ps), from the writeback partition's `fill_op` into bank 0; hold met at SS and FF in both modes; setup +184.1 ps at FF; no pin inside a partition over the slew limit. The budget record's after column is written (doc/budget_record.rst).
+- Not run on run 045's layouts: the own checks other than `make check-top-drc-sram`, the scan flush and four-state reset simulations, the hand-off views and `signoff run --release` at any level. `make signoff` ran as its separate targets from one empty build folder, not as one command. Release 1.0 is not marked.
 
 The table gives the figures of run 045 or 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
 
@@ -29,20 +30,20 @@ The table gives the figures of run 045 or 044 where a row names it, and otherwis
 | Top's own cells (planned 12,000) | 24,000 | 16,033 synthesized; 21,963 in the final layout, repair buffers and clock tree included | runs/028, 037 | a04a15f; 00fbf66 | over plan, under the limit |
 | Bank setup and hold, routed, every mode and corner | no negative slack | sign-off: +12.0 ps setup, +1.9 ps hold, every mode and corner; SIGNOFF PASS | runs/044, 045 | a35f9ac; 1fe283e | met |
 | Writeback setup and hold, routed, every mode and corner | no negative slack | sign-off: +11.6 ps setup, +7.2 ps hold, every mode and corner; SIGNOFF PASS | runs/044, 045 | a35f9ac; 1fe283e | met |
-| Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +8.7 ps setup, +6.7 ps hold, every mode and corner | runs/037 | 00fbf66 | met |
-| Flat timing over all levels, functional mode | no negative slack | -60.0 ps setup at SS, from the writeback partition's fill outputs into bank 3 (bank 0's inputs -38.9 ps); hold +12.1 ps (SS), +4.4 ps (FF); setup +171.9 ps at FF; 15 pins inside the partitions over the slew limit at SS | `make flat-timing` with stitched parasitics, runs/037 | 1996e5e | open |
-| Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/033, 034); top: 0 router markers, lvs and routing pass; drc finds 824 M4.W.3 markers, all on M4 supply pins of the banks' tag SRAMs (`make check-top-drc-sram`; signoff/pending, 'tool:') | runs/033, 034, 036, 037 | aec3544; 3e9ce62; 00fbf66 | met in the partitions; at the top open on a tool row |
+| Top setup and hold, routed, on the partitions' views | no negative slack | sign-off: +7.6 ps setup, +0.6 ps hold, every mode and corner | runs/045 | 1fe283e | met |
+| Flat timing over all levels, functional mode | no negative slack | -18.3 ps setup at SS, from the writeback partition's `fill_op` into bank 0 (run 037: -60.0 ps); hold +4.1 ps (SS), +1.1 ps (FF); setup +184.1 ps at FF; no pin inside the partitions over the slew limit | `make flat-timing` with stitched parasitics, runs/045 | 1fe283e | open |
+| Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/044, 045); top: 0 router markers, lvs and routing pass; drc finds 778 M4.W.3 markers, all on M4 supply pins of the banks' tag SRAMs (`make check-top-drc-sram`; signoff/pending, 'tool:') | runs/045 | 1fe283e | met in the partitions; at the top open on a tool row |
 | IR drop, each partition | at most 0.6% | 0.37% bank; 0.25% writeback (sign-off ir) | runs/044, 045 | a35f9ac; 1fe283e | met |
-| Slew, capacitance, fanout | Liberty's limits | none over at any level (sign-off electrical); flat timing found 15 pins inside the partitions over the limit at SS, which the partitions' views now guard with a 150 ps limit on every input (not yet built) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met per level, open flat |
+| Slew, capacitance, fanout | Liberty's limits | partitions: none over (sign-off electrical); top: one scan input, `store_rsp_data[271]$_DFF_P_/SI`, at 334.9 ps against 320 ps at SS (sign-off electrical fails); flat timing: the same pin, none inside the partitions | runs/045 | 1fe283e | open at the top |
 | SLVT share | at most 32% of cells | 1.4% bank, 2.2% writeback, 6.5% top (own check) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
 | Top outline | about 2:1 | 472.2 x 244.1 um die, 1.93:1 (plan 350 x 190 um) | runs/021 | 9508dd6 | met, fixed by the freeze |
 | Plain channels between partitions | at most 10 um | 7.78 to 8.21 um between banks | own check (`make check-floorplan-cmc_top`) on run 037's layout | 00fbf66 | met |
 | Top global route | no overflow | 0 | runs/036 | 3f125f6 | met |
-| Top clock tree | balanced, hold repair fits | sign-off clocks pass: port registers within 47.15 ps of the mean at every corner (SS -38.3 to +24.0 ps by the flow's clock plan), clock slew under 60 ps at TT | runs/037 | 00fbf66 | met |
-| Top power and IR drop | 2.4% drop at the bump array | signoff `--only power,ir` on run 037's layout: 158.5 mW, 1.52%; own cross-check `make check-top-power-ir`: 182.1 mW, VDD 1.97%, VSS 1.72% | runs/037 (signoff run of this pass on its layout) | 00fbf66; c165b26 | met on run 037's layout |
+| Top clock tree | balanced, hold repair fits | sign-off clocks pass (16 of 16): port registers within the window at every corner (SS -24.8 to +40.8 ps of the mean by the flow's clock plan), clock slew under 60 ps at TT | runs/045 | 1fe283e | met |
+| Top power and IR drop | 2.4% drop at the bump array | sign-off power and ir pass: 159.16 mW, 1.30% (VDD), 1.52% (VSS) | runs/045 | 1fe283e | met |
 
-The top's full run of run 037 (`signoff run signoff/cmc_top.toml -j 8 --record`) ended SIGNOFF OPEN: 26 checks passed, and power, ir and drc failed on rows that named a limitation of signoff. With the specification's changed top limits, which no longer name the SRAMs, signoff judges the top's power and IR drop on that layout (`--only power,ir`: 158.5 mW, 1.52% against 2.4%), so those two rows are gone. The drc row stays, with `make check-top-drc-sram` standing in (all 824 M4.W.3 markers of run 037 lie on M4 supply pins of the banks' tag SRAMs).
+The top's full run of run 045 (`signoff run signoff/cmc_top.toml -j 12 --record`) ended SIGNOFF FAIL: 27 checks passed, electrical failed on one scan input's slew, and drc stayed open on its 'tool:' row (all 778 M4.W.3 markers on SRAM supply pins inside the banks, which signoff 1.6d does not draw inside a hardened partition). Power and IR drop are judged by signoff at the top and pass.
 
 ### RTL freeze
 
@@ -51,12 +52,12 @@ The RTL was frozen at commit 9508dd6. The freeze fixes the top's outline at a di
 Closed on the RTL: the twelve testbench runs pass at every level, `double_reset` included; coverage reaches 99% of lines and 98% of branches at every level and runs in CI; the mutant checks pass at every level, and the eight survivors of runs/016 that a test can reach are now killed, while four that no test within the specification can reach are listed with their reasons (runs/041); the two Murphi models pass (`make model`, not rerun on the changed top); the four-state reset simulation passes at every level (`make xprop`). On the layouts of runs 033, 034 and 037, which predate the RTL changes: gate-level runs passed on the final netlists, and the scan chains flushed on the routed netlists, all 16 chains of the top through the partitions' netlists.
 
 Open, besides the table:
-- The top on run 044's partitions has no sign-off verdict. A build placed on the partitions' early views and repaired on their final views reached its final stage at +11.8 ps setup and -9.1 ps hold, so it misses hold; the build on the final views was stopped in its routed repair (global route +0.4 ps setup, +9.9 ps hold). No level-crossing figure (flat timing, flat clock tree, budget record's after column) exists for the current design.
+- The top's scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps against 320 ps (run 045). Its driver is an SLVT BUFx24 72 um away; the wire grew when the second routed repair routed every net again, after its incremental route stopped on a pin with no access point (DRT-1231). A buffer on that net needs a route, which the top's incremental route did not finish in either repair of run 045; the SLVT swaps that follow cannot help.
 - The writeback partition's routed repair routes every net again in a session of its own whenever it changes any footprint (about an hour): its detailed route database, routed again with no change, stops on the scan enable of one flop with no access point (DRT-1231, runs/043); the cause inside the router is not found. The bank's repair routes its changed nets incrementally.
-- Flat timing on run 037 missed setup by 60.0 ps at SS and had 15 pins inside the partitions over the slew limit. The rebudget (doc/budgets.rst) and the 150 ps input limit answer both, and flat timing has not yet run on rebuilt layouts. The budget record with its before and after columns is written by `make budget-record` once it has; its after column is not written.
-- The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on; in the early-view trial the branches read 499.2 to 539.4 ps at SS before their last padding (run 038). Not yet run on routed views.
+- Flat timing on run 045 misses setup by 18.3 ps at SS (run 037: 60.0 ps): 20 of 50 timed bank buses use more than their budget at SS, evict_credit in u_bank0 the most (74.4 ps over), none at FF (doc/budget_record.rst). 3,053 driver pins have no parasitics in the flat sessions (annotation.rpt), which this run did not examine.
+- The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on, and the top's own clock check passes on run 045; `make check-clock-tree` was not run on run 045's layouts.
 - `signoff` 1.6d does not draw the SRAMs inside a hardened partition at the top, so the top's drc stays open on a 'tool:' row in signoff/pending, with `make check-top-drc-sram` standing in.
-- `make signoff` has not run end to end in one piece: run 044 rebuilt both partitions from an empty folder to SIGNOFF PASS, with the flow changed during the run, and the top's part had not ended. `make handoff` and `signoff run --release` have not run on run 044's databases. Release 1.0 is not marked.
+- `make signoff` has not run as one command: run 045 ran its targets one by one from one empty build folder (the partitions' GDS and sign-off, the top's GDS, the top's sign-off command, flat timing, the budget record and `make check-top-drc-sram`). `make handoff`, the other own checks, the scan flush and reset simulations and `signoff run --release` have not run on run 045's databases. Release 1.0 is not marked.
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
 
 ## Using it
