@@ -172,10 +172,34 @@ than their budget at SS (evict_credit in u_bank0 the most, 74.4 ps over), none a
 ``make budget-record`` wrote the after column of doc/budget_record.rst from this run. The 3,053
 driver pins without parasitics were not read in this run.
 
-Not run on this run's layouts: the own checks other than ``make check-top-drc-sram`` (flat clock
-tree, SLVT share, floorplan, figures, power cross-check), the scan flush and four-state reset
-simulations, ``make handoff``, and ``signoff run --release`` at any level. ``make signoff`` did
-not run as one command: its stages ran as the separate targets named above, from one empty build
-folder.
+Own checks on this run's final layouts (``make -k own-checks``)::
+
+    count_slvt: 592 of 30544 cells are SLVT (1.9%, limit 32%)          (bank; writeback 4.2%, top 2.7%)
+    check_floorplan: PASS                                               (each level: utilization, macros, pins, chains, outline 1.93, channels 7.78 to 8.21 um)
+    check_clock_tree: clk at ss, 34570 pins, insertion 541.7 to 681.8 ps, mean 587.7 ps, skew 140.1 ps, bar 47.2 ps
+    check_clock_tree: FAIL clk: 713 of 19839 port registers lie beyond 47.2 ps of the mean, worst u_writeback/req_valid$_SDFF_PN0_/CLK at 70.3 ps off
+    check_clock_tree: PASS                                              (FF)
+    check_figures: PASS                                                 (hit latency 7 cycles, 4,000 lookups per 1,000 cycles)
+    top_power_ir: PASS power 183.67 mW (top cells 32.71), VDD 13.67 mV 1.953%, VSS 10.26 mV 1.465%, limit 2.4%
+    check_drc_sram_pins: PASS 778 M4.W.3 markers, all 778 on SRAM supply pins
+
+The flat clock tree check fails at SS: the writeback partition's registers spread over 115.0 ps
+(566.9 to 681.8 ps), and its latest ones sit up to 70.3 ps from the mean of all port registers;
+the banks' spread is 36.5 ps each. Run 037 failed the same check with 1,004 registers, 59.0 ps
+the worst. It passes at FF.
+
+``make -k check-sims``: the four-state reset simulation passes at every level (``xprop: PASS``,
+the top with default, idle-X and 64-cycle resets), and the scan flush of the bank's routed
+netlist passes. The scan flush of the writeback partition passes; the top's (all 16 chains through the partitions' netlists) was still simulating at this commit and has no verdict here.
+
+``make handoff`` wrote the 38 files of build/handoff from this run's final databases, the top's
+included; the top's database is not signed off. ``signoff run signoff/cmc_bank.toml --release -j 4`` on this run's bank::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The writeback partition's release run had passed every check that had ended (drc, gatesim, rtl,
+routing, ir and the rest) but not its mutants at this commit, and has no verdict here. The top
+had no release run. Release 1.0 is not marked: the top is not SIGNOFF PASS.
 
 .. image:: 045-top-floorplan.png

@@ -16,7 +16,7 @@ Run 045 (runs/045-clean-rebuild-top.rst) rebuilt both partitions from an empty b
 - `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW.
 - `cmc_top`: **SIGNOFF FAIL**, not signed off (27 checks passed, electrical failed, drc open) on run 045's layout, built on the partitions' routed views from synthesis at 1fe283e. Setup +7.6 ps and hold +0.6 ps in every mode and corner, crossings and clocks pass, 159.16 mW, IR drop 1.30% (VDD) and 1.52% (VSS). The one true miss: the scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps of slew against 320 ps at SS, on a wire that the second routed repair's route of every net lengthened. drc stays open on the 'tool:' row of signoff/pending, with `make check-top-drc-sram` standing in (778 of 778 M4.W.3 markers on SRAM supply pins). Run 044's four misses (a crossing, one setup and one hold endpoint, one clock pin) are fixed at their causes (doc/design_review.rst, R8).
 - Flat timing on run 045 (`make flat-timing`): setup -18.3 ps at SS (run 037: -60.0 ps), from the writeback partition's `fill_op` into bank 0; hold met at SS and FF in both modes; setup +184.1 ps at FF; no pin inside a partition over the slew limit. The budget record's after column is written (doc/budget_record.rst).
-- Not run on run 045's layouts: the own checks other than `make check-top-drc-sram`, the scan flush and four-state reset simulations, the hand-off views and `signoff run --release` at any level. `make signoff` ran as its separate targets from one empty build folder, not as one command. Release 1.0 is not marked.
+- Own checks on run 045's layouts (`make -k own-checks`): SLVT share, floorplan and channels, aspect, workload figures, the top's power cross-check (183.67 mW, 1.95% VDD) and `make check-top-drc-sram` pass; the flat clock tree check passes at FF and fails at SS (713 of 19,839 port registers beyond 47.2 ps of the mean, the worst 70.3 ps in the writeback partition). The four-state reset simulation passes at every level, and the scan flush of both partitions' routed netlists passes; the top's scan flush had not ended at this commit. `make handoff` wrote its 38 views from run 045's databases, the top's unsigned one included. `signoff run --release`: SIGNOFF PASS for `cmc_bank` (28 passed); the writeback partition's had not ended; none at the top. `make signoff` ran as its separate targets from one empty build folder, not as one command. Release 1.0 is not marked.
 
 The table gives the figures of run 045 or 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
 
@@ -35,10 +35,10 @@ The table gives the figures of run 045 or 044 where a row names it, and otherwis
 | Routing, DRC, LVS, antenna | no violation | partitions: 0 router markers, drc, lvs and routing pass (runs/044, 045); top: 0 router markers, lvs and routing pass; drc finds 778 M4.W.3 markers, all on M4 supply pins of the banks' tag SRAMs (`make check-top-drc-sram`; signoff/pending, 'tool:') | runs/045 | 1fe283e | met in the partitions; at the top open on a tool row |
 | IR drop, each partition | at most 0.6% | 0.37% bank; 0.25% writeback (sign-off ir) | runs/044, 045 | a35f9ac; 1fe283e | met |
 | Slew, capacitance, fanout | Liberty's limits | partitions: none over (sign-off electrical); top: one scan input, `store_rsp_data[271]$_DFF_P_/SI`, at 334.9 ps against 320 ps at SS (sign-off electrical fails); flat timing: the same pin, none inside the partitions | runs/045 | 1fe283e | open at the top |
-| SLVT share | at most 32% of cells | 1.4% bank, 2.2% writeback, 6.5% top (own check) | runs/033, 034, 037 | aec3544; 3e9ce62; 00fbf66 | met |
+| SLVT share | at most 32% of cells | 1.9% bank, 4.2% writeback, 2.7% top (own check) | runs/045 | 1fe283e | met |
 | Partition utilization at start | 56% | 56.3% bank (own check), 56.0% writeback (floorplan report) | runs/023, 025 | 382b933; 8fb9b5a | met |
 | Top outline | about 2:1 | 472.2 x 244.1 um die, 1.93:1 (plan 350 x 190 um) | runs/021 | 9508dd6 | met, fixed by the freeze |
-| Plain channels between partitions | at most 10 um | 7.78 to 8.21 um between banks | own check (`make check-floorplan-cmc_top`) on run 037's layout | 00fbf66 | met |
+| Plain channels between partitions | at most 10 um | 7.78 to 8.21 um between banks | own check (`make own-checks`) on run 045's layout | 1fe283e | met |
 | Top global route | no overflow | 0 | runs/036 | 3f125f6 | met |
 | Top clock tree | balanced, hold repair fits | sign-off clocks pass (16 of 16): port registers within the window at every corner (SS -24.8 to +40.8 ps of the mean by the flow's clock plan), clock slew under 60 ps at TT | runs/045 | 1fe283e | met |
 | Top power and IR drop | 2.4% drop at the bump array | sign-off power and ir pass: 159.16 mW, 1.30% (VDD), 1.52% (VSS) | runs/045 | 1fe283e | met |
@@ -57,7 +57,7 @@ Open, besides the table:
 - Flat timing on run 045 misses setup by 18.3 ps at SS (run 037: 60.0 ps): 20 of 50 timed bank buses use more than their budget at SS, evict_credit in u_bank0 the most (74.4 ps over), none at FF (doc/budget_record.rst). 3,053 driver pins have no parasitics in the flat sessions (annotation.rpt), which this run did not examine.
 - The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on, and the top's own clock check passes on run 045; `make check-clock-tree` was not run on run 045's layouts.
 - `signoff` 1.6d does not draw the SRAMs inside a hardened partition at the top, so the top's drc stays open on a 'tool:' row in signoff/pending, with `make check-top-drc-sram` standing in.
-- `make signoff` has not run as one command: run 045 ran its targets one by one from one empty build folder (the partitions' GDS and sign-off, the top's GDS, the top's sign-off command, flat timing, the budget record and `make check-top-drc-sram`). `make handoff`, the other own checks, the scan flush and reset simulations and `signoff run --release` have not run on run 045's databases. Release 1.0 is not marked.
+- `make signoff` has not run as one command: run 045 ran its targets one by one from one empty build folder (the partitions' GDS and sign-off, the top's GDS, the top's sign-off command, flat timing, the budget record and `make check-top-drc-sram`). The top's scan flush, the writeback partition's and the top's release runs have no verdict on run 045's databases. Release 1.0 is not marked.
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
 
 ## Using it
