@@ -198,8 +198,11 @@ included; the top's database is not signed off. ``signoff run signoff/cmc_bank.t
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS cmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The writeback partition's release run had passed every check that had ended (drc, gatesim, rtl,
-routing, ir and the rest) but not its mutants at this commit, and has no verdict here. The top
-had no release run. Release 1.0 is not marked: the top is not SIGNOFF PASS.
+``signoff run signoff/cmc_writeback.toml --release -j 4`` on this run's writeback partition::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cmc_writeback: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top had no release run. Release 1.0 is not marked: the top is not SIGNOFF PASS.
 
 .. image:: 045-top-floorplan.png

@@ -16,7 +16,7 @@ Run 045 (runs/045-clean-rebuild-top.rst) rebuilt both partitions from an empty b
 - `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW.
 - `cmc_top`: **SIGNOFF FAIL**, not signed off (27 checks passed, electrical failed, drc open) on run 045's layout, built on the partitions' routed views from synthesis at 1fe283e. Setup +7.6 ps and hold +0.6 ps in every mode and corner, crossings and clocks pass, 159.16 mW, IR drop 1.30% (VDD) and 1.52% (VSS). The one true miss: the scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps of slew against 320 ps at SS, on a wire that the second routed repair's route of every net lengthened. drc stays open on the 'tool:' row of signoff/pending, with `make check-top-drc-sram` standing in (778 of 778 M4.W.3 markers on SRAM supply pins). Run 044's four misses (a crossing, one setup and one hold endpoint, one clock pin) are fixed at their causes (doc/design_review.rst, R8).
 - Flat timing on run 045 (`make flat-timing`): setup -18.3 ps at SS (run 037: -60.0 ps), from the writeback partition's `fill_op` into bank 0; hold met at SS and FF in both modes; setup +184.1 ps at FF; no pin inside a partition over the slew limit. The budget record's after column is written (doc/budget_record.rst).
-- Own checks on run 045's layouts (`make -k own-checks`): SLVT share, floorplan and channels, aspect, workload figures, the top's power cross-check (183.67 mW, 1.95% VDD) and `make check-top-drc-sram` pass; the flat clock tree check passes at FF and fails at SS (713 of 19,839 port registers beyond 47.2 ps of the mean, the worst 70.3 ps in the writeback partition). The four-state reset simulation passes at every level, and the scan flush of both partitions' routed netlists passes; the top's scan flush had not ended at this commit. `make handoff` wrote its 38 views from run 045's databases, the top's unsigned one included. `signoff run --release`: SIGNOFF PASS for `cmc_bank` (28 passed); the writeback partition's had not ended; none at the top. `make signoff` ran as its separate targets from one empty build folder, not as one command. Release 1.0 is not marked.
+- Own checks on run 045's layouts (`make -k own-checks`): SLVT share, floorplan and channels, aspect, workload figures, the top's power cross-check (183.67 mW, 1.95% VDD) and `make check-top-drc-sram` pass; the flat clock tree check passes at FF and fails at SS (713 of 19,839 port registers beyond 47.2 ps of the mean, the worst 70.3 ps in the writeback partition). The four-state reset simulation passes at every level, and the scan flush of both partitions' routed netlists passes; the top's scan flush had not ended at this commit. `make handoff` wrote its 38 views from run 045's databases, the top's unsigned one included. `signoff run --release`: SIGNOFF PASS for `cmc_bank` and `cmc_writeback` (28 passed each); none at the top. `make signoff` ran as its separate targets from one empty build folder, not as one command. Release 1.0 is not marked.
 
 The table gives the figures of run 045 or 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
 
@@ -57,7 +57,7 @@ Open, besides the table:
 - Flat timing on run 045 misses setup by 18.3 ps at SS (run 037: 60.0 ps): 20 of 50 timed bank buses use more than their budget at SS, evict_credit in u_bank0 the most (74.4 ps over), none at FF (doc/budget_record.rst). 3,053 driver pins have no parasitics in the flat sessions (annotation.rpt), which this run did not examine.
 - The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on, and the top's own clock check passes on run 045; `make check-clock-tree` was not run on run 045's layouts.
 - `signoff` 1.6d does not draw the SRAMs inside a hardened partition at the top, so the top's drc stays open on a 'tool:' row in signoff/pending, with `make check-top-drc-sram` standing in.
-- `make signoff` has not run as one command: run 045 ran its targets one by one from one empty build folder (the partitions' GDS and sign-off, the top's GDS, the top's sign-off command, flat timing, the budget record and `make check-top-drc-sram`). The top's scan flush, the writeback partition's and the top's release runs have no verdict on run 045's databases. Release 1.0 is not marked.
+- `make signoff` has not run as one command: run 045 ran its targets one by one from one empty build folder (the partitions' GDS and sign-off, the top's GDS, the top's sign-off command, flat timing, the budget record and `make check-top-drc-sram`). The top's scan flush and release run have no verdict on run 045's databases. Release 1.0 is not marked.
 - The writeback partition is twice its planned size, mostly in storage the plan requires (doc/plan.rst, Measured sizes).
 
 ## Using it
