@@ -45,9 +45,10 @@ endif
 # stage read +11.8 ps of setup where sign-off, on the routed views, read -8.9 ps (run 044).
 FLOW_ROUTED := PARTITION_VIEWS=final
 
-# The top builds its own clock trunk, and has a second routed repair with the clock plan
+# The top builds its own clock trunk, has a second routed repair with the clock plan, and a
+# third on the wires of the second (below)
 FLOW_CTS_cmc_top := flow/top_clock.tcl
-FLOW_FINAL_FROM_cmc_top := 6_5_swap
+FLOW_FINAL_FROM_cmc_top := 6_7_swap
 
 # The writeback partition's routed repair also applies the clock plan, with a BUFx24 SLVT for a
 # slow clock driver: one register clock pin on a branch of its tree read 65.3 ps at TT against
@@ -236,6 +237,37 @@ build/cmc_top/6_5_swap.odb: build/cmc_top/6_5_swap.stamp
 	@grep -E "^6_5_SWAP|FLW-0161" build/cmc_top/6_5_swap.log
 .PHONY: eco2-cmc_top
 eco2-cmc_top: build/cmc_top/6_5_swap.odb
+
+# The top's third routed repair, on the wires of the second: every routed repair of the top ends
+# in a route of every net (its incremental route stops on a scan enable pin with no access
+# point, DRT-1231), and that route moves wires that the repair's slew margin was set on. In run
+# 045 scan_in[12]'s last buffer, 83 um from the chain's first scan input, read 334.9 ps there
+# against the 320 ps limit at SS after the second repair's route, where that repair had left every
+# pin under 288 ps (10% margin). This repair buffers each net over 256 ps (20% margin) on the
+# extracted wires of the second, 13 nets with 73 pins in run 045, so that a new route's spread
+# stays under the limit; the SLVT swaps follow on its own extracted wires.
+build/cmc_top/6_6_eco.stamp: private FLOW_STAMP_ARGS = third routed repair with a slew margin of 20%
+build/cmc_top/6_6_eco.stamp: FORCE build/cmc_top/6_5_swap.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/config/backend.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+	$(flow_stamp)
+build/cmc_top/6_6_eco.odb: build/cmc_top/6_6_eco.stamp
+	@echo "flow: third routed repair of cmc_top"
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_5_swap.odb SPEF=build/cmc_top/6_5_swap.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_6_extract.log 2>&1 || (tail -20 build/cmc_top/6_6_extract.log; exit 1)
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_5_swap ECO_STAGE=6_6_eco ECO_SLEW_MARGIN=20 ECO_MAX_SLEW=320 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_6_eco.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_6_eco.log | tail -20; exit 1)
+	@grep -E "^6_6_ECO|FLW-016[129]|FLW-017[24]|FLW-0197|FLW-0199" build/cmc_top/6_6_eco.log
+
+build/cmc_top/6_7_swap.stamp: FORCE build/cmc_top/6_6_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+	$(flow_stamp)
+build/cmc_top/6_7_swap.odb: build/cmc_top/6_7_swap.stamp
+	@echo "flow: SLVT swaps on the third routed repair of cmc_top"
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_6_eco.odb SPEF=build/cmc_top/6_6_eco.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_7_extract.log 2>&1 || (tail -20 build/cmc_top/6_7_extract.log; exit 1)
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_6_eco ECO_STAGE=6_7_swap ECO_SWAP_ONLY=1 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_7_swap.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_7_swap.log | tail -20; exit 1)
+	@grep -E "^6_7_SWAP|FLW-016[01]|FLW-0174" build/cmc_top/6_7_swap.log
+.PHONY: eco3-cmc_top
+eco3-cmc_top: build/cmc_top/6_7_swap.odb
 
 # The writeback partition's SLVT swaps on the wires of its routed repair's route of every net
 build/cmc_writeback/6_4_swap.stamp: FORCE build/cmc_writeback/6_3_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_writeback.tcl flow/sdc/cmc_writeback.func.sdc
