@@ -33,6 +33,10 @@ set constraints [read $file]
 close $file
 eval [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 write_timing_model -scene $corner -library_name ${level}_$corner $out/$name.$corner.lib
+# The model leaves the level's on-chip variation out of its arcs: add it to the setup and hold
+# arcs, which the top does not derate (flow/view_derate.tcl)
+source flow/view_derate.tcl
+view_derate_checks $out/$name.$corner.lib
 
 # Give every data input of the view a transition limit of 150 ps, so that the top's repairs hold
 # its nets to it from placement on. Inside the partitions the wire from a pin to its loads added

@@ -292,7 +292,7 @@ picture-top:
 # Abstracts of a placed partition: LEF, and Liberty written one corner a session (the top's
 # sign-off also times the typical corner)
 define flow_abstract
-build/$(1)/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl
+build/$(1)/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl flow/view_derate.tcl
 	@echo "flow: abstract of $(1)"
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ss $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ss.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ss.log | tail -20; exit 1)
 	@LEVEL=$(1) OUT=build/$(1) CORNER=ff $$(OPENROAD_RUN) flow/abstract.tcl > build/$(1)/5_abstract.ff.log 2>&1 || (grep -v STA-1212 build/$(1)/5_abstract.ff.log | tail -20; exit 1)
@@ -304,7 +304,7 @@ abstract-$(1): build/$(1)/$(1).lef
 
 # Early views from the global route, so the top can be built while the partition is routed.
 # Only the slow and fast corners: the top's flow reads no other.
-build/$(1)/$(1).early.lef: build/$(1)/6_1_groute.odb flow/abstract.tcl $$(FLOW_COMMON) flow/sdc/$(1).func.sdc
+build/$(1)/$(1).early.lef: build/$(1)/6_1_groute.odb flow/abstract.tcl flow/view_derate.tcl $$(FLOW_COMMON) flow/sdc/$(1).func.sdc
 	@echo "flow: early abstract of $(1), from the global route"
 	@for corner in ss ff; do \
 	  LEVEL=$(1) OUT=build/$(1) CORNER=$$$$corner ABSTRACT_STAGE=6_1_groute $$(OPENROAD_RUN) flow/abstract.tcl \

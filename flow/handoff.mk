@@ -65,7 +65,7 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call handoff_partition,$(level))))
 # Top abstracts, which the flow does not write: the LEF alone, then one corner a session
 $(HANDOFF_DIR)/cmc_top.lef: build/cmc_top/6_final.odb flow/top_abstract.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl $(HANDOFF_VIEWS_cmc_top)
 	$(call handoff_openroad,LEVEL=cmc_top OUT=build/cmc_top CORNER=ss LEF=$@.tmp,flow/top_abstract.tcl)
-$(HANDOFF_DIR)/cmc_top.%.lib: build/cmc_top/6_final.odb build/cmc_top/6_final.spef flow/sdc/cmc_top.func.sdc flow/top_abstract.tcl \
+$(HANDOFF_DIR)/cmc_top.%.lib: build/cmc_top/6_final.odb build/cmc_top/6_final.spef flow/sdc/cmc_top.func.sdc flow/top_abstract.tcl flow/view_derate.tcl \
   $(FLOW_COMMON) flow/config/cmc_top.tcl $(foreach partition,$(FLOW_PARTITIONS),build/$(partition)/$(partition).lef build/$(partition)/$(partition).%.lib)
 	$(call handoff_openroad,LEVEL=cmc_top OUT=build/cmc_top CORNER=$* LIBERTY=$@.tmp,flow/top_abstract.tcl)
 

@@ -19,3 +19,7 @@ close $file
 eval [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 set corner $::env(CORNER)
 write_timing_model -scene $corner -library_name ${level}_$corner $::env(LIBERTY)
+# The model leaves the top's on-chip variation out of its arcs: add it to the setup and hold arcs,
+# which a level that reads the view does not derate (flow/view_derate.tcl)
+source flow/view_derate.tcl
+view_derate_checks $::env(LIBERTY)
