@@ -45,10 +45,10 @@ endif
 # stage read +11.8 ps of setup where sign-off, on the routed views, read -8.9 ps (run 044).
 FLOW_ROUTED := PARTITION_VIEWS=final
 
-# The top builds its own clock trunk, has a second routed repair with the clock plan, and a
-# third on the wires of the second (below)
+# The top builds its own clock trunk, has a second routed repair with the clock plan, a third on
+# the wires of the second, and a slew repair on the wires of the third (below)
 FLOW_CTS_cmc_top := flow/top_clock.tcl
-FLOW_FINAL_FROM_cmc_top := 6_7_swap
+FLOW_FINAL_FROM_cmc_top := 6_9_swap
 
 # The writeback partition's routed repair also applies the clock plan, with a BUFx24 SLVT for a
 # slow clock driver: one register clock pin on a branch of its tree read 65.3 ps at TT against
@@ -268,6 +268,40 @@ build/cmc_top/6_7_swap.odb: build/cmc_top/6_7_swap.stamp
 	@grep -E "^6_7_SWAP|FLW-016[01]|FLW-0174" build/cmc_top/6_7_swap.log
 .PHONY: eco3-cmc_top
 eco3-cmc_top: build/cmc_top/6_7_swap.odb
+
+# The top's slew repair on the wires of the third routed repair: a buffer at the middle of the
+# routed wire of each net with loads over 288 ps (10% under the limit at SS) on the extracted
+# wires, a hold repair with a 5 ps margin, then a route of every net in a session of its own
+# (flow/top_slew.tcl), and SLVT swaps on the new wires. In run 046 the third repair left
+# scan_in[12]'s chain head at 327.5 ps against 320 ps; with no pin over 288 ps the stage passes
+# its database on unchanged.
+build/cmc_top/6_8_slew.stamp: private FLOW_STAMP_ARGS = slew repair, margin 10% of 320 ps
+build/cmc_top/6_8_slew.stamp: FORCE build/cmc_top/6_7_swap.odb flow/extract.tcl flow/top_slew.tcl flow/eco_route.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+	$(flow_stamp)
+build/cmc_top/6_8_slew.odb: build/cmc_top/6_8_slew.stamp
+	@echo "flow: slew repair of cmc_top on its routed wires"
+	@rm -f build/cmc_top/6_8_slew_unrouted.odb
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_7_swap.odb SPEF=build/cmc_top/6_7_swap.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_8_extract.log 2>&1 || (tail -20 build/cmc_top/6_8_extract.log; exit 1)
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_7_swap ECO_STAGE=6_8_slew ECO_SLEW_MARGIN=10 ECO_MAX_SLEW=320 \
+	  $(OPENROAD_RUN) flow/top_slew.tcl > build/cmc_top/6_8_slew.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_8_slew.log | tail -20; exit 1)
+	@grep -E "^6_8_SLEW|FLW-022[135]" build/cmc_top/6_8_slew.log
+	@if [ -f build/cmc_top/6_8_slew_unrouted.odb ]; then \
+	  $(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_7_swap ECO_STAGE=6_8_slew \
+	    $(OPENROAD_RUN) flow/eco_route.tcl > build/cmc_top/6_8_route.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_8_route.log | tail -20; exit 1); \
+	  grep -E "^6_8_SLEW|Number of violations" build/cmc_top/6_8_route.log | tail -2; fi
+
+build/cmc_top/6_9_swap.stamp: FORCE build/cmc_top/6_8_slew.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top)
+	$(flow_stamp)
+build/cmc_top/6_9_swap.odb: build/cmc_top/6_9_swap.stamp
+	@echo "flow: SLVT swaps on the slew repair of cmc_top"
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_8_slew.odb SPEF=build/cmc_top/6_8_slew.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_9_extract.log 2>&1 || (tail -20 build/cmc_top/6_9_extract.log; exit 1)
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_8_slew ECO_STAGE=6_9_swap ECO_SWAP_ONLY=1 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_9_swap.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_9_swap.log | tail -20; exit 1)
+	@grep -E "^6_9_SWAP|FLW-016[01]|FLW-0174" build/cmc_top/6_9_swap.log
+.PHONY: slew-cmc_top
+slew-cmc_top: build/cmc_top/6_9_swap.odb
 
 # The writeback partition's SLVT swaps on the wires of its routed repair's route of every net
 build/cmc_writeback/6_4_swap.stamp: FORCE build/cmc_writeback/6_3_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_writeback.tcl flow/sdc/cmc_writeback.func.sdc
