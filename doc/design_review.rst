@@ -361,3 +361,25 @@ the plan and the flow. Each was fixed at its cause.
      - Run 045: ``signoff run --only crossings`` passes on the placed top; the flow's own
        timing and a sign-off slack run of one database agree at -20.369 ps; the top's full
        sign-off on run 045: crossings, slack and clocks pass (runs/045)
+   * - R9
+     - The partitions' timing views carried no on-chip variation in their setup and hold
+       arcs: ``write_timing_model`` leaves ``set_timing_derate`` out of every arc, and the top
+       derates a view's delay arcs but not its checks. The top met setup on the views by
+       7.6 ps where flat timing missed it by 18.3 ps (run 045); the bank's ``fill_op[2]``
+       setup arc read 186.6 ps in the view and 215.9 ps flat.
+     - high
+     - Each input pin's setup and hold arcs get the slack that the level's derates take from
+       its worst path, timed with and without them (flow/view_derate.tcl, ef4b5cb).
+     - Run 046: the arc reads 216.7 ps; the top rebuilt on the derated views passes sign-off
+       slack in every mode and corner (setup +5.4 ps, hold +2.2 ps). Flat timing on that top
+       has not run (runs/046)
+   * - R10
+     - The run 045 top's one slew miss is the head of scan chain 12: a register in the
+       backing-store strip, south of the writeback partition, fed from the north edge by a
+       wire that runs 185 um round the partition on M2 and M3. repair_design sizes on
+       placement estimates and left the net alone.
+     - medium
+     - A slew repair stage on the routed wires puts a buffer on the middle of such a wire
+       (flow/top_slew.tcl, 480bc25). The chain's assignment, the cause, is unchanged.
+     - Run 046: the stage's buffer lands in the channel east of the partition (run to its
+       unrouted database only); the top on the derated views has no pin over the limit

@@ -52,3 +52,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 045,cmc_top,final (extracted),7.6,0.0,3.3,0,0,,
 045,cmc_top,GDS and sign-off (SIGNOFF FAIL: one scan input at 334.9 ps against 320 ps; drc open on the tool row),7.6,0.0,0.6,0,0,,
 045,flat,flat timing func SS (stitched parasitics),-18.3,,4.1,,,,
+046,cmc_top,build A third routed repair final (20% slew margin; one scan input at 327.5 ps),7.5,0.0,2.9,,0,,
+046,cmc_top,build A slew repair final (buffer legalized beside the driver; scan input at 342.7 ps),13.8,0.0,-0.3,,0,,
+046,cmc_top,build B global route on the derated views,0.0,0.0,7.4,,,,
+046,cmc_top,build B detailed route on the derated views (extracted),-23.7,-248.1,-15.3,,0,,
+046,cmc_top,build B final on the derated views,5.4,0.0,-0.3,,0,,

@@ -8,15 +8,16 @@ The specification is in doc/: [interface](doc/interface.rst) (everything seen at
 
 ## Status
 
-The design is in closure. No release is marked, and the design is not signed off: a level is signed off only where `signoff run` gives SIGNOFF PASS, and the top's sign-off of run 045 is SIGNOFF FAIL on one pin's slew, with drc open on a 'tool:' row.
+The design is in closure. No release is marked. A level is signed off only where `signoff run` gives SIGNOFF PASS; the top's sign-off on build B of run 046 is SIGNOFF FAIL, on the rtl check (one register group, `apb_rdata`, whose next state differs from the RTL) with drc open on its 'tool:' row of signoff/pending, so the top is not signed off.
 
-Run 045 (runs/045-clean-rebuild-top.rst) rebuilt both partitions from an empty build folder, beginning at f0bcdda, with every stage's figures equal to those of run 044 (runs/044-clean-rebuild.rst); the commits made during it (897d885 to 1fe283e) change only the top's RTL, clock tree and routed repairs, and the flow's choice of partition views in the routed stages. At the commit of this README:
+Run 046 (runs/046-top-slew-and-derated-views.rst) found that the partitions' timing views carried no on-chip variation in their setup and hold arcs, so the top met setup on them by 7.6 ps where flat timing missed it by 18.3 ps (run 045). From ef4b5cb the views carry it (flow/view_derate.tcl), and the top was rebuilt on them from its floorplan (build B of run 046, the flow of ef4b5cb with its final stage on the third routed repair). At the commit of this README:
 
-- `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW.
-- `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW.
-- `cmc_top`: **SIGNOFF FAIL**, not signed off (27 checks passed, electrical failed, drc open) on run 045's layout, built on the partitions' routed views from synthesis at 1fe283e. Setup +7.6 ps and hold +0.6 ps in every mode and corner, crossings and clocks pass, 159.16 mW, IR drop 1.30% (VDD) and 1.52% (VSS). The one true miss: the scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps of slew against 320 ps at SS, on a wire that the second routed repair's route of every net lengthened. drc stays open on the 'tool:' row of signoff/pending, with `make check-top-drc-sram` standing in (778 of 778 M4.W.3 markers on SRAM supply pins). Run 044's four misses (a crossing, one setup and one hold endpoint, one clock pin) are fixed at their causes (doc/design_review.rst, R8).
-- Flat timing on run 045 (`make flat-timing`): setup -18.3 ps at SS (run 037: -60.0 ps), from the writeback partition's `fill_op` into bank 0; hold met at SS and FF in both modes; setup +184.1 ps at FF; no pin inside a partition over the slew limit. The budget record's after column is written (doc/budget_record.rst).
-- Own checks on run 045's layouts (`make -k own-checks`): SLVT share, floorplan and channels, aspect, workload figures, the top's power cross-check (183.67 mW, 1.95% VDD) and `make check-top-drc-sram` pass; the flat clock tree check passes at FF and fails at SS (713 of 19,839 port registers beyond 47.2 ps of the mean, the worst 70.3 ps in the writeback partition). The four-state reset simulation passes at every level, and the scan flush of both partitions' routed netlists passes; the top's scan flush had not ended at this commit. `make handoff` wrote its 38 views from run 045's databases, the top's unsigned one included. `signoff run --release`: SIGNOFF PASS for `cmc_bank` and `cmc_writeback` (28 passed each); none at the top. `make signoff` ran as its separate targets from one empty build folder, not as one command. Release 1.0 is not marked.
+- `cmc_bank`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +12.0 ps, hold +1.9 ps, 35.309 mW; `signoff run --release` SIGNOFF PASS (28 passed).
+- `cmc_writeback`: **SIGNOFF PASS** (27 checks passed) on run 045's layout: setup +11.6 ps, hold +7.2 ps, 9.7318 mW; `signoff run --release` SIGNOFF PASS (28 passed).
+- `cmc_top`: **SIGNOFF FAIL**, not signed off, on build B of run 046 (`signoff run signoff/cmc_top.toml -j 12`, not recorded): 28 checks passed, rtl failed, drc open. Setup +5.4 ps and hold +2.2 ps in every mode and corner on the derated views, electrical passes (no pin over a limit), crossings, clocks, lvs, routing, gatesim, power (159.3 mW) and ir (1.30% VDD, 1.52% VSS) pass. rtl: 1 of 4,383 registers, `apb_rdata`, has a next state that differs from the RTL, with a counterexample; run 045's top, from the same synthesis netlist, passed rtl, and gate-level simulation passes on build B. Its cause is not found. drc: the 'tool:' row as in run 045 (markers on SRAM supply pins inside the banks); `make check-top-drc-sram` was not run on build B. Run 045's top stays SIGNOFF FAIL on one scan input's slew (334.9 ps against 320 ps).
+- The run 045 top's one slew pin (334.9 ps against 320 ps) is the head of scan chain 12, in the backing-store strip south of the writeback partition, fed from the north edge by a wire that runs 185 um round the partition on M2 and M3. On the derated views' top no pin is over the limit. The slew repair stage added at 480bc25 places a buffer on the middle of such a wire; it ran to its unrouted database only (runs/046).
+- Flat timing has not run on build B. On run 045 it read setup -18.3 ps at SS, the gap that the derated views close at the top (runs/046); hold met at SS and FF; no pin inside a partition over the slew limit.
+- The top's scan flush passes on run 045's top (all 16 chains through the partitions' routed netlists); not run on build B. The own checks, `make handoff` and `signoff run --release` have not run on build B. `make signoff` has not run as one command.
 
 The table gives the figures of run 045 or 044 where a row names it, and otherwise those of the last layouts that were built and signed off (runs 033, 034, 037), which predate the changes above.
 
