@@ -53,7 +53,9 @@ The RTL was frozen at commit 9508dd6. The freeze fixes the top's outline at a di
 Closed on the RTL: the twelve testbench runs pass at every level, `double_reset` included; coverage reaches 99% of lines and 98% of branches at every level and runs in CI; the mutant checks pass at every level, and the eight survivors of runs/016 that a test can reach are now killed, while four that no test within the specification can reach are listed with their reasons (runs/041); the two Murphi models pass (`make model`, not rerun on the changed top); the four-state reset simulation passes at every level (`make xprop`). On the layouts of runs 033, 034 and 037, which predate the RTL changes: gate-level runs passed on the final netlists, and the scan chains flushed on the routed netlists, all 16 chains of the top through the partitions' netlists.
 
 Open, besides the table:
-- The top's scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps against 320 ps (run 045). Its driver is an SLVT BUFx24 72 um away; the wire grew when the second routed repair routed every net again, after its incremental route stopped on a pin with no access point (DRT-1231). A buffer on that net needs a route, which the top's incremental route did not finish in either repair of run 045; the SLVT swaps that follow cannot help.
+- The top built on the derated views (run 046, build B) fails sign-off's rtl check on `apb_rdata`: its next state differs from the RTL, with a counterexample, while run 045's top from the same synthesis netlist passed. The cause is not traced; until it is, that database is not released.
+- Run 045's top scan input `store_rsp_data[271]$_DFF_P_/SI` reads 334.9 ps against 320 ps. It is the head of scan chain 12, in the backing-store strip, fed from the north edge by a wire that runs 185 um round the writeback partition on M2 and M3. The slew repair stage of 480bc25 buffers the middle of such a wire; it has not been routed. The chain assignment, the cause, is unchanged.
+- The flow's top stages from ef4b5cb on (derated views, 6_6 to 6_9) have not run end to end as one make: build B ran the flow of ef4b5cb, whose final stage read the third routed repair; at 480bc25 the slew repair stage would pass build B's database on unchanged (no pin over 288 ps), and the SLVT swap stage after it has not run on it.
 - The writeback partition's routed repair routes every net again in a session of its own whenever it changes any footprint (about an hour): its detailed route database, routed again with no change, stops on the scan enable of one flop with no access point (DRT-1231, runs/043); the cause inside the router is not found. The bank's repair routes its changed nets incrementally.
 - Flat timing on run 045 misses setup by 18.3 ps at SS (run 037: 60.0 ps): 20 of 50 timed bank buses use more than their budget at SS, evict_credit in u_bank0 the most (74.4 ps over), none at FF (doc/budget_record.rst). 3,053 driver pins have no parasitics in the flat sessions (annotation.rpt), which this run did not examine.
 - The flat clock tree check failed at SS on run 037 (1,004 of 19,835 port registers beyond 47.2 ps of the mean). The trunk is now balanced at SS and FF from the clock tree stage on, and the top's own clock check passes on run 045; `make check-clock-tree` was not run on run 045's layouts.
