@@ -21,7 +21,7 @@ WORKLOAD_LOG ?= build/bench/workload.log
 
 .PHONY: own-checks own-checks-selftest check-clock-tree check-clock-tree-trial own-trial-netlists \
   check-figures check-top-power-ir check-top-drc-sram selftest-slvt selftest-floorplan selftest-clock-tree \
-  selftest-figures selftest-top-power-ir selftest-top-drc-sram
+  selftest-figures selftest-top-power-ir selftest-top-drc-sram check-top-rtl-registers selftest-top-rtl-registers
 
 # Run one OpenROAD or STA check and require its PASS line: $(1) tool command, $(2) script,
 # $(3) log, $(4) environment
@@ -102,7 +102,16 @@ OWN_DRC_ENV = RUN=$(TOP_DRC_RUN) TOP_DB=$(TOP_DB) BANK_DB=$(DB_cmc_bank) TCLSH=$
 check-top-drc-sram:
 	$(call own_run,$(OWN_PYTHON_OPENROAD),scripts/check_drc_sram_pins.py,$(OWN_DIR)/check_drc_sram_pins.log,$(OWN_DRC_ENV) OUT=$(OWN_DIR))
 
-own-checks: $(OWN_SLVT) $(OWN_FLOORPLAN) check-clock-tree check-figures check-top-power-ir check-top-drc-sram
+# The top's rtl row of signoff/pending: each bit of apb_rdata in the top's final netlist
+# against the RTL, by a SAT proof over cut registers
+TOP_NETLIST ?= build/cmc_top/6_final.v
+RTL_GROUP ?= apb_rdata
+OWN_RTL_ENV = NETLIST=$(TOP_NETLIST) GROUP=$(RTL_GROUP) DESIGN=designs/cmc_top.json
+check-top-rtl-registers:
+	$(call own_run,python3,scripts/check_rtl_registers.py,$(OWN_DIR)/check_rtl_registers.log,$(OWN_RTL_ENV) OUT=$(OWN_DIR)/rtl_registers)
+
+own-checks: $(OWN_SLVT) $(OWN_FLOORPLAN) check-clock-tree check-figures check-top-power-ir check-top-drc-sram \
+  check-top-rtl-registers
 
 # Bad inputs: each check must fail on its own, for the reason given
 OWN_BAD := $(OWN_DIR)/bad
@@ -246,6 +255,16 @@ selftest-top-drc-sram: | $(OWN_BAD_DRC)
 	$(call own_expect_fail,top drc with an empty marker file,$(OWN_BAD_DRC)/empty.log,no markers in,$(OWN_DRC_ENV) OUT=$(OWN_BAD_DRC) MARKERS=$(OWN_BAD_DRC)/empty.txt $(OWN_PYTHON_OPENROAD) scripts/check_drc_sram_pins.py)
 	$(call own_expect_fail,top drc with no marker file,$(OWN_BAD_DRC)/missing.log,cannot read,$(OWN_DRC_ENV) OUT=$(OWN_BAD_DRC) MARKERS=$(OWN_BAD_DRC)/none.txt $(OWN_PYTHON_OPENROAD) scripts/check_drc_sram_pins.py)
 
+OWN_BAD_RTL := $(OWN_BAD)/top_rtl
+$(OWN_BAD_RTL):
+	@mkdir -p $@
+selftest-top-rtl-registers: | $(OWN_BAD_RTL)
+	@python3 scripts/rewire_d_pin.py $(TOP_NETLIST) $(OWN_BAD_RTL)/rewired.v 'apb_rdata[0]$$_SDFF_PN0_' 'apb_rdata[10]$$_SDFF_PN0_' \
+	  | sed 's/^/selftest: /'
+	$(call own_expect_fail,apb_rdata[0] fed from the D net of apb_rdata[10],$(OWN_BAD_RTL)/rewired.log,the next state of apb_rdata differs from the RTL,$(OWN_RTL_ENV) NETLIST=$(OWN_BAD_RTL)/rewired.v OUT=$(OWN_BAD_RTL)/rewired python3 scripts/check_rtl_registers.py)
+	$(call own_expect_fail,a missing netlist,$(OWN_BAD_RTL)/missing.log,No such file,$(OWN_RTL_ENV) NETLIST=$(OWN_BAD_RTL)/none.v OUT=$(OWN_BAD_RTL)/missing python3 scripts/check_rtl_registers.py)
+	$(call own_expect_fail,a register that the RTL lacks,$(OWN_BAD_RTL)/group.log,the RTL has no register,$(OWN_RTL_ENV) GROUP=no_such_register OUT=$(OWN_BAD_RTL)/group python3 scripts/check_rtl_registers.py)
+
 own-checks-selftest: selftest-figures selftest-slvt selftest-floorplan selftest-clock-tree selftest-top-power-ir \
-  selftest-top-drc-sram
+  selftest-top-drc-sram selftest-top-rtl-registers
 	@echo "selftest: PASS, every check failed on its bad inputs"
