@@ -102,11 +102,11 @@ OWN_DRC_ENV = RUN=$(TOP_DRC_RUN) TOP_DB=$(TOP_DB) BANK_DB=$(DB_cmc_bank) TCLSH=$
 check-top-drc-sram:
 	$(call own_run,$(OWN_PYTHON_OPENROAD),scripts/check_drc_sram_pins.py,$(OWN_DIR)/check_drc_sram_pins.log,$(OWN_DRC_ENV) OUT=$(OWN_DIR))
 
-# The top's rtl row of signoff/pending: each bit of apb_rdata in the top's final netlist
-# against the RTL, by a SAT proof over cut registers
+# The top's rtl row of signoff/pending: the next state of every register bit of the top's
+# final netlist against the RTL, by a SAT proof over cut registers (RTL_REGISTERS may name some)
 TOP_NETLIST ?= build/cmc_top/6_final.v
-RTL_GROUP ?= apb_rdata
-OWN_RTL_ENV = NETLIST=$(TOP_NETLIST) GROUP=$(RTL_GROUP) DESIGN=designs/cmc_top.json
+RTL_REGISTERS ?= *
+OWN_RTL_ENV = NETLIST=$(TOP_NETLIST) REGISTERS='$(RTL_REGISTERS)' DESIGN=designs/cmc_top.json
 check-top-rtl-registers:
 	$(call own_run,python3,scripts/check_rtl_registers.py,$(OWN_DIR)/check_rtl_registers.log,$(OWN_RTL_ENV) OUT=$(OWN_DIR)/rtl_registers)
 
@@ -261,9 +261,9 @@ $(OWN_BAD_RTL):
 selftest-top-rtl-registers: | $(OWN_BAD_RTL)
 	@python3 scripts/rewire_d_pin.py $(TOP_NETLIST) $(OWN_BAD_RTL)/rewired.v 'apb_rdata[0]$$_SDFF_PN0_' 'apb_rdata[10]$$_SDFF_PN0_' \
 	  | sed 's/^/selftest: /'
-	$(call own_expect_fail,apb_rdata[0] fed from the D net of apb_rdata[10],$(OWN_BAD_RTL)/rewired.log,the next state of apb_rdata differs from the RTL,$(OWN_RTL_ENV) NETLIST=$(OWN_BAD_RTL)/rewired.v OUT=$(OWN_BAD_RTL)/rewired python3 scripts/check_rtl_registers.py)
-	$(call own_expect_fail,a missing netlist,$(OWN_BAD_RTL)/missing.log,No such file,$(OWN_RTL_ENV) NETLIST=$(OWN_BAD_RTL)/none.v OUT=$(OWN_BAD_RTL)/missing python3 scripts/check_rtl_registers.py)
-	$(call own_expect_fail,a register that the RTL lacks,$(OWN_BAD_RTL)/group.log,the RTL has no register,$(OWN_RTL_ENV) GROUP=no_such_register OUT=$(OWN_BAD_RTL)/group python3 scripts/check_rtl_registers.py)
+	$(call own_expect_fail,apb_rdata[0] fed from the D net of apb_rdata[10],$(OWN_BAD_RTL)/rewired.log,a next state differs from the RTL,$(OWN_RTL_ENV) NETLIST=$(OWN_BAD_RTL)/rewired.v OUT=$(OWN_BAD_RTL)/rewired python3 scripts/check_rtl_registers.py)
+	$(call own_expect_fail,a missing netlist,$(OWN_BAD_RTL)/missing.log,cannot read the netlist,$(OWN_RTL_ENV) NETLIST=$(OWN_BAD_RTL)/none.v OUT=$(OWN_BAD_RTL)/missing python3 scripts/check_rtl_registers.py)
+	$(call own_expect_fail,a register that the RTL lacks,$(OWN_BAD_RTL)/group.log,the RTL has no register,$(OWN_RTL_ENV) REGISTERS=no_such_register OUT=$(OWN_BAD_RTL)/group python3 scripts/check_rtl_registers.py)
 
 own-checks-selftest: selftest-figures selftest-slvt selftest-floorplan selftest-clock-tree selftest-top-power-ir \
   selftest-top-drc-sram selftest-top-rtl-registers

@@ -1,19 +1,20 @@
-# Next states of one register group of the top, final netlist against the RTL
+# Next states of the top's registers, final netlist against the RTL
 #
-# Proves, with a SAT solver, that the next state of every bit of a register group in the
-# final netlist equals the RTL's, for every value of the inputs and of every register: each
-# register is cut into a free input (its present state) and an output (its next state), in
-# the RTL as Yosys reads it and in the netlist, and the two sets of cut registers are matched
-# by name. A bit that synthesis merged into another register, or tied off, is found through
-# the output port that it drives and compared with that register or that constant. The
-# partitions are cut out of both, so their outputs are free inputs; a netlist cone that reads
-# a partition output, a register that has no match, an unparsed netlist line or a proof that
-# does not finish fails the check. Scan is held off: the cones start at the flip-flops'
+# Proves, with a SAT solver, that the next state of every register bit of the top (or of the
+# registers named in REGISTERS) in the final netlist equals the RTL's, for every value of the
+# inputs, of the partitions' outputs and of every register. Each register is cut into a free
+# input (its present state) and an output (its next state), in the RTL as Yosys reads it and
+# in the netlist; the partitions are cut out of both, so that their output pins are free
+# inputs too. Registers are matched by name, and partition pins by instance, pin and bit. A
+# register bit that synthesis merged into another, or tied off, is found through the output
+# port that it drives, and compared with that register or that constant. A netlist cone that
+# reads anything else, a register with no match, an unparsed netlist construct or a proof
+# that does not finish fails the check. Scan is held off: the cones start at the flip-flops'
 # functional D pins.
 #
 # Environment: NETLIST (the final netlist), DESIGN (the design description, for the RTL
-# files), GROUP (the RTL register, as Yosys names it after flattening), OUT (work folder),
-# SAT_SECONDS (time limit of the proof).
+# files), REGISTERS ('*' for every register, or RTL register names as Yosys gives them after
+# flattening, separated by spaces), OUT (work folder), SAT_SECONDS (time limit of the proof).
 
 import json
 import os
@@ -65,7 +66,82 @@ def run(command, log):
         raise Failed(f"{command[0]} stopped with status {status}; see {log}:\n{tail}")
 
 
-def read_netlist(path):
+def write_rtl(design, out):
+    """The RTL, flattened and cut: each register bit becomes an input "q|NAME|BIT" (its
+    present state) and an output "d|NAME|BIT" (its next state), and each output bit of a
+    partition an input "p|INSTANCE|PIN|BIT". Returns the cut module's ports, the register
+    bits whose next state is a constant, and the partitions' port widths."""
+    files = " ".join(design["files"])
+    includes = " ".join(f"-I{path}" for path in design.get("inc") or [])
+    script = os.path.join(out, "rtl_read.ys")
+    with open(script, "w") as stream:
+        stream.write(f"read_verilog -sv {includes} {files}\n")
+        stream.write(f"blackbox {' '.join(PARTITIONS)}\n")
+        stream.write(f"hierarchy -top {design['top']}\n")
+        stream.write("proc\nflatten\nopt_clean -purge\n")
+        stream.write(f"write_json {out}/rtl_read.json\n")
+    run(["yosys", "-q", "-s", script], os.path.join(out, "rtl_read.log"))
+    with open(os.path.join(out, "rtl_read.json")) as stream:
+        data = json.load(stream)
+    module = data["modules"][design["top"]]
+    widths = {}
+    for partition in PARTITIONS:
+        ports = data["modules"][partition]["ports"]
+        widths[partition] = {name: (port["direction"], len(port["bits"])) for name, port in ports.items()}
+    names = {}
+    aliases = {}
+    for name, net in sorted(module["netnames"].items(), key=lambda item: (len(item[0]), item[0])):
+        if net.get("hide_name"):
+            continue
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                names.setdefault(bit, []).append((name, index + net.get("offset", 0)))
+    constants = {}
+    for cell_name, cell in list(module["cells"].items()):
+        kind = cell["type"]
+        if kind in PARTITIONS:
+            # The partition's outputs become free inputs; its inputs are left unread
+            del module["cells"][cell_name]
+            for pin, bits in cell["connections"].items():
+                direction = widths[kind].get(pin, ("",))[0]
+                if direction == "output":
+                    for index, bit in enumerate(bits):
+                        if isinstance(bit, int):
+                            module["ports"][f"p|{cell_name}|{pin}|{index}"] = {"direction": "input", "bits": [bit]}
+                elif direction != "input":
+                    raise Failed(f"pin {pin} of {cell_name} is neither an input nor an output of {kind}")
+            continue
+        if kind.startswith("ICG"):
+            # A clock gate drives only clocks, which the cut leaves out; a next-state cone that
+            # reads one stops the check on the netlist's side
+            del module["cells"][cell_name]
+            continue
+        if not kind.startswith("$"):
+            raise Failed(f"the RTL keeps an instance of {kind} ({cell_name})")
+        if kind in ("$mem", "$mem_v2") or "latch" in kind or ("dff" in kind and kind != "$dff"):
+            raise Failed(f"the RTL has a {kind} ({cell_name}), which this check does not cut")
+        if kind != "$dff":
+            continue
+        del module["cells"][cell_name]
+        for d_bit, q_bit in zip(cell["connections"]["D"], cell["connections"]["Q"]):
+            if not isinstance(q_bit, int) or q_bit not in names:
+                raise Failed(f"a register bit of {cell_name} has no name")
+            register, index = names[q_bit][0]
+            for alias in names[q_bit]:
+                aliases[alias] = (register, index)
+            module["ports"][f"q|{register}|{index}"] = {"direction": "input", "bits": [q_bit]}
+            if isinstance(d_bit, int):
+                module["ports"][f"d|{register}|{index}"] = {"direction": "output", "bits": [d_bit]}
+            else:
+                constants[(register, index)] = d_bit
+    with open(os.path.join(out, "rtl_cut.json"), "w") as stream:
+        json.dump({"creator": NAME, "modules": {"rtl_cut": module}}, stream)
+    ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+    return ports, constants, widths, aliases
+
+
+def read_netlist(path, widths):
+    """Cells, the driver of each net, and the partition output pin bit on each net."""
     with open(path) as stream:
         text = stream.read()
     start = text.find("module cmc_top")
@@ -74,32 +150,42 @@ def read_netlist(path):
     body = text[start:text.index("endmodule", start)]
     instances = {}
     drivers = {}
-    statements = 0
+    partition_pins = {}
     for match in INSTANCE_RE.finditer(body):
         kind, name, pins = match.groups()
         if kind in ("module", "input", "output", "wire", "assign"):
             continue
-        statements += 1
         connections = {}
         for pin, net in PIN_RE.findall(pins):
-            if "{" in net or "," in net:
-                connections[pin] = None
-            else:
-                connections[pin] = net.strip()
+            connections[pin] = net.strip()
         instances[name] = (kind, connections)
-        if kind.startswith(PARTITIONS):
+        if kind in PARTITIONS:
+            for pin, net in connections.items():
+                direction, width = widths[kind].get(pin, ("", 0))
+                if direction != "output" or not net:
+                    continue
+                if net.startswith("{"):
+                    nets = [n.strip() for n in net.strip("{}").split(",")]
+                else:
+                    nets = [net]
+                if len(nets) != width:
+                    raise Failed(f"pin {pin} of {plain(name)} has {len(nets)} nets for {width} bits")
+                for index, bit_net in enumerate(reversed(nets)):
+                    if bit_net.startswith(("1'", "{")):
+                        raise Failed(f"pin {pin} of {plain(name)} is tied to {bit_net}")
+                    partition_pins[bit_net] = f"p|{plain(name)}|{pin}|{index}"
             continue
         for pin, net in connections.items():
             if pin in OUTPUT_PINS:
-                if net is None:
+                if "{" in net or "," in net:
                     raise Failed(f"output pin {pin} of {plain(name)} is a concatenation")
                 drivers[net] = (name, pin)
     # Assignments (the scan outputs) are left out: a cone that reads one stops the check
     for target in re.findall(r"^\s*assign\s+(.*?)\s*=", body, re.M):
         drivers[target.strip()] = (None, "assign")
-    if not statements:
+    if not instances:
         raise Failed(f"no cell instance read from {path}")
-    return instances, drivers
+    return instances, drivers, partition_pins
 
 
 def rtl_register(flop):
@@ -117,8 +203,8 @@ def trace_port(port_net, instances, drivers):
     inverted = False
     net = port_net
     for _ in range(64):
-        if net not in drivers:
-            raise Failed(f"output {port_net} has no driver in the netlist")
+        if net not in drivers or drivers[net][0] is None:
+            raise Failed(f"output {port_net} has no cell driver in the netlist")
         name, pin = drivers[net]
         kind, connections = instances[name]
         if kind.startswith(("BUF", "HB")):
@@ -140,118 +226,79 @@ def trace_port(port_net, instances, drivers):
     raise Failed(f"output {port_net}: more than 64 buffers")
 
 
-def write_rtl(design, out):
-    """The RTL, flattened, with every register bit cut into an input (its present state,
-    port "q|NAME|BIT") and an output (its next state, "d|NAME|BIT"). Returns the ports of
-    the cut module and the register bits whose next state is a constant."""
-    files = " ".join(design["files"])
-    includes = " ".join(f"-I{path}" for path in design.get("inc") or [])
-    script = os.path.join(out, "rtl_read.ys")
-    with open(script, "w") as stream:
-        stream.write(f"read_verilog -sv {includes} {files}\n")
-        stream.write(f"blackbox {' '.join(PARTITIONS)}\n")
-        stream.write(f"hierarchy -top {design['top']}\n")
-        stream.write("proc\nflatten\nopt_clean -purge\n")
-        stream.write(f"delete {' '.join(f't:{p}' for p in PARTITIONS)}\n")
-        stream.write(f"write_json {out}/rtl_read.json\n")
-    run(["yosys", "-q", "-s", script], os.path.join(out, "rtl_read.log"))
-    with open(os.path.join(out, "rtl_read.json")) as stream:
-        data = json.load(stream)
-    module = data["modules"][design["top"]]
-    names = {}
-    for name, net in sorted(module["netnames"].items(), key=lambda item: (item[1].get("hide_name", 0), len(item[0]), item[0])):
-        if net.get("hide_name"):
-            continue
-        for index, bit in enumerate(net["bits"]):
-            if isinstance(bit, int) and bit not in names:
-                names[bit] = (name, index + net.get("offset", 0))
-    constants = {}
-    for cell_name, cell in list(module["cells"].items()):
-        kind = cell["type"]
-        if kind.startswith("ICG"):
-            # A clock gate drives only clocks, which the cut leaves out; a next-state cone that
-            # reads one stops the check on the netlist's side
-            del module["cells"][cell_name]
-            continue
-        if not kind.startswith("$"):
-            raise Failed(f"the RTL keeps an instance of {kind} ({cell_name})")
-        if kind in ("$mem", "$mem_v2") or "latch" in kind or ("dff" in kind and kind != "$dff"):
-            raise Failed(f"the RTL has a {kind} ({cell_name}), which this check does not cut")
-        if kind != "$dff":
-            continue
-        del module["cells"][cell_name]
-        for d_bit, q_bit in zip(cell["connections"]["D"], cell["connections"]["Q"]):
-            if not isinstance(q_bit, int) or q_bit not in names:
-                raise Failed(f"a register bit of {cell_name} has no name")
-            register, index = names[q_bit]
-            module["ports"][f"q|{register}|{index}"] = {"direction": "input", "bits": [q_bit]}
-            if isinstance(d_bit, int):
-                module["ports"][f"d|{register}|{index}"] = {"direction": "output", "bits": [d_bit]}
-            else:
-                constants[(register, index)] = d_bit
-    with open(os.path.join(out, "rtl_cut.json"), "w") as stream:
-        json.dump({"creator": NAME, "modules": {"rtl_cut": module}}, stream)
-    ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
-    return ports, constants
-
-
 def main():
     netlist = setting("NETLIST")
     design_path = setting("DESIGN", "designs/cmc_top.json")
-    group = setting("GROUP", "apb_rdata")
+    wanted = setting("REGISTERS", "*").split()
     out = setting("OUT")
-    seconds = int(setting("SAT_SECONDS", "1800"))
+    seconds = int(setting("SAT_SECONDS", "3600"))
     lib_dir = os.path.join(setting("FLOW_HOME"), "platforms", "asap7", "lib", "NLDM")
     os.makedirs(out, exist_ok=True)
     with open(design_path) as stream:
         design = json.load(stream)
+    if not os.path.isfile(netlist):
+        raise Failed(f"cannot read the netlist {netlist}")
 
-    rtl_ports, rtl_constants = write_rtl(design, out)
-    registers = {tuple(name.split("|")[1:]) for name in rtl_ports if name.startswith("q|")}
-    bits = sorted(int(index) for register, index in registers if register == group)
-    if not bits:
-        raise Failed(f"the RTL has no register {group}")
-    say(f"RTL: {len(registers)} register bits cut; {group} has {len(bits)}, "
-        f"{sum(1 for r, _ in rtl_constants if r == group)} of them with a constant next state")
+    rtl_ports, rtl_constants, widths, aliases = write_rtl(design, out)
+    registers = {(name.split("|")[1], int(name.split("|")[2])) for name in rtl_ports if name.startswith("q|")}
+    if wanted == ["*"]:
+        chosen = sorted(registers)
+    else:
+        chosen = sorted(r for r in registers if r[0] in wanted)
+        missing = sorted(set(wanted) - {r[0] for r in chosen})
+        if missing:
+            raise Failed(f"the RTL has no register {', '.join(missing)}")
+    say(f"RTL: {len(registers)} register bits cut, {len(rtl_constants)} with a constant next state; "
+        f"{len(chosen)} bits to compare")
 
-    instances, drivers = read_netlist(netlist)
+    instances, drivers, partition_pins = read_netlist(netlist, widths)
     flops = {}
+    unmatched = []
     for name, (kind, connections) in instances.items():
         if kind.startswith(FLOP_PREFIXES):
-            flops[name] = rtl_register(name)
+            register = rtl_register(name)
+            if register not in aliases:
+                unmatched.append(register)
+            flops[name] = aliases.get(register, register)
+    if unmatched:
+        raise Failed(f"{len(unmatched)} flip-flops of the netlist match no RTL register, the first "
+                     f"{unmatched[0][0]} bit {unmatched[0][1]}")
+    by_register = {}
+    for name, register in flops.items():
+        if register in by_register:
+            raise Failed(f"two flip-flops of the netlist are named for {register[0]} bit {register[1]}")
+        by_register[register] = name
 
-    # Each bit of the group: a flip-flop of its own, one it was merged into, or a constant
+    # Each chosen bit: a flip-flop of its own, one it was merged into, or a constant
     targets = {}
-    for name, (register, bit) in flops.items():
-        if register == group:
-            targets[bit] = ("flop", name, False)
-    for bit in bits:
-        if bit in targets:
+    for register in chosen:
+        if register in by_register:
+            targets[register] = ("flop", by_register[register], False)
             continue
-        if rtl_ports.get(group, ("",))[0] != "output":
-            raise Failed(f"bit {bit} of {group} has no flip-flop and drives no output of its name")
-        net = f"{group}[{bit}]" if rtl_ports[group][1] > 1 else group
-        targets[bit] = trace_port(net, instances, drivers)
-    extra = sorted(set(targets) - set(bits))
-    if extra:
-        raise Failed(f"the netlist has bits {extra} of {group}, which the RTL lacks")
-    merged = sum(1 for bit, target in targets.items() if target[0] == "flop" and flops[target[1]] != (group, bit))
-    constant = sum(1 for target in targets.values() if target[0] == "const")
-    say(f"netlist: {len(bits) - merged - constant} bits in flip-flops of their own, {merged} merged into "
-        f"another, {constant} tied off")
+        name, bit = register
+        if rtl_ports.get(name, ("",))[0] != "output":
+            raise Failed(f"{name} bit {bit} has no flip-flop and drives no output of its name")
+        net = f"{name}[{bit}]" if rtl_ports[name][1] > 1 else name
+        targets[register] = trace_port(net, instances, drivers)
+    merged = sum(1 for r, t in targets.items() if t[0] == "flop" and flops[t[1]] != r)
+    constant = sum(1 for t in targets.values() if t[0] == "const")
+    say(f"netlist: {len(flops)} flip-flops; of the {len(chosen)} bits {len(chosen) - merged - constant} "
+        f"are in flip-flops of their own, {merged} merged into another, {constant} tied off")
 
-    # The netlist's cones from the D pins of those flip-flops back to registers and ports
+    # The netlist's cones from the D pins of those flip-flops back to registers, inputs and
+    # partition outputs
     leaves = {}
     cells = set()
     seen = set()
-    stack = [instances[t[1]][1]["D"] for t in targets.values() if t[0] == "flop"]
+    flop_targets = sorted({t[1] for t in targets.values() if t[0] == "flop"})
+    stack = [instances[name][1]["D"] for name in flop_targets]
     while stack:
         net = stack.pop()
         if net in seen:
             continue
         seen.add(net)
-        if net is None:
-            raise Failed("a cone reads a concatenated pin")
+        if not net or "{" in net or "," in net or net.startswith(("1'", "'")):
+            raise Failed(f"a cone reads '{net}', which this check does not read")
         if net in drivers:
             name, pin = drivers[net]
             if name is None:
@@ -259,8 +306,6 @@ def main():
             kind, connections = instances[name]
             if kind.startswith(FLOP_PREFIXES):
                 register, bit = flops[name]
-                if (register, str(bit)) not in registers:
-                    raise Failed(f"flip-flop {plain(name)} matches no RTL register bit ({register} bit {bit})")
                 leaves[net] = (f"q|{register}|{bit}", None, pin == "QN")
                 continue
             if kind.startswith("ICG"):
@@ -270,22 +315,29 @@ def main():
                 if pin_name not in OUTPUT_PINS:
                     stack.append(pin_net)
             continue
-        # No driver: an input port of the top, or a partition output
+        if net in partition_pins:
+            if partition_pins[net] not in rtl_ports:
+                raise Failed(f"the RTL has no partition output {partition_pins[net]}")
+            leaves[net] = (partition_pins[net], None, False)
+            continue
         match = BIT_RE.match(plain(net))
         port_name, bit = (match.group(1), int(match.group(2))) if match else (plain(net), None)
-        if rtl_ports.get(port_name, ("", 0))[0] != "input" or port_name.startswith("q|"):
-            raise Failed(f"the cone reads {plain(net)}, which is neither a register nor an input of the top")
+        if rtl_ports.get(port_name, ("", 0))[0] != "input" or "|" in port_name:
+            raise Failed(f"the cone reads {plain(net)}, which is neither a register, an input of the top "
+                         f"nor a partition output")
+        if bit is None and rtl_ports[port_name][1] > 1:
+            raise Failed(f"the cone reads the whole bus {port_name}")
         leaves[net] = (port_name, bit, False)
-    say(f"netlist cones: {len(cells)} cells, {len(leaves)} registers and inputs read")
+    say(f"netlist cones: {len(cells)} cells, {len(leaves)} registers, inputs and partition outputs read")
 
     # The netlist cones as a module of their own, the leaves as its inputs
     def local(net):
         return f"l_{ident(plain(net))}" if net in leaves else f"w_{ident(plain(net))}"
 
-    flop_bits = [b for b in sorted(targets) if targets[b][0] == "flop"]
-    lines = [f"module net_cone({', '.join([local(n) for n in sorted(leaves)] + [f'd_{b}' for b in flop_bits])});"]
+    flop_index = {name: index for index, name in enumerate(flop_targets)}
+    lines = [f"module net_cone({', '.join([local(n) for n in sorted(leaves)] + [f'd_{i}' for i in range(len(flop_targets))])});"]
     lines += [f"  input {local(n)};" for n in sorted(leaves)]
-    lines += [f"  output d_{b};" for b in flop_bits]
+    lines += [f"  output d_{i};" for i in range(len(flop_targets))]
     wires = set()
     for name in cells:
         for net in instances[name][1].values():
@@ -296,8 +348,8 @@ def main():
         kind, connections = instances[name]
         pins = ", ".join(f".{p}({local(n)})" for p, n in connections.items())
         lines.append(f"  {kind} c{index} ({pins});")
-    for bit in flop_bits:
-        lines.append(f"  assign d_{bit} = {local(instances[targets[bit][1]][1]['D'])};")
+    for name, index in flop_index.items():
+        lines.append(f"  assign d_{index} = {local(instances[name][1]['D'])};")
     lines.append("endmodule")
 
     # The miter: the RTL's inputs drive both, and each bit's next states must agree
@@ -318,22 +370,22 @@ def main():
     connections = []
     for net, (port, bit, inverted) in sorted(leaves.items()):
         connections.append(f".{local(net)}({'~' if inverted else ''}{rtl_ref(port, bit)})")
-    for bit in flop_bits:
-        lines.append(f"  wire n_{bit};")
-        connections.append(f".d_{bit}(n_{bit})")
+    lines.append(f"  wire [{len(flop_targets) - 1}:0] n;")
+    for index in range(len(flop_targets)):
+        connections.append(f".d_{index}(n[{index}])")
     lines.append("  net_cone gate (" + ", ".join(connections) + ");")
     terms = []
-    for bit in bits:
-        target = targets[bit]
-        if (group, str(bit)) in rtl_constants:
-            gold = f"1'b{rtl_constants[(group, str(bit))]}"
+    for register in chosen:
+        target = targets[register]
+        if register in rtl_constants:
+            gold = f"1'b{rtl_constants[register]}"
         else:
-            gold = rtl_ref(f"d|{group}|{bit}", None)
+            gold = rtl_ref(f"d|{register[0]}|{register[1]}", None)
         if target[0] == "const":
             terms.append(f"({gold} == 1'b{target[1]})")
         else:
-            terms.append(f"({gold} == {'~' if target[2] else ''}n_{bit})")
-    lines.append("  assign ok = " + " & ".join(terms) + ";")
+            terms.append(f"({gold} == {'~' if target[2] else ''}n[{flop_index[target[1]]}])")
+    lines.append("  assign ok = " + " &\n    ".join(terms) + ";")
     lines.append("endmodule")
     miter = os.path.join(out, "miter.v")
     with open(miter, "w") as stream:
@@ -363,10 +415,11 @@ def main():
     with open(log) as stream:
         text = stream.read()
     if "SAT proof finished - model found: FAIL!" in text:
-        raise Failed(f"the next state of {group} differs from the RTL's; the counterexample is in {log}")
+        raise Failed(f"a next state differs from the RTL's; the counterexample is in {log}")
     if status != 0 or "SAT proof finished - no model found: SUCCESS!" not in text:
         raise Failed(f"the proof did not finish (yosys status {status}); see {log}")
-    say(f"PASS: {len(bits)} of {len(bits)} bits of {group} have the RTL's next state, for any inputs and register values")
+    say(f"PASS: {len(chosen)} of {len(chosen)} register bits have the RTL's next state, for any inputs, "
+        f"partition outputs and register values")
 
 
 if __name__ == "__main__":
