@@ -57,3 +57,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 046,cmc_top,build B global route on the derated views,0.0,0.0,7.4,,,,
 046,cmc_top,build B detailed route on the derated views (extracted),-23.7,-248.1,-15.3,,0,,
 046,cmc_top,build B final on the derated views,5.4,0.0,-0.3,,0,,
+047,cmc_top,final from the flow of b53d5f8 (build B's database; slew stage and swaps found nothing),5.4,0.0,-0.3,,0,,
+047,cmc_bank,sign-off in make signoff (SIGNOFF PASS; release PASS),12.0,,1.9,,0,,
+047,cmc_writeback,sign-off in make signoff (SIGNOFF PASS; release PASS),11.6,,7.2,,0,,
+047,cmc_top,sign-off in make signoff (SIGNOFF OPEN on rtl and drc tool rows),5.4,,2.2,,0,,
+047,flat,flat timing func SS (stitched parasitics),12.1,0.0,26.2,,,,
+047,flat,flat timing func FF (stitched parasitics),180.4,0.0,1.1,,,,

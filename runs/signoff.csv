@@ -19,19 +19,19 @@ cmc_top,bench_cycles,7862
 cmc_top,bench_hit_latency_cycles,7
 cmc_top,bench_lookups_per_kcycle,4000
 cmc_top,bench_same_macro_lookups_per_kcycle,3200
-cmc_top,cell_area_um2,3570.42
+cmc_top,cell_area_um2,3625.11
 cmc_top,core_area_um2,112173
 cmc_top,die_area_um2,115249
 cmc_top,excepted_endpoints,1850
 cmc_top,exceptions,18
-cmc_top,hold_slack_ns,0.000553
+cmc_top,hold_slack_ns,0.002165
 cmc_top,max_delays_ns,10.943
 cmc_top,period_ns,0.943
-cmc_top,power_mw,159.156
-cmc_top,setup_slack_ns,0.007623
+cmc_top,power_mw,159.302
+cmc_top,setup_slack_ns,0.005435
 cmc_top,synth_cells,16973
 cmc_top,timed_endpoints,26282
-cmc_top,wire_length_um,451463
+cmc_top,wire_length_um,455680
 cmc_writeback,bench_cycles,7862
 cmc_writeback,bench_hit_latency_cycles,7
 cmc_writeback,bench_lookups_per_kcycle,4000
