@@ -371,8 +371,9 @@ the plan and the flow. Each was fixed at its cause.
      - Each input pin's setup and hold arcs get the slack that the level's derates take from
        its worst path, timed with and without them (flow/view_derate.tcl, ef4b5cb).
      - Run 046: the arc reads 216.7 ps; the top rebuilt on the derated views passes sign-off
-       slack in every mode and corner (setup +5.4 ps, hold +2.2 ps). Flat timing on that top
-       has not run (runs/046)
+       slack in every mode and corner (setup +5.4 ps, hold +2.2 ps). Run 047: flat timing on
+       that top meets setup by 12.1 ps at SS (was -18.3 ps) and hold at SS and FF in both modes
+       (runs/047)
    * - R10
      - The run 045 top's one slew miss is the head of scan chain 12: a register in the
        backing-store strip, south of the writeback partition, fed from the north edge by a
@@ -382,4 +383,17 @@ the plan and the flow. Each was fixed at its cause.
      - A slew repair stage on the routed wires puts a buffer on the middle of such a wire
        (flow/top_slew.tcl, 480bc25). The chain's assignment, the cause, is unchanged.
      - Run 046: the stage's buffer lands in the channel east of the partition (run to its
-       unrouted database only); the top on the derated views has no pin over the limit
+       unrouted database only); the top on the derated views has no pin over the limit. Run
+       047: on that top the stage finds no net to repair, and sign-off's electrical check and
+       flat timing find no pin over the limit (runs/047)
+   * - R11
+     - Sign-off's rtl check (signoff 1.6d) reported ``apb_rdata``'s next state as different
+       from the RTL, with a counterexample, on the top of run 046's build B, and proved every
+       register on run 045's top, although the two netlists' registers have the same
+       next-state functions (a ``sat`` proof over all 4401 flip-flops).
+     - medium
+     - The row stands in signoff/pending as 'tool:'. An own check proves every register bit of
+       the final netlist against the RTL with registers and partition outputs cut
+       (scripts/check_rtl_registers.py, b53d5f8). The design was not changed.
+     - Run 047: ``make check-top-rtl-registers`` passes, 4414 of 4414 bits; its self-test
+       fails on a rewired D pin (runs/047)

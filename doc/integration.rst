@@ -93,9 +93,9 @@ Clocks
    * - ``clk``
      - 943 ps, 10 ns in scan shift
      - North edge, M5 (west edge in run 037)
-     - 728.3 ps
+     - 529.3 ps (top's registers); 507.9 to 569.7 ps (each partition's)
      - Not recorded
-     - 490 ps
+     - 331.1 ps (top's registers); 322.5 to 346.5 ps (each partition's)
    * - ``pclk``
      - 10 ns in both modes, asynchronous to ``clk``
      - West edge, M4
@@ -103,16 +103,13 @@ Clocks
      - Not recorded
      - Not recorded
 
-The insertion delays of ``clk`` were measured on the layout of run 037, in
-which the core clock entered on the west edge and the top's trunk ran about
-480 um to bank 3's clock pin. The SS figure is the mean arrival over the top's
-registers as the flow's clock plan read the final layout, and the FF figure is
-the mean of the late arrivals in the project's flat clock tree check. At every
-corner the port registers lay within 47.15 ps (5% of the period) of the mean
-(sign-off clocks, run 037), from -38.3 to +24.0 ps at SS by the flow's clock
-plan. For the next build the pin moves to the middle of the north edge, where
-no bank's clock pin is more than about 180 um of trunk away, and that build's
-figures replace these.
+The insertion delays of ``clk`` are the mean arrivals at the registers in flat
+timing of the released layouts (run 047, functional mode, stitched parasitics):
+the top's own 4,225 registers, and each partition's registers in banks 0 to 3
+and the writeback partition. The clock enters at the middle of the north edge,
+where the top's trunk starts, and the trunk is balanced at SS and FF against
+each partition's insertion at that corner. In run 037, with the pin on the west
+edge, the mean insertion at SS was 728.3 ps.
 
 The block's Liberty model gives the insertion of both clocks at each corner as
 clock tree paths. Balance the chip's tree against it, because the port budgets
@@ -455,12 +452,10 @@ partitions' parasitics at the partitions' pins. It is not part of sign-off.
 What is not signed off
 ----------------------
 
-A level is signed off only when its verdict is SIGNOFF PASS, and the design is
-signed off only when one ``make signoff`` run gives SIGNOFF PASS at every
-level and the project's own checks pass. ``make signoff`` has not yet run end
-to end in one piece; runs 044 and 045 rebuilt both partitions from an empty
-build folder to SIGNOFF PASS with the same figures, and run 045's top is
-described in its record.
+Release 1.0 is built from commit b53d5f8 by the release run (run 047): one
+``make -k signoff``, then ``signoff run --release`` at each level. A level is
+signed off only when its verdict is SIGNOFF PASS. The partitions are signed
+off; the top, and so the block, is not.
 
 .. list-table::
    :header-rows: 1
@@ -471,32 +466,43 @@ described in its record.
      - Run
      - Open
    * - ``cmc_bank``
-     - SIGNOFF PASS
-     - 044, 045
-     - Nothing: closed on the rebudgeted constraints, setup +12.0 ps and
-       hold +1.9 ps.
+     - SIGNOFF PASS; release PASS
+     - 047
+     - Nothing: setup +12.0 ps and hold +1.9 ps, IR drop 0.37%.
    * - ``cmc_writeback``
-     - SIGNOFF PASS
-     - 044, 045
-     - Nothing: closed on the rebudgeted constraints, setup +11.6 ps and
-       hold +7.2 ps.
+     - SIGNOFF PASS; release PASS
+     - 047
+     - Nothing: setup +11.6 ps and hold +7.2 ps, IR drop 0.25%.
    * - ``cmc_top``
-     - SIGNOFF FAIL
-     - 045
-     - Not signed off. 27 checks pass, setup +7.6 ps and hold +0.6 ps in
-       every mode and corner. Electrical fails on one scan input,
-       ``store_rsp_data[271]$_DFF_P_/SI``, at 334.9 ps against 320 ps at SS.
-       The drc check finds 778 M4.W.3 markers, all on the M4 supply pins of
-       the tag SRAMs inside banks 0 to 2, because signoff 1.6d does not draw
-       the SRAMs' pins inside a hardened partition; the row stands in
-       signoff/pending as a fault of the command, and ``make
-       check-top-drc-sram`` accounts for every marker.
+     - SIGNOFF OPEN; release FAIL
+     - 047
+     - Not signed off. 27 checks pass, setup +5.4 ps and hold +2.2 ps in
+       every mode and corner, no pin over a limit, power 159.3 mW and IR
+       drop 1.30% (VDD) and 1.52% (VSS). Two rows are open as faults of
+       signoff 1.6d, each in signoff/pending with an own check standing in.
+       rtl reports ``apb_rdata``'s next state as different from the RTL,
+       although it proved the same next-state functions on run 045's top;
+       ``make check-top-rtl-registers`` proves all 4,414 register bits
+       against the RTL. drc finds 788 M4.W.3 markers, all on the M4 supply
+       pins of the tag SRAMs inside banks 0 to 2, which signoff does not draw
+       inside a hardened partition; ``make check-top-drc-sram`` accounts for
+       every marker.
 
-Flat timing on run 045's layouts misses setup by 18.3 ps at SS, from the
-writeback partition's ``fill_op`` into bank 0, where run 037 missed by
-60.0 ps; hold is met at SS and FF, and no pin inside a partition is over the
-slew limit. The budget record (doc/budget_record.rst) gives each bank bus's
-budget and its flat arrivals before and after the rebudget. The flat clock
-tree check, the other own checks and the hand-off views were not run on run
-045's layouts, so the hand-off views of this document's tables are not yet
-built from these databases.
+Flat timing of the released layouts (``make flat-timing``, stitched
+parasitics) meets setup by 12.1 ps at SS and 180.4 ps at FF, and hold by
+26.2 ps at SS and 1.1 ps at FF in functional mode (26.2 ps and 2.2 ps in scan
+shift); no pin, inside the partitions included, is over the slew limit. Run
+045 missed setup by 18.3 ps at SS. The budget record (doc/budget_record.rst) gives each
+bank bus's budget and its flat arrivals before and after the rebudget:
+15 of 50 timed buses use more than their budget at SS (``evict_credit`` the
+most, 60.9 ps over) and none at FF, while the paths meet setup.
+
+The flat clock tree check passes at FF and fails at SS: 1,033 of 19,840
+port registers lie beyond 47.2 ps (5% of the period) of the mean arrival,
+717 of them late inside the writeback partition, whose own tree spreads
+115 ps at SS, and 314 early in bank 1; the worst is 70.5 ps.
+
+``make signoff`` ran as one command in a build folder that already held the
+routed partitions of run 045 and the top of run 046; it has not run from an
+empty build folder. The hand-off views of the tables above were built by
+``make handoff`` from these databases.
