@@ -165,6 +165,10 @@ partition. No timed net lacks its wires. The four loadless buffers are left in t
 Records
 -------
 
+- ``make handoff`` wrote 38 views and MANIFEST.txt into build/handoff from these databases, while the
+  partitions' sign-off ran (the top's GDS there is the one that make signoff streamed and judged, by
+  SHA-256).
+- CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of 8510c22.
 - runs/runs.csv: rows 047. runs/signoff.csv: the three levels' figures from the release run.
 - Pictures: runs/046-top-floorplan.png shows this database (the picture drawn from it in this run
   was the same).
