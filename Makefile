@@ -80,20 +80,34 @@ ci: lint ci-signoff ci-flow ci-early
 
 # Full sign-off: every level to GDS and through signoff run, the partitions first since the top reads their views and
 # their runs, then the project's own checks and the flat timing (outside CI). The release run is
-# `make -j 2 -k signoff`: the two partitions are built side by side at 8 threads each, each
-# partition's sign-off runs beside the other's build or the top's, and the checks after the top's
-# sign-off run two at a time. Two routing sessions fit in 48 GB (the writeback partition's routed
-# repair peaks at 23 GB); a third beside them was stopped for memory in run 048.
+# `make -j 3 -k signoff PARTITION_VIEWS=early`: the two partitions are built side by side at 8
+# threads each, and the top is placed, clocked and routed on their early views beside them, then
+# repaired and signed off on their routed views. flow/step_timer logs each step's start and wall
+# time in build/steps.tsv. The writeback partition's routed repair peaks at 23 GB, and a third
+# routing session beside it and the top's detailed route was stopped for memory in run 048.
 SIGNOFF_DIR := build/signoff
-signoff-cmc_bank: build/cmc_bank/6_final.gds
-signoff-cmc_writeback: build/cmc_writeback/6_final.gds
-signoff-cmc_top: build/cmc_top/6_final.gds signoff-cmc_bank signoff-cmc_writeback
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+
+# Run each level's sign-off once for its layout and keep its exit status, so that a partition
+# that fails still lets the top's run, which judges the partitions as levels
+$(SIGNOFF_DIR)/cmc_top.status: $(SIGNOFF_DIR)/cmc_bank.status $(SIGNOFF_DIR)/cmc_writeback.status
+$(SIGNOFF_DIR)/%.status: build/%/6_final.gds
 	@echo "signoff: every check of $*"
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$*.toml -j 8 --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
-	  status=$$?; tail -3 $(SIGNOFF_DIR)/$*.log; exit $$status
+	@LEVEL=$* flow/step_timer signoff-$* signoff run signoff/$*.toml -j 8 --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -3 $(SIGNOFF_DIR)/$*.log; echo $$status > $@
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(SIGNOFF_DIR)/%.status
+	@exit $$(cat $<)
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: signoff-cmc_top
-	$(MAKE) bench own-checks check-sims flat-timing budget-record
+# Time each check after the top's sign-off on its own; with -k every one runs
+SIGNOFF_AFTER := bench own-checks check-sims flat-timing budget-record
+SIGNOFF_KEEP_GOING := $(findstring k,$(firstword -$(MAKEFLAGS)))
+signoff: $(SIGNOFF_DIR)/cmc_top.status
+	@status=0; for target in $(SIGNOFF_AFTER); do \
+	  flow/step_timer $$target $(MAKE) $$target || { status=1; [ -n "$(SIGNOFF_KEEP_GOING)" ] || break; }; \
+	done; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level exit status $$(cat $(SIGNOFF_DIR)/$$level.status)"; \
+	  [ "$$(cat $(SIGNOFF_DIR)/$$level.status)" = 0 ] || status=1; \
+	done; exit $$status

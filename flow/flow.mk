@@ -4,7 +4,7 @@ FLOW_LEVELS := cmc_bank cmc_writeback cmc_top
 FLOW_PARTITIONS := cmc_bank cmc_writeback
 YOSYS ?= yosys
 OPENROAD ?= openroad
-OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads 8 -exit
+OPENROAD_RUN = flow/step_timer $@ $(OPENROAD) -no_init -no_splash -threads 8 -exit
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM ?= offscreen
 KLAYOUT ?= klayout
@@ -84,7 +84,7 @@ build/$(1)/1_synth.stamp: FORCE $$(FLOW_RTL_$(1)) flow/synth.tcl flow/config/com
 	$$(flow_stamp)
 build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
 	@echo "flow: synthesis of $(1)"
-	@LEVEL=$(1) OUT=build/$(1) $$(YOSYS) -c flow/synth.tcl > build/$(1)/1_synth.log 2>&1 || (tail -20 build/$(1)/1_synth.log; exit 1)
+	@LEVEL=$(1) OUT=build/$(1) flow/step_timer $$@ $$(YOSYS) -c flow/synth.tcl > build/$(1)/1_synth.log 2>&1 || (tail -20 build/$(1)/1_synth.log; exit 1)
 	@grep -E " cells$$$$|Chip area" build/$(1)/1_synth.stat.rpt | head -1
 
 build/$(1)/2_floorplan.stamp: FORCE build/$(1)/1_synth.v $$(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/plan/$(1).tcl $$(wildcard flow/plan/$(1).outline.tcl) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_VIEWS_$(1))
@@ -172,7 +172,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(FLOW_GDS_$(1))
 	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  --output build/$(1)/stream/klayout.lyt --reference-dir build/$(1)/stream \
 	  --lef-files $$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $$(FLOW_CELL_LEFS) $$(FLOW_LEFS_$(1)) > build/$(1)/6_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/stream/6_final.def \
+	@GDS_ALLOW_EMPTY='fake.*' flow/step_timer $$@ $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/stream/6_final.def \
 	  -rd in_files="$$(FLOW_CELL_GDS) $$(FLOW_GDS_$(1))" -rd seal_file="" -rd out_file=build/$(1)/6_final.gds \
 	  -rd tech_file=build/$(1)/stream/klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> build/$(1)/6_gds.log 2>&1 \
 	  || (tail -20 build/$(1)/6_gds.log; exit 1)

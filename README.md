@@ -86,7 +86,7 @@ You need the installed tools of this machine: `signoff` (the project's sign-off 
 | `make place-LEVEL` | synthesis, floorplan, power grid and placement of `cmc_bank`, `cmc_writeback` or `cmc_top` |
 | `make gds-LEVEL` | the same through the clock tree, shift hold repair, global and detailed routing, routed repair, fill and GDS; the top also has a second routed repair with its clock plan and SLVT swaps (`make eco2-cmc_top`), and is built on the partitions' routed views unless `PARTITION_VIEWS=early` is given |
 | `make abstract-LEVEL`, `make abstract-early-LEVEL` | a partition's LEF and timing views from its routed database, or early views from its global route |
-| `make -j 2 -k signoff` | the release run: every level to GDS and through a full `signoff run`, the two partitions side by side, then the top, then the own checks and the flat timing, two jobs at a time (outside CI, several hours); then `signoff run signoff/LEVEL.toml --release --out DIR` at each level and `make handoff` |
+| `make -j 3 -k signoff PARTITION_VIEWS=early` | the release run: every level to GDS and through a full `signoff run`, the two partitions side by side with the top placed and routed on their early views beside them, the top repaired and signed off on their routed views, then the own checks and the flat timing (outside CI, several hours); each step's start and wall time go to build/steps.tsv; then `signoff run signoff/LEVEL.toml --release --out DIR` at each level and `make handoff` |
 | `make own-checks` | SLVT share, floorplan and channels, top aspect ratio, flat clock tree, the workload figures, the top's power and IR cross-check, its drc markers on SRAM pins and its registers against the RTL (`make check-top-rtl-registers`); `make own-checks-selftest` shows each failing on a bad input |
 | `make xprop`, `make scan-flush-LEVEL` | the four-state reset simulation in Icarus, and the scan shift flush of a routed netlist |
 | `make flat-timing`, `make budget-record` | flat timing of the top over the partitions' final netlists and parasitics, stitched at the partitions' pins; then the committed budget record, each bank bus before and after the rebudget (doc/budget_record.rst) |
