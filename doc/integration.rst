@@ -93,7 +93,8 @@ Clocks
      - At TT
      - At FF
    * - ``clk``
-     - 943 ps, 10 ns in scan shift
+     - 943 ps, 10 ns in scan shift. In functional mode, at most 0.4 times
+       the ``pclk`` period
      - North edge, M5 (west edge in run 037)
      - 529.3 ps (top's registers); 507.9 to 569.7 ps (each partition's)
      - Not recorded

@@ -34,9 +34,10 @@ P stands for the port number, 0 to 3 (``req0_valid`` to ``req3_valid``).
      - in
      - 1
      -
-     - Core clock, 943 ps (1.06 GHz). Its pin stands in the middle of the
-       north edge, where the clock tree starts (Integration of porpoise-cmc,
-       Pins)
+     - Core clock, 943 ps (1.06 GHz). In functional mode its period must be
+       at most 0.4 times the ``pclk`` period. Its pin stands in the middle of
+       the north edge, where the clock tree starts (Integration of
+       porpoise-cmc, Pins)
    * - ``rst_n``
      - in
      - 1
@@ -179,6 +180,7 @@ fields stable from the cycle in which it raises valid until the transfer, and
 the backing store must do the same for ``bs_rsp_valid``. Every output in the
 ``clk`` domain is driven from a flop. ``reqP_ready`` therefore never depends on
 ``reqP_valid`` in the same cycle.
+A request may be withdrawn or changed in any cycle before its transfer.
 
 The APB port follows the APB protocol with ``apb_sel`` as PSEL, ``apb_enable``
 as PENABLE, ``apb_ready`` as PREADY and ``apb_slverr`` as PSLVERR.
@@ -432,11 +434,13 @@ Where requests meet
        while the clear runs, and nothing is done for it.
    * - Requests and an INST write that changes the instance
      - Requests accepted after the APB transfer has completed see the new
-       value. For requests in flight when it completes, the order is free.
+       value. For requests accepted before it completes, the order is free.
    * - Installs and an INJECT write
      - INJECT reaches the core through a synchronizer and holds for every
        install after one further APB transfer has completed. For installs
        before that, the order is free.
+       Requests waiting on a fill are applied at install and answered
+       normally, even when INJECT inverts its parity.
    * - A new error and an ERROR write that clears the same bit in the same
        ``pclk`` cycle
      - The order is free, so the bit may stay set or be cleared.
@@ -637,7 +641,8 @@ Bits that the table does not name read as 0 and are ignored on a write.
      - A clear has been started and has not ended
    * - [2:1]
      - last clear result
-     - 0 none since the APB reset, 1 done, 2 aborted by a core reset
+     - 0 none since the APB reset or while a clear is busy, 1 done, 2
+       aborted by a core reset
    * - [6:4]
      - last clear instance
      - Instance of the clear that [0] and [2:1] describe
@@ -662,6 +667,7 @@ to the values before the write.
 * An INST[i] write is refused if it changes the base or ``k`` while instance i
   is enabled or uncleared. To move an enabled instance, you must first disable
   it in one write, clear it, and then write the new range.
+  A change of any bit of ``B`` counts, the ignored low bits included.
 * A CLEAR write is refused while a clear is busy, while the named instance is
   enabled, or while the core is in reset.
 * A write to ID, STATUS or an undefined address is refused.
@@ -669,11 +675,12 @@ to the values before the write.
   Reads are never refused.
 
 A refused write gets ``apb_slverr`` with ``apb_ready`` and changes nothing.
-An accepted INST or CLEAR write completes (``apb_ready``) only when the core
-has taken it, so traffic that starts after the transfer ends sees it. While
-the core is in reset, an INST write completes at once and the whole table is
-sent to the core when its reset ends. Reads and the other writes do not wait
-for the core.
+An accepted INST, INJECT or CLEAR write completes (``apb_ready``) only when the
+core has taken it, so traffic that starts after the transfer ends sees it.
+While the core is in reset, INST and INJECT writes complete without waiting
+for the core, within three wait states with ``clk`` at 943 ps, and the whole
+table is sent to the core when its reset ends. Reads and the other writes do
+not wait for the core.
 
 Requiring a clear before a range change keeps every line of an instance
 inside the range that its clear walks. The partitioned cache of
@@ -701,6 +708,7 @@ take turns, and in each set it writes back D's dirty lines in way order. The
 writebacks reach the backing store in that order. If range lost[D] is set, the
 clear walks all 256 global sets and then clears range lost[D]. A clear that
 was already running when an APB reset came leaves range lost[D] set.
+STATUS can show range lost[D] at 0 one ``pclk`` cycle before busy drops.
 
 When the clear is done, no line of D is left in the cache, and every write of
 D that was acknowledged reaches the backing store before any later read of
@@ -771,8 +779,8 @@ Core reset alone
   due before the reset takes hold can still appear. A read-modify-write whose
   write has not been issued never writes, so its word keeps the old value.
 * A running clear ends. STATUS shows busy 0 and result 2 (aborted).
-* A CLEAR write during the reset is refused, and an INST write completes at
-  once. An INST write that is waiting for the core when the reset comes
+* A CLEAR write during the reset is refused. INST and INJECT writes complete
+  as in `Registers`_, and one waiting for the core when the reset comes
   completes then. A CLEAR write that is waiting then is either refused or
   accepted and reported as aborted, and the order is free.
 * The APB registers keep their values. Every disabled instance becomes
