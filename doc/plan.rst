@@ -105,7 +105,8 @@ lists of ``cmc_bank``, ``cmc_writeback`` and ``cmc_top`` are fixed.
    * - ``cfg_``
      - ``cfg_bank_id`` (tied in the top), ``cfg_enable[7:0]``,
        ``cfg_base[63:0]``, ``cfg_size[31:0]`` (the core's copy of the
-       instance table), ``cfg_inject_parity``, ``cfg_parity_error`` out
+       instance table, instance i at bit i, bits 8i+7:8i and bits 4i+3:4i),
+       ``cfg_inject_parity``, ``cfg_parity_error`` out
      - 108
    * - ``req_``
      - ``valid``, ``port``, ``op``, ``inst``, ``id``, ``wdata``, ``sector``,
@@ -191,7 +192,8 @@ Fill bus
 
 The fill bus runs from the writeback partition to all four banks. A bank acts
 on a beat when ``fill_valid`` is high and ``fill_bank`` equals its
-``cfg_bank_id``, or when the operation is a broadcast.
+``cfg_bank_id``, or when the operation is a broadcast. A bank's FILLs arrive
+in the order of its FETCHes.
 
 .. list-table::
    :header-rows: 1
