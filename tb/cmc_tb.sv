@@ -1133,6 +1133,93 @@ module cmc_tb;
       clear_instance(i);
     status_check();
     check_backing_all();
+    core_released_first();
+  endtask
+
+  // Both resets together, with the core released 30 ns ahead of the APB side, so that the
+  // power-up fence leaves while the APB side is still in reset. A core reset after that fence has
+  // returned must still give a working fence.
+  task automatic core_released_first();
+    cmc_request first [$];
+    cmc_request request;
+    bit [23:0] line;
+    longint apb_release_cycle;
+    int unsigned reads_before;
+    int g;
+    int waited;
+    note("both resets, the core released 30 ns before the APB side");
+    quiesce();
+    u_bs.latency_min = 150;
+    u_bs.latency_max = 150;
+
+    // drop rst_n, then preset_n one half cycle later
+    @(negedge clk);
+    core_reset_assert = 1;
+    u_bs.fence_required = 1;
+    @(negedge clk);
+    preset_n = 1'b0;
+    model.apb_reset(cyc);
+    repeat (8) @(negedge pclk);
+
+    // release the core, then the APB side
+    core_reset_release = 1;
+    @(negedge clk);
+    g = u_bs.generation;
+    #30;
+    model.apb_reset_done(cyc + 2);
+    preset_n = 1'b1;
+    apb_release_cycle = cyc;
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready != 4'hF)
+      fail($sformatf("req_ready %b after both resets", req_ready));
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+    reg_expect(REG_STATUS, 32'h0, 32'h0001_FF07);
+
+    // wait for the power-up fence
+    waited = 0;
+    while (!u_bs.fence_return_cycle.exists(g) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    show_timeline(g, g);
+    if (!u_bs.fence_return_cycle.exists(g))
+      fail($sformatf("fence of core reset %0d never returned", g));
+    else if (u_bs.fence_issue_cycle[g] > apb_release_cycle)
+      note("fence issued after the APB side left reset; the uncounted fence is not reached");
+
+    // enable instance 0 over all sets, then reset the core briefly
+    program_instance(0, 8'h00, 4'd8);
+    core_reset_pulse(6, first);
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // read a line that must miss, be fetched and be answered
+    line = 24'h001234;
+    reads_before = u_bs.reads_of(line[23:1]);
+    request = make(0, OP_READ, 0, line, 9, 0);
+    send(request);
+    wait_answer(request, 3000);
+    show_timeline(g + 1, g + 1);
+    if (request.resp < 0) begin
+      fail($sformatf("read miss after a core reset not answered, %0d backing reads of its pair",
+                     u_bs.reads_of(line[23:1]) - reads_before));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (u_bs.reads_of(line[23:1]) != reads_before + 1)
+      fail($sformatf("%0d backing reads for one read miss, expected 1", u_bs.reads_of(line[23:1]) - reads_before));
+    note($sformatf("read miss answered %0d cycles after it was taken", request.resp - request.accept));
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
   endtask
 
   // run: reset_in_clear
