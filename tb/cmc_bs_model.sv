@@ -4,13 +4,13 @@
 
 module cmc_bs_model (
   input                clk,
-  input                in_reset,
-  input                req_valid,
+  input                port_in_reset,
+  input                port_valid,
   output logic         req_ready,
-  input                req_write,
-  input        [22:0]  req_addr,
-  input        [5:0]   req_tag,
-  input        [575:0] req_data,
+  input                port_write,
+  input        [22:0]  port_addr,
+  input        [5:0]   port_tag,
+  input        [575:0] port_data,
   output logic         rsp_valid,
   input                rsp_ready,
   output logic [5:0]   rsp_tag,
@@ -18,6 +18,34 @@ module cmc_bs_model (
 );
 
   import cmc_tb_pkg::*;
+
+  // Wire delay to the store's input flop, within the 470 ps budget of the backing-store port.
+  // With late_inputs set, the flop samples the request port and the reset pin as they stood
+  // this long before the clock edge at which the top samples them.
+  localparam real WIRE_DELAY_NS = 0.4;
+
+  bit           late_inputs = 0;
+  logic         late_in_reset = 1'b1;
+  logic         late_valid = 1'b0;
+  logic         late_write = 1'b0;
+  logic [22:0]  late_addr = '0;
+  logic [5:0]   late_tag = '0;
+  logic [575:0] late_data = '0;
+
+  always @(port_in_reset) late_in_reset <= #(WIRE_DELAY_NS) port_in_reset;
+  always @(port_valid) late_valid <= #(WIRE_DELAY_NS) port_valid;
+  always @(port_write) late_write <= #(WIRE_DELAY_NS) port_write;
+  always @(port_addr) late_addr <= #(WIRE_DELAY_NS) port_addr;
+  always @(port_tag) late_tag <= #(WIRE_DELAY_NS) port_tag;
+  always @(port_data) late_data <= #(WIRE_DELAY_NS) port_data;
+
+  // inputs as the store's flop sees them
+  wire         in_reset = late_inputs ? late_in_reset : port_in_reset;
+  wire         req_valid = late_inputs ? late_valid : port_valid;
+  wire         req_write = late_inputs ? late_write : port_write;
+  wire [22:0]  req_addr = late_inputs ? late_addr : port_addr;
+  wire [5:0]   req_tag = late_inputs ? late_tag : port_tag;
+  wire [575:0] req_data = late_inputs ? late_data : port_data;
 
   typedef struct {
     bit [5:0]   tag;

@@ -125,13 +125,13 @@ module cmc_tb;
 
   cmc_bs_model u_bs (
     .clk       (clk),
-    .in_reset  (!rst_n),
-    .req_valid (bs_req_valid),
-    .req_ready (bs_req_ready),
-    .req_write (bs_req_write),
-    .req_addr  (bs_req_addr),
-    .req_tag   (bs_req_tag),
-    .req_data  (bs_req_data),
+    .port_in_reset (!rst_n),
+    .port_valid    (bs_req_valid),
+    .req_ready     (bs_req_ready),
+    .port_write    (bs_req_write),
+    .port_addr     (bs_req_addr),
+    .port_tag      (bs_req_tag),
+    .port_data     (bs_req_data),
     .rsp_valid (bs_rsp_valid),
     .rsp_ready (bs_rsp_ready),
     .rsp_tag   (bs_rsp_tag),
@@ -3322,8 +3322,98 @@ module cmc_tb;
     responses_in_reset(5, 1);
     responses_in_reset(6, 0);
     chained(7);
+    late_store_sample(8);
     clear_all_instances(4);
     check_backing_all();
+  endtask
+
+  // Read misses after a core reset must reach the backing store and be answered
+  task automatic miss_after_reset(int round, int reset_number);
+    cmc_request request;
+    bit [23:0] line;
+    int unsigned reads_before;
+    line = line_of(round % 4, 12, 3 * round + reset_number);
+    reads_before = u_bs.reads_of(line[23:1]);
+    request = make(0, OP_READ, 3'(round % 4), line, 6'(reset_number), 0);
+    send(request);
+    wait_answer(request, 3000);
+    if (request.resp < 0) begin
+      show_timeline(u_bs.generation - 2, u_bs.generation);
+      fail($sformatf("read miss after core reset %0d not answered, %0d backing reads of its pair, fence %s",
+                     u_bs.generation, u_bs.reads_of(line[23:1]) - reads_before,
+                     u_bs.fence_return_cycle.exists(u_bs.generation) ? "returned" : "not returned"));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (u_bs.reads_of(line[23:1]) != reads_before + 1)
+      fail($sformatf("%0d backing reads for one read miss, expected 1", u_bs.reads_of(line[23:1]) - reads_before));
+    if (!u_bs.fence_return_cycle.exists(u_bs.generation))
+      fail($sformatf("read answered after core reset %0d although its fence never returned", u_bs.generation));
+  endtask
+
+  // The store's input flop samples the request port 400 ps after the top's flops. The second
+  // reset's pin falls 200 ps before the edge at which the store takes the first reset's fence,
+  // so the store sees the fence taken while the pin has already masked it at the top.
+  task automatic late_store_sample(int round);
+    cmc_request first [$];
+    int unsigned early_reads;
+    int g;
+    int waited;
+    note("store samples the port 400 ps late, core reset as it takes a fence");
+    quiesce();
+    early_reads = u_bs.reads_on_old_fence;
+    u_bs.late_inputs = 1;
+    u_bs.latency_min = 20;
+    u_bs.latency_max = 20;
+
+    // hold the fence of the first reset at the port
+    u_bs.ready_percent = 0;
+    core_reset_pulse(6, first);
+    g = u_bs.generation;
+    waited = 0;
+    while (!(bs_req_valid === 1'b1 && bs_req_tag == FENCE_TAG) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bs_req_valid !== 1'b1)
+      fail("fence not waiting at the backing-store port");
+    tick(3);
+
+    // raise ready for one edge and drop the pin 200 ps before it
+    u_bs.ready_percent = 100;
+    @(posedge clk);
+    #(period_ns - 0.2);
+    u_bs.ready_percent = 0;
+    u_bs.fence_required = 1;
+    rst_n = 1'b0;
+    note("core reset asserted 200 ps before the handshake edge");
+    tick(6);
+    u_bs.ready_percent = 100;
+    core_reset_release = 1;
+    @(negedge clk);
+    if (!(u_bs.fence_issue_cycle.exists(g) && u_bs.fence_issue_cycle[g] == u_bs.reset_cycle[g + 1] - 1))
+      fail("store did not take the first fence on the edge after the pin fell; the case is not reached");
+    miss_after_reset(round, 1);
+    if (u_bs.reads_on_old_fence != early_reads)
+      fail($sformatf("%0d reads issued after core reset %0d before its own fence returned",
+                     u_bs.reads_on_old_fence - early_reads, g + 1));
+    early_reads = u_bs.reads_on_old_fence;
+
+    // run traffic, then reset a third time
+    auto_all();
+    tick(500);
+    auto_off();
+    core_reset_pulse(6, first);
+    miss_after_reset(round, 2);
+    show_timeline(g, g + 2);
+    if (u_bs.reads_on_old_fence != early_reads)
+      fail($sformatf("%0d reads issued after core reset %0d before its own fence returned",
+                     u_bs.reads_on_old_fence - early_reads, g + 2));
+    u_bs.late_inputs = 0;
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    settle();
   endtask
 
   // main
