@@ -1399,6 +1399,113 @@ module cmc_tb;
     clear_ranges();
     pins_all_sets();
     check_backing_all();
+    enable_in_own_clear();
+  endtask
+
+  // A request whose status and comptag are given, kept out of the sector model
+  function automatic cmc_request directed(int port, bit [1:0] op, bit [2:0] inst, bit [23:0] line,
+                                          bit [5:0] sector, bit [3:0] wdata, bit [3:0] status);
+    cmc_request request;
+    request = make(port, op, inst, line, sector, wdata);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << status;
+    return request;
+  endfunction
+
+  task automatic inst_put(int inst, bit enable, bit [7:0] base, bit [3:0] size, output bit slverr);
+    bit [31:0] rdata;
+    apb_transfer(1, REG_INST + 12'(4 * inst), inst_word(enable, base, size), rdata, slverr);
+  endtask
+
+  // Instance 4 enabled again while its own clear runs, written, then moved to another range.
+  // The write must still be seen after the move, or the move refused.
+  task automatic enable_in_own_clear();
+    cmc_request request;
+    bit [31:0] status;
+    bit [31:0] rdata;
+    bit [23:0] line;
+    bit slverr;
+    note("instance 4 enabled during its own clear, then moved");
+    line = 24'h123456;
+    program_instance(4, 8'h00, 4'd8);
+    u_bs.latency_min = 30;
+    u_bs.latency_max = 30;
+    u_bs.ready_percent = 30;
+
+    // dirty 48 lines so that the clear lasts, then write 3
+    for (int n = 0; n < 48; n++)
+      send(directed(n % 4, OP_WRITE, 4, 24'h040000 + 24'(5 * n), 6'(n), 4'(n), ST_WRITE_ACK));
+    quiesce();
+    request = directed(0, OP_WRITE, 4, line, 8, 4'h3, ST_WRITE_ACK);
+    send(request);
+    wait_answer(request);
+
+    // start the clear and enable the same range while it runs
+    disable_instance(4);
+    apb_transfer(1, REG_CLEAR, 32'd4, rdata, slverr);
+    if (slverr)
+      fail("CLEAR of instance 4 refused");
+    model.clear_started(4, apb_start_cycle, apb_end_cycle);
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("clear of instance 4 not busy; the case is not reached");
+    inst_put(4, 1, 8'h00, 4'd8, slverr);
+    if (slverr) begin
+      note("enable refused while the clear of instance 4 runs");
+      clear_poll(status);
+      model.clear_finished(cyc, 0);
+      model.forget_instance(4);
+      u_bs.latency_min = 4;
+      u_bs.latency_max = 12;
+      u_bs.ready_percent = 100;
+      return;
+    end
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("clear of instance 4 ended before the enable; the case is not reached");
+    clear_poll(status);
+    if ((status & 32'h77) != 32'h42)
+      fail($sformatf("STATUS %h after the clear of instance 4, expected result 1 with instance 4", status));
+    model.clear_finished(cyc, 0);
+    model.forget_instance(4);
+    model.enable[4] = 1;
+    model.cleared[4] = 0;
+
+    // write 11, then move the instance
+    request = directed(1, OP_WRITE, 4, line, 8, 4'hB, ST_WRITE_ACK);
+    send(request);
+    wait_answer(request);
+    inst_put(4, 0, 8'h00, 4'd8, slverr);
+    if (slverr)
+      fail("disable of instance 4 refused");
+    model.enable[4] = 0;
+    inst_put(4, 0, 8'h40, 4'd4, slverr);
+    if (slverr) begin
+      note("range change refused, instance 4 is uncleared");
+      clear_start(4, slverr);
+      clear_wait();
+      inst_put(4, 0, 8'h40, 4'd4, slverr);
+      if (slverr)
+        fail("range change of instance 4 refused after a completed clear");
+    end
+    inst_put(4, 1, 8'h40, 4'd4, slverr);
+    if (slverr)
+      fail("enable of instance 4 refused");
+    model.enable[4] = 1;
+    model.base[4] = 8'h40;
+    model.size[4] = 4'd4;
+    model.cleared[4] = 0;
+
+    // read the line back
+    request = directed(2, OP_READ, 4, line, 8, 0, ST_READ);
+    request.ctag_given = 1;
+    request.ctag_expected = 4'hB;
+    send(request);
+    wait_answer(request);
+    note($sformatf("read after the move returned %h", request.ctag));
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    u_bs.ready_percent = 100;
   endtask
 
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
