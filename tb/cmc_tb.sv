@@ -1315,6 +1315,7 @@ module cmc_tb;
     status_check();
     sweep(8'h0F);
     apb_reset_named_clear();
+    clear_around_reset();
     check_backing_all();
   endtask
 
@@ -1352,6 +1353,73 @@ module cmc_tb;
     commit_instance(5);
     for (int i = 0; i < 8; i++)
       inst_learn(i);
+  endtask
+
+  // One CLEAR write whose transfer meets a core reset: the pin falls a given time before the
+  // transfer's access edge and rises 6 clk cycles later. The write must be refused, or accepted
+  // and reported as aborted under its own instance.
+  task automatic clear_at_reset(bit [2:0] inst, real before_access);
+    bit [31:0] rdata;
+    bit [31:0] status;
+    bit slverr;
+    int polls;
+    int waited;
+    note($sformatf("CLEAR of instance %0d, core reset %0.1f ns before the access edge", inst, before_access));
+    fork
+      apb_transfer(1, REG_CLEAR, 32'(inst), rdata, slverr);
+      begin
+        wait (apb_sel === 1'b1);
+        @(posedge pclk);
+        #(10.0 - before_access);
+        u_bs.fence_required = 1;
+        rst_n = 1'b0;
+        tick(6);
+        core_reset_release = 1;
+        @(negedge clk);
+      end
+    join
+
+    // accept a refusal, or an abort under its own instance
+    if (slverr) begin
+      note("CLEAR refused");
+    end else begin
+      polls = 0;
+      reg_read(REG_STATUS, status);
+      while (status[0] && polls < 500) begin
+        if (status[6:4] != inst)
+          fail($sformatf("STATUS %h while the clear of instance %0d is busy", status, inst));
+        repeat (2) @(negedge pclk);
+        reg_read(REG_STATUS, status);
+        polls++;
+      end
+      note($sformatf("CLEAR accepted, STATUS %h after %0d polls", status, polls));
+      if (status[0] || status[2:1] != 2'd2 || status[6:4] != inst)
+        fail($sformatf("STATUS %h after a CLEAR of instance %0d around a core reset, expected result 2 (aborted) with instance %0d, or the write refused",
+                       status, inst, inst));
+      model.result = status[2:1];
+      model.last_inst = status[6:4];
+    end
+
+    // wait for the core
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready != 4'hF)
+      fail($sformatf("req_ready %b long after the core reset", req_ready));
+  endtask
+
+  // CLEAR writes around core resets, each after a completed clear of instance 1 so that a stale
+  // instance in STATUS shows
+  task automatic clear_around_reset();
+    real before_access [6] = '{5.0, 3.6, 3.9, 4.2, 4.5, 6.0};
+    quiesce();
+    for (int n = 0; n < 6; n++) begin
+      clear_instance(1);
+      clear_at_reset(n == 0 ? 3'd6 : 3'd7, before_access[n]);
+    end
+    status_check();
   endtask
 
   // run: clear, under traffic of the other instances with the park buffer full; the small
