@@ -125,13 +125,13 @@ module cmc_tb;
 
   cmc_bs_model u_bs (
     .clk       (clk),
-    .in_reset  (!rst_n),
-    .req_valid (bs_req_valid),
-    .req_ready (bs_req_ready),
-    .req_write (bs_req_write),
-    .req_addr  (bs_req_addr),
-    .req_tag   (bs_req_tag),
-    .req_data  (bs_req_data),
+    .port_in_reset (!rst_n),
+    .port_valid    (bs_req_valid),
+    .req_ready     (bs_req_ready),
+    .port_write    (bs_req_write),
+    .port_addr     (bs_req_addr),
+    .port_tag      (bs_req_tag),
+    .port_data     (bs_req_data),
     .rsp_valid (bs_rsp_valid),
     .rsp_ready (bs_rsp_ready),
     .rsp_tag   (bs_rsp_tag),
@@ -1133,6 +1133,93 @@ module cmc_tb;
       clear_instance(i);
     status_check();
     check_backing_all();
+    core_released_first();
+  endtask
+
+  // Both resets together, with the core released 30 ns ahead of the APB side, so that the
+  // power-up fence leaves while the APB side is still in reset. A core reset after that fence has
+  // returned must still give a working fence.
+  task automatic core_released_first();
+    cmc_request first [$];
+    cmc_request request;
+    bit [23:0] line;
+    longint apb_release_cycle;
+    int unsigned reads_before;
+    int g;
+    int waited;
+    note("both resets, the core released 30 ns before the APB side");
+    quiesce();
+    u_bs.latency_min = 150;
+    u_bs.latency_max = 150;
+
+    // drop rst_n, then preset_n one half cycle later
+    @(negedge clk);
+    core_reset_assert = 1;
+    u_bs.fence_required = 1;
+    @(negedge clk);
+    preset_n = 1'b0;
+    model.apb_reset(cyc);
+    repeat (8) @(negedge pclk);
+
+    // release the core, then the APB side
+    core_reset_release = 1;
+    @(negedge clk);
+    g = u_bs.generation;
+    #30;
+    model.apb_reset_done(cyc + 2);
+    preset_n = 1'b1;
+    apb_release_cycle = cyc;
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready != 4'hF)
+      fail($sformatf("req_ready %b after both resets", req_ready));
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+    reg_expect(REG_STATUS, 32'h0, 32'h0001_FF07);
+
+    // wait for the power-up fence
+    waited = 0;
+    while (!u_bs.fence_return_cycle.exists(g) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    show_timeline(g, g);
+    if (!u_bs.fence_return_cycle.exists(g))
+      fail($sformatf("fence of core reset %0d never returned", g));
+    else if (u_bs.fence_issue_cycle[g] > apb_release_cycle)
+      note("fence issued after the APB side left reset; the uncounted fence is not reached");
+
+    // enable instance 0 over all sets, then reset the core briefly
+    program_instance(0, 8'h00, 4'd8);
+    core_reset_pulse(6, first);
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // read a line that must miss, be fetched and be answered
+    line = 24'h001234;
+    reads_before = u_bs.reads_of(line[23:1]);
+    request = make(0, OP_READ, 0, line, 9, 0);
+    send(request);
+    wait_answer(request, 3000);
+    show_timeline(g + 1, g + 1);
+    if (request.resp < 0) begin
+      fail($sformatf("read miss after a core reset not answered, %0d backing reads of its pair",
+                     u_bs.reads_of(line[23:1]) - reads_before));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (u_bs.reads_of(line[23:1]) != reads_before + 1)
+      fail($sformatf("%0d backing reads for one read miss, expected 1", u_bs.reads_of(line[23:1]) - reads_before));
+    note($sformatf("read miss answered %0d cycles after it was taken", request.resp - request.accept));
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
   endtask
 
   // run: reset_in_clear
@@ -1228,6 +1315,7 @@ module cmc_tb;
     status_check();
     sweep(8'h0F);
     apb_reset_named_clear();
+    clear_around_reset();
     check_backing_all();
   endtask
 
@@ -1265,6 +1353,73 @@ module cmc_tb;
     commit_instance(5);
     for (int i = 0; i < 8; i++)
       inst_learn(i);
+  endtask
+
+  // One CLEAR write whose transfer meets a core reset: the pin falls a given time before the
+  // transfer's access edge and rises 6 clk cycles later. The write must be refused, or accepted
+  // and reported as aborted under its own instance.
+  task automatic clear_at_reset(bit [2:0] inst, real before_access);
+    bit [31:0] rdata;
+    bit [31:0] status;
+    bit slverr;
+    int polls;
+    int waited;
+    note($sformatf("CLEAR of instance %0d, core reset %0.1f ns before the access edge", inst, before_access));
+    fork
+      apb_transfer(1, REG_CLEAR, 32'(inst), rdata, slverr);
+      begin
+        wait (apb_sel === 1'b1);
+        @(posedge pclk);
+        #(10.0 - before_access);
+        u_bs.fence_required = 1;
+        rst_n = 1'b0;
+        tick(6);
+        core_reset_release = 1;
+        @(negedge clk);
+      end
+    join
+
+    // accept a refusal, or an abort under its own instance
+    if (slverr) begin
+      note("CLEAR refused");
+    end else begin
+      polls = 0;
+      reg_read(REG_STATUS, status);
+      while (status[0] && polls < 500) begin
+        if (status[6:4] != inst)
+          fail($sformatf("STATUS %h while the clear of instance %0d is busy", status, inst));
+        repeat (2) @(negedge pclk);
+        reg_read(REG_STATUS, status);
+        polls++;
+      end
+      note($sformatf("CLEAR accepted, STATUS %h after %0d polls", status, polls));
+      if (status[0] || status[2:1] != 2'd2 || status[6:4] != inst)
+        fail($sformatf("STATUS %h after a CLEAR of instance %0d around a core reset, expected result 2 (aborted) with instance %0d, or the write refused",
+                       status, inst, inst));
+      model.result = status[2:1];
+      model.last_inst = status[6:4];
+    end
+
+    // wait for the core
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready != 4'hF)
+      fail($sformatf("req_ready %b long after the core reset", req_ready));
+  endtask
+
+  // CLEAR writes around core resets, each after a completed clear of instance 1 so that a stale
+  // instance in STATUS shows
+  task automatic clear_around_reset();
+    real before_access [6] = '{5.0, 3.6, 3.9, 4.2, 4.5, 6.0};
+    quiesce();
+    for (int n = 0; n < 6; n++) begin
+      clear_instance(1);
+      clear_at_reset(n == 0 ? 3'd6 : 3'd7, before_access[n]);
+    end
+    status_check();
   endtask
 
   // run: clear, under traffic of the other instances with the park buffer full; the small
@@ -1312,6 +1467,113 @@ module cmc_tb;
     clear_ranges();
     pins_all_sets();
     check_backing_all();
+    enable_in_own_clear();
+  endtask
+
+  // A request whose status and comptag are given, kept out of the sector model
+  function automatic cmc_request directed(int port, bit [1:0] op, bit [2:0] inst, bit [23:0] line,
+                                          bit [5:0] sector, bit [3:0] wdata, bit [3:0] status);
+    cmc_request request;
+    request = make(port, op, inst, line, sector, wdata);
+    request.untracked = 1;
+    request.status_allowed = 16'd1 << status;
+    return request;
+  endfunction
+
+  task automatic inst_put(int inst, bit enable, bit [7:0] base, bit [3:0] size, output bit slverr);
+    bit [31:0] rdata;
+    apb_transfer(1, REG_INST + 12'(4 * inst), inst_word(enable, base, size), rdata, slverr);
+  endtask
+
+  // Instance 4 enabled again while its own clear runs, written, then moved to another range.
+  // The write must still be seen after the move, or the move refused.
+  task automatic enable_in_own_clear();
+    cmc_request request;
+    bit [31:0] status;
+    bit [31:0] rdata;
+    bit [23:0] line;
+    bit slverr;
+    note("instance 4 enabled during its own clear, then moved");
+    line = 24'h123456;
+    program_instance(4, 8'h00, 4'd8);
+    u_bs.latency_min = 30;
+    u_bs.latency_max = 30;
+    u_bs.ready_percent = 30;
+
+    // dirty 48 lines so that the clear lasts, then write 3
+    for (int n = 0; n < 48; n++)
+      send(directed(n % 4, OP_WRITE, 4, 24'h040000 + 24'(5 * n), 6'(n), 4'(n), ST_WRITE_ACK));
+    quiesce();
+    request = directed(0, OP_WRITE, 4, line, 8, 4'h3, ST_WRITE_ACK);
+    send(request);
+    wait_answer(request);
+
+    // start the clear and enable the same range while it runs
+    disable_instance(4);
+    apb_transfer(1, REG_CLEAR, 32'd4, rdata, slverr);
+    if (slverr)
+      fail("CLEAR of instance 4 refused");
+    model.clear_started(4, apb_start_cycle, apb_end_cycle);
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("clear of instance 4 not busy; the case is not reached");
+    inst_put(4, 1, 8'h00, 4'd8, slverr);
+    if (slverr) begin
+      note("enable refused while the clear of instance 4 runs");
+      clear_poll(status);
+      model.clear_finished(cyc, 0);
+      model.forget_instance(4);
+      u_bs.latency_min = 4;
+      u_bs.latency_max = 12;
+      u_bs.ready_percent = 100;
+      return;
+    end
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("clear of instance 4 ended before the enable; the case is not reached");
+    clear_poll(status);
+    if ((status & 32'h77) != 32'h42)
+      fail($sformatf("STATUS %h after the clear of instance 4, expected result 1 with instance 4", status));
+    model.clear_finished(cyc, 0);
+    model.forget_instance(4);
+    model.enable[4] = 1;
+    model.cleared[4] = 0;
+
+    // write 11, then move the instance
+    request = directed(1, OP_WRITE, 4, line, 8, 4'hB, ST_WRITE_ACK);
+    send(request);
+    wait_answer(request);
+    inst_put(4, 0, 8'h00, 4'd8, slverr);
+    if (slverr)
+      fail("disable of instance 4 refused");
+    model.enable[4] = 0;
+    inst_put(4, 0, 8'h40, 4'd4, slverr);
+    if (slverr) begin
+      note("range change refused, instance 4 is uncleared");
+      clear_start(4, slverr);
+      clear_wait();
+      inst_put(4, 0, 8'h40, 4'd4, slverr);
+      if (slverr)
+        fail("range change of instance 4 refused after a completed clear");
+    end
+    inst_put(4, 1, 8'h40, 4'd4, slverr);
+    if (slverr)
+      fail("enable of instance 4 refused");
+    model.enable[4] = 1;
+    model.base[4] = 8'h40;
+    model.size[4] = 4'd4;
+    model.cleared[4] = 0;
+
+    // read the line back
+    request = directed(2, OP_READ, 4, line, 8, 0, ST_READ);
+    request.ctag_given = 1;
+    request.ctag_expected = 4'hB;
+    send(request);
+    wait_answer(request);
+    note($sformatf("read after the move returned %h", request.ctag));
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    u_bs.ready_percent = 100;
   endtask
 
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
@@ -3235,8 +3497,98 @@ module cmc_tb;
     responses_in_reset(5, 1);
     responses_in_reset(6, 0);
     chained(7);
+    late_store_sample(8);
     clear_all_instances(4);
     check_backing_all();
+  endtask
+
+  // Read misses after a core reset must reach the backing store and be answered
+  task automatic miss_after_reset(int round, int reset_number);
+    cmc_request request;
+    bit [23:0] line;
+    int unsigned reads_before;
+    line = line_of(round % 4, 12, 3 * round + reset_number);
+    reads_before = u_bs.reads_of(line[23:1]);
+    request = make(0, OP_READ, 3'(round % 4), line, 6'(reset_number), 0);
+    send(request);
+    wait_answer(request, 3000);
+    if (request.resp < 0) begin
+      show_timeline(u_bs.generation - 2, u_bs.generation);
+      fail($sformatf("read miss after core reset %0d not answered, %0d backing reads of its pair, fence %s",
+                     u_bs.generation, u_bs.reads_of(line[23:1]) - reads_before,
+                     u_bs.fence_return_cycle.exists(u_bs.generation) ? "returned" : "not returned"));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (u_bs.reads_of(line[23:1]) != reads_before + 1)
+      fail($sformatf("%0d backing reads for one read miss, expected 1", u_bs.reads_of(line[23:1]) - reads_before));
+    if (!u_bs.fence_return_cycle.exists(u_bs.generation))
+      fail($sformatf("read answered after core reset %0d although its fence never returned", u_bs.generation));
+  endtask
+
+  // The store's input flop samples the request port 400 ps after the top's flops. The second
+  // reset's pin falls 200 ps before the edge at which the store takes the first reset's fence,
+  // so the store sees the fence taken while the pin has already masked it at the top.
+  task automatic late_store_sample(int round);
+    cmc_request first [$];
+    int unsigned early_reads;
+    int g;
+    int waited;
+    note("store samples the port 400 ps late, core reset as it takes a fence");
+    quiesce();
+    early_reads = u_bs.reads_on_old_fence;
+    u_bs.late_inputs = 1;
+    u_bs.latency_min = 20;
+    u_bs.latency_max = 20;
+
+    // hold the fence of the first reset at the port
+    u_bs.ready_percent = 0;
+    core_reset_pulse(6, first);
+    g = u_bs.generation;
+    waited = 0;
+    while (!(bs_req_valid === 1'b1 && bs_req_tag == FENCE_TAG) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bs_req_valid !== 1'b1)
+      fail("fence not waiting at the backing-store port");
+    tick(3);
+
+    // raise ready for one edge and drop the pin 200 ps before it
+    u_bs.ready_percent = 100;
+    @(posedge clk);
+    #(period_ns - 0.2);
+    u_bs.ready_percent = 0;
+    u_bs.fence_required = 1;
+    rst_n = 1'b0;
+    note("core reset asserted 200 ps before the handshake edge");
+    tick(6);
+    u_bs.ready_percent = 100;
+    core_reset_release = 1;
+    @(negedge clk);
+    if (!(u_bs.fence_issue_cycle.exists(g) && u_bs.fence_issue_cycle[g] == u_bs.reset_cycle[g + 1] - 1))
+      fail("store did not take the first fence on the edge after the pin fell; the case is not reached");
+    miss_after_reset(round, 1);
+    if (u_bs.reads_on_old_fence != early_reads)
+      fail($sformatf("%0d reads issued after core reset %0d before its own fence returned",
+                     u_bs.reads_on_old_fence - early_reads, g + 1));
+    early_reads = u_bs.reads_on_old_fence;
+
+    // run traffic, then reset a third time
+    auto_all();
+    tick(500);
+    auto_off();
+    core_reset_pulse(6, first);
+    miss_after_reset(round, 2);
+    show_timeline(g, g + 2);
+    if (u_bs.reads_on_old_fence != early_reads)
+      fail($sformatf("%0d reads issued after core reset %0d before its own fence returned",
+                     u_bs.reads_on_old_fence - early_reads, g + 2));
+    u_bs.late_inputs = 0;
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+    settle();
   endtask
 
   // main
