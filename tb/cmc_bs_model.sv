@@ -199,59 +199,9 @@ module cmc_bs_model (
 
     cycle = cycle + 1;
 
-    // track the reset for the port checks and the fence
-    if (in_reset) begin
-      if (reset_cycles == 0) begin
-        generation++;
-        reset_cycle[generation] = cycle;
-        trace($sformatf("core reset %0d asserted, %0d responses waiting", generation, pending.size()));
-      end
-      reset_cycles = reset_cycles + 1;
-      first_read_after_reset = 1;
-      fence_required = 1;
-      fence_since_release = 0;
-      own_fence_returned = 0;
-      stalled = 0;
-      if (req_valid)
-        report_error($sformatf("bs_req_valid high in cycle %0d of core reset", reset_cycles));
-      if (reset_cycles > 4 && rsp_ready)
-        report_error("bs_rsp_ready high during core reset");
-    end else begin
-      if (reset_cycles > 0) begin
-        release_cycle[generation] = cycle;
-        trace($sformatf("core reset %0d released, %0d responses waiting", generation, pending.size()));
-      end
-      reset_cycles = 0;
-    end
-    if (rsp_valid && !rsp_ready && in_reset)
-      responses_held_in_reset++;
-
-    // response handshake
-    if (rsp_valid && rsp_ready) begin
-      if (pending[0].tag == FENCE_TAG) begin
-        if (!fence_return_cycle.exists(pending[0].generation)) begin
-          fence_return_cycle[pending[0].generation] = cycle;
-          fence_return_generation[pending[0].generation] = generation;
-        end
-        if (pending[0].generation == generation) begin
-          trace($sformatf("fence of core reset %0d returned%s", generation, phase_text(in_reset, ", in that reset", "")));
-          if (!in_reset)
-            own_fence_returned = 1;
-        end else begin
-          trace($sformatf("old fence of core reset %0d returned after core reset %0d%s", pending[0].generation,
-                          generation, phase_text(in_reset, ", in that reset", "")));
-        end
-        if (!in_reset)
-          fence_since_release = 1;
-      end else if (pending[0].generation != generation) begin
-        trace($sformatf("stale response tag %0d of pair %h, read before core reset %0d, taken%s", pending[0].tag,
-                        pending[0].addr, generation, phase_text(in_reset, " in that reset", " after it")));
-        if (!in_reset)
-          stale_taken++;
-      end
-      pending.pop_front();
-    end
-
+    // Take a request with the state from before a core reset. The port's valid register is
+    // cleared at the first edge after rst_n falls, so a request may still be taken at that edge,
+    // and it belongs to the reset before.
     // request must hold while stalled
     if (stalled && !in_reset) begin
       if (!req_valid)
@@ -323,6 +273,59 @@ module cmc_bs_model (
       stalled_addr = req_addr;
       stalled_tag = req_tag;
       stalled_data = req_data;
+    end
+
+    // track the reset for the port checks and the fence
+    if (in_reset) begin
+      if (reset_cycles == 0) begin
+        generation++;
+        reset_cycle[generation] = cycle;
+        trace($sformatf("core reset %0d asserted, %0d responses waiting", generation, pending.size()));
+      end
+      reset_cycles = reset_cycles + 1;
+      first_read_after_reset = 1;
+      fence_required = 1;
+      fence_since_release = 0;
+      own_fence_returned = 0;
+      stalled = 0;
+      if (req_valid && reset_cycles > 1)
+        report_error($sformatf("bs_req_valid high in cycle %0d of core reset", reset_cycles));
+      if (reset_cycles > 4 && rsp_ready)
+        report_error("bs_rsp_ready high during core reset");
+    end else begin
+      if (reset_cycles > 0) begin
+        release_cycle[generation] = cycle;
+        trace($sformatf("core reset %0d released, %0d responses waiting", generation, pending.size()));
+      end
+      reset_cycles = 0;
+    end
+    if (rsp_valid && !rsp_ready && in_reset)
+      responses_held_in_reset++;
+
+    // response handshake
+    if (rsp_valid && rsp_ready) begin
+      if (pending[0].tag == FENCE_TAG) begin
+        if (!fence_return_cycle.exists(pending[0].generation)) begin
+          fence_return_cycle[pending[0].generation] = cycle;
+          fence_return_generation[pending[0].generation] = generation;
+        end
+        if (pending[0].generation == generation) begin
+          trace($sformatf("fence of core reset %0d returned%s", generation, phase_text(in_reset, ", in that reset", "")));
+          if (!in_reset)
+            own_fence_returned = 1;
+        end else begin
+          trace($sformatf("old fence of core reset %0d returned after core reset %0d%s", pending[0].generation,
+                          generation, phase_text(in_reset, ", in that reset", "")));
+        end
+        if (!in_reset)
+          fence_since_release = 1;
+      end else if (pending[0].generation != generation) begin
+        trace($sformatf("stale response tag %0d of pair %h, read before core reset %0d, taken%s", pending[0].tag,
+                        pending[0].addr, generation, phase_text(in_reset, " in that reset", " after it")));
+        if (!in_reset)
+          stale_taken++;
+      end
+      pending.pop_front();
     end
 
     // back-pressure
