@@ -3346,8 +3346,8 @@ module cmc_tb;
   endtask
 
   // The second reset on the fence's handshake: with taken set, the pin falls on the edge at which
-  // the backing store takes the fence, otherwise bs_req_ready rises on the edge at which the pin
-  // falls, so the fence is withdrawn
+  // the backing store takes the fence, otherwise bs_req_ready rises on the edge after the first
+  // edge that sees the pin low, so the fence is withdrawn
   task automatic reset_on_handshake(int round, bit taken);
     cmc_request first [$];
     int g;
@@ -3372,8 +3372,6 @@ module cmc_tb;
       u_bs.ready_percent = 100;
       @(negedge clk);
       u_bs.ready_percent = 0;
-    end else begin
-      u_bs.ready_percent = 100;
     end
     note("core reset asserted");
     core_reset_assert = 1;
