@@ -355,12 +355,11 @@ of them. You can therefore assert ``rst_n`` again before the backing store has
 answered the previous fence, up to 63 fences outstanding (Interface of
 cmc_top, section Backing store).
 
-The count is cleared only in the state of both resets. An APB reset that comes
-while the core is still waiting for its first instance table after a core
-reset is taken as that state and clears the count too (Plan of porpoise-cmc,
-section Known limitations). After a core reset, do not assert ``preset_n``
-before ``reqP_ready`` has risen unless the backing store has answered every
-read.
+The count is cleared only while both resets are asserted together, as at
+power-up (Plan of porpoise-cmc, section Known limitations). Assert ``rst_n``
+and ``preset_n`` together only when the backing store owes no read, or is
+reset with the block. An APB reset alone, or one that begins after the core
+reset has ended, keeps the count.
 
 
 Hand-off views

@@ -473,8 +473,8 @@ reset can never be taken as new data. Responses carry no generation, so the
 design also counts the fences that are still owed when a core reset comes, and
 discards every response up to the last of them. This holds for any number of
 core resets in a row, each before the previous fence has returned, up to 63
-fences outstanding. The count is cleared only in the state of both resets, as
-at power-up.
+fences outstanding. The count is cleared only while both resets are asserted
+together, as at power-up, so the backing store must owe no read then.
 
 Memory that has never been written should read as zero. An all-zero word is a
 set of valid codewords, so it reads as zero comptags.

@@ -1257,9 +1257,9 @@ Known limitations
 
 The top counts the fences that the backing store still owes from before a
 core reset in six bits, so at most 63 fence reads may be outstanding at once.
-Only the state of both resets together, as at power-up, clears the count. An
-APB reset that comes while the core waits for its first instance table after
-a core reset therefore also clears it.
+The count is cleared only while the synchronized core reset and the APB reset
+are both asserted, as at power-up. A fence read that is still outstanding then
+is forgotten, and its response is taken as the next fence.
 
 The testbench runs of the current design measure the following throughput.
 

@@ -101,6 +101,7 @@ module cmc_top_core_config (
 
   assign apb_down = ~apb_up_sync;
   assign status_reset = core_wait_q & apb_down;
+  assign both_resets = ~rst_n & apb_down;
 
   // Receivers follow the request toggle and act only outside either reset
   assign receive_hold = !rst_n || apb_down;
@@ -248,7 +249,6 @@ module cmc_top_core_config (
   assign table_ack = table_ack_q;
   assign clear_ack = clear_ack_q;
   assign core_wait = core_wait_q;
-  assign both_resets = status_reset;
   assign status_req = status_req_q;
   assign status_data = {errors_sent, status_sent};
   assign cfg_clear_start = clear_start_q;

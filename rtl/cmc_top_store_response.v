@@ -6,7 +6,7 @@ module cmc_top_store_response (
   input          scan_en,
   input          open,
 
-  // fences sent to the backing store, and the power-up state of both resets
+  // fences sent to the backing store, and both resets asserted together
   input          fence_sent,
   input          fences_clear,
 
@@ -49,6 +49,7 @@ module cmc_top_store_response (
   wire [5:0] stale_left;
   wire       dropping;
   wire       take;
+  wire       fence_owed;
 
   // Two entries in series, the port register and then the output register
   assign accept = bs_valid & ready_q;
@@ -87,14 +88,17 @@ module cmc_top_store_response (
     end
   end
 
-  // Count the fences the backing store still owes. Only the power-up state of both resets clears
-  // the count, since a core reset alone leaves the backing store's queue as it is.
+  // Count the fences the backing store still owes. Only both resets asserted together clear the
+  // count, since a core reset alone leaves the backing store's queue as it is. A fence response
+  // that finds the count at zero was sent before such a clear and leaves the count at zero.
   // Take the clear through a register of its own. It comes from the configuration logic, and on
   // the early-view trial it pulled the counters out of the strip into the channel between banks 1
   // and 2, 120 um from the ports whose handshakes they count.
   always @(posedge clk) begin
     clear_q <= fences_clear;
   end
+
+  assign fence_owed = (fences_out != 6'd0);
 
   always @(posedge clk) begin
     if (clear_q) begin
@@ -105,7 +109,7 @@ module cmc_top_store_response (
     end else begin
       fence_back_q <= accept & (bs_tag == 6'd63);
       dropped_q <= dropping;
-      fences_out <= fences_out + {5'd0, fence_sent_q} - {5'd0, fence_back_q};
+      fences_out <= fences_out + {5'd0, fence_sent_q} - {5'd0, fence_back_q & fence_owed};
       fences_stale <= rst_n ? stale_left : fences_out;
     end
   end
