@@ -651,7 +651,9 @@ Bits that the table does not name read as 0 and are ignored on a write.
        and after a core reset until the table has been sent again
 
 Each instance is either cleared or uncleared. Enabling it (enable going from 0
-to 1) makes it uncleared, and a completed clear of it makes it cleared. After
+to 1) makes it uncleared, and a completed clear of it makes it cleared. An
+instance stays disabled for the whole of its own clear, because an enable
+write is refused then. After
 power-up every instance is disabled and cleared, and every INST[i] holds its
 reset value 0x0008_0000 (disabled, base 0, ``k`` = 8). The rules below refer
 to the values before the write.
@@ -662,6 +664,8 @@ to the values before the write.
 * An INST[i] write is refused if it changes the base or ``k`` while instance i
   is enabled or uncleared. To move an enabled instance, you must first disable
   it in one write, clear it, and then write the new range.
+* An INST[i] write that sets the enable is refused while a clear of instance i
+  is busy (STATUS shows busy with instance i).
 * A CLEAR write is refused while a clear is busy, while the named instance is
   enabled, or while the core is in reset.
 * A write to ID, STATUS or an undefined address is refused.

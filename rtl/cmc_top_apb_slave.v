@@ -86,6 +86,7 @@ module cmc_top_apb_slave (
   wire [3:0]  new_size;
   wire [7:0]  range_lost;
   wire        size_bad;
+  wire        own_clear;
   wire        range_change;
   wire        inst_refused;
   wire        clear_refused;
@@ -153,14 +154,16 @@ module cmc_top_apb_slave (
   assign hit_inst = (apb_addr[11:5] == 7'h08) & (apb_addr[1:0] == 2'd0);
   assign index = apb_addr[4:2];
 
-  // Check an instance write
+  // Check an instance write. An instance may not be enabled during its own clear, because it
+  // could then install lines that the clear has already walked past and still count as cleared.
   assign new_enable = apb_wdata[0];
   assign new_base = apb_wdata[15:8];
   assign new_size = apb_wdata[19:16];
   assign range_lost = core_wait_sync ? 8'd0 : snap_range_lost;
+  assign own_clear = new_enable & busy_q & (status_inst == index);
   assign size_bad = (new_size < 4'd2) | (new_size > 4'd8);
   assign range_change = (new_base != base_q[8 * index +: 8]) | (new_size != size_q[4 * index +: 4]);
-  assign inst_refused = size_bad | (range_lost[index] & (new_enable | range_change)) | (range_change & (enable_q[index] | ~cleared_q[index]));
+  assign inst_refused = size_bad | (range_lost[index] & (new_enable | range_change)) | (range_change & (enable_q[index] | ~cleared_q[index])) | own_clear;
 
   // Check a clear command
   assign clear_refused = busy_q | enable_q[apb_wdata[2:0]] | core_wait_sync | clear_pending;
