@@ -637,7 +637,8 @@ Bits that the table does not name read as 0 and are ignored on a write.
      - A clear has been started and has not ended
    * - [2:1]
      - last clear result
-     - 0 none since the APB reset, 1 done, 2 aborted by a core reset
+     - 0 none since the APB reset, 1 done, 2 aborted by a core reset or not
+       run because of one
    * - [6:4]
      - last clear instance
      - Instance of the clear that [0] and [2:1] describe
@@ -697,7 +698,8 @@ new tenant. To clear instance D:
    transfer get ``ERR_DISABLED``.
 2. Write D to CLEAR. STATUS shows busy from the end of the transfer.
 3. Poll STATUS until busy is 0. The result is 1 (done) with instance D, or 2
-   (aborted) if a core reset came during the clear.
+   (aborted) with instance D if a core reset came during the clear or around
+   the CLEAR write.
 4. Write INST[D] with its new range, enabled if you wish.
 
 The clear walks the global sets of D's range in ascending order, so the banks
@@ -777,8 +779,11 @@ Core reset alone
 * A running clear ends. STATUS shows busy 0 and result 2 (aborted).
 * A CLEAR write during the reset is refused, and an INST write completes at
   once. An INST write that is waiting for the core when the reset comes
-  completes then. A CLEAR write that is waiting then is either refused or
-  accepted and reported as aborted, and the order is free.
+  completes then. The core never runs a clear that reaches it while it is in
+  reset or waits for its table after the reset. A CLEAR write near the reset
+  is therefore either refused or accepted and reported as aborted (busy 0,
+  result 2, with the instance that was written), and the order is free. It is
+  never reported as done.
 * The APB registers keep their values. Every disabled instance becomes
   cleared, because it holds no lines. An enabled instance stays uncleared,
   because it can hold new lines by the time it is disabled.

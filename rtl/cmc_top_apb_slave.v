@@ -61,7 +61,7 @@ module cmc_top_apb_slave (
   reg         status_ready;
   reg         snap_busy;
   reg         snap_clear_ack;
-  reg         snap_core_wait;
+  reg         snap_aborted;
   reg [2:0]   snap_inst;
   reg [7:0]   snap_range_lost;
   reg [2:0]   error_q;
@@ -106,7 +106,6 @@ module cmc_top_apb_slave (
   wire        command_newer;
   wire        busy_view;
   wire        busy_fall;
-  wire        aborted;
   wire [2:0]  status_inst;
   wire [2:0]  error_clear;
 
@@ -251,7 +250,7 @@ module cmc_top_apb_slave (
       status_valid <= 1'b0;
       snap_busy <= 1'b0;
       snap_clear_ack <= 1'b0;
-      snap_core_wait <= 1'b0;
+      snap_aborted <= 1'b0;
       snap_inst <= 3'd0;
       snap_range_lost <= 8'd0;
     end else if (status_arrives) begin
@@ -259,7 +258,7 @@ module cmc_top_apb_slave (
       status_valid <= 1'b1;
       snap_busy <= status_data[0];
       snap_clear_ack <= status_data[1];
-      snap_core_wait <= status_data[2];
+      snap_aborted <= status_data[2];
       snap_inst <= status_data[5:3];
       snap_range_lost <= status_data[13:6];
     end
@@ -285,11 +284,11 @@ module cmc_top_apb_slave (
       status_ready <= status_valid;
   end
 
-  // Busy follows the core unless a command is newer than its last status
+  // Busy and result follow the core's status word alone, which carries each clear's busy,
+  // outcome and instance together, unless a command is newer than that word
   assign command_newer = (clear_req_q != snap_clear_ack);
-  assign busy_view = status_valid & ~core_wait_sync & (snap_busy | command_newer);
+  assign busy_view = status_valid & (snap_busy | command_newer);
   assign busy_fall = busy_q & ~busy_view;
-  assign aborted = core_wait_sync | snap_core_wait;
   assign status_inst = command_newer ? clear_inst_q : snap_inst;
 
   always @(posedge pclk) begin
@@ -301,7 +300,7 @@ module cmc_top_apb_slave (
       if (busy_view & ~busy_q)
         result_q <= 2'd0;
       else if (busy_fall)
-        result_q <= aborted ? 2'd2 : 2'd1;
+        result_q <= snap_aborted ? 2'd2 : 2'd1;
     end
   end
 
@@ -312,7 +311,7 @@ module cmc_top_apb_slave (
     end else begin
       if (core_wait_sync)
         cleared_q <= ~enable_q;
-      if (busy_fall & ~aborted)
+      if (busy_fall & ~snap_aborted)
         cleared_q[snap_inst] <= 1'b1;
       if (inst_go & new_enable & ~enable_q[index])
         cleared_q[index] <= 1'b0;

@@ -48,6 +48,7 @@ module cmc_top_core_config (
 
   reg         table_ack_q;
   reg         clear_ack_q;
+  reg         clear_aborted_q;
   reg         core_wait_q;
   reg         apb_down_last;
   reg [7:0]   range_lost;
@@ -68,6 +69,7 @@ module cmc_top_core_config (
   wire        receive_hold;
   wire        table_take;
   wire        clear_take;
+  wire        clear_drop;
   wire        clear_lost;
   wire        apb_reset_begins;
   wire [2:0]  errors_now;
@@ -103,10 +105,13 @@ module cmc_top_core_config (
   assign status_reset = core_wait_q & apb_down;
   assign both_resets = ~rst_n & apb_down;
 
-  // Receivers follow the request toggle and act only outside either reset
+  // Receivers follow the request toggle and act only outside either reset. A clear that arrives
+  // while the core is in reset or waits for its table is dropped and reported as aborted, because
+  // the reset has already dropped the instance's dirty lines.
   assign receive_hold = !rst_n || apb_down;
   assign table_take = ~receive_hold & (table_req_sync != table_ack_q);
-  assign clear_take = ~receive_hold & (clear_req_sync != clear_ack_q);
+  assign clear_take = ~receive_hold & ~core_wait_q & (clear_req_sync != clear_ack_q);
+  assign clear_drop = ~apb_down & (!rst_n || core_wait_q) & (clear_req_sync != clear_ack_q);
 
   always @(posedge clk) begin
     table_ack_q <= table_req_sync;
@@ -176,12 +181,21 @@ module cmc_top_core_config (
     end
   end
 
-  // Keep the last instance through a core reset so that an abort names it
+  // Keep the last instance and its outcome through a core reset so that an abort names it
   always @(posedge clk) begin
     if (status_reset)
       clear_inst_q <= 3'd0;
-    else if (clear_take)
+    else if (clear_take | clear_drop)
       clear_inst_q <= clear_inst;
+  end
+
+  always @(posedge clk) begin
+    if (status_reset)
+      clear_aborted_q <= 1'b0;
+    else if (clear_take)
+      clear_aborted_q <= 1'b0;
+    else if (clear_drop | (!rst_n & busy_q))
+      clear_aborted_q <= 1'b1;
   end
 
   // Mark every range lost when the APB side is reset while the core may hold
@@ -209,7 +223,7 @@ module cmc_top_core_config (
 
   // Collect error pulses until a status transfer carries them
   assign errors_now = {cfg_write_error, cfg_fill_error, |cfg_parity_error};
-  assign status_now = {range_lost, clear_inst_q, core_wait_q, clear_ack_q, busy_q | cfg_clear_busy};
+  assign status_now = {range_lost, clear_inst_q, clear_aborted_q, clear_ack_q, busy_q | cfg_clear_busy};
   assign status_take = (status_req_q == status_ack_sync) & ((status_now != status_sent) | (errors_pending != 3'd0) | status_resend);
 
   always @(posedge clk) begin

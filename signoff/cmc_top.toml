@@ -374,7 +374,7 @@ reason = "the instance table is held in the APB domain until its request toggle,
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.status_sent", "u_config.errors_sent"]
-to = ["u_apb.snap_busy", "u_apb.snap_clear_ack", "u_apb.snap_core_wait", "u_apb.snap_inst", "u_apb.snap_range_lost", "u_apb.error_q"]
+to = ["u_apb.snap_busy", "u_apb.snap_clear_ack", "u_apb.snap_aborted", "u_apb.snap_inst", "u_apb.snap_range_lost", "u_apb.error_q"]
 reason = "status and error flags are held in the core domain until the status request toggle, synchronized, samples them into the APB domain"
 
 # Reset ports
