@@ -172,12 +172,12 @@ The left inside column subtracts the 30 ps setup uncertainty. The block was
 closed with a ``BUFx4_ASAP7_75t_L`` driving every input, the clocks included,
 and a load of 6 fF on every output (8 fF on the backing-store outputs), so
 drive its inputs at least that strongly. Every ``clk``-domain output is driven
-from a flop, and ``bs_req_valid`` is also masked by ``rst_n`` (see
+from a flop. The flop of ``bs_req_valid`` also takes ``rst_n`` (see
 `Resets`_).
 
 ``rst_n`` and ``preset_n`` have no budget, because they are asynchronous at
-the pins. The SDC bounds the wire from each to its synchronizer to one period
-of its clock.
+the pins. The SDC bounds the wire from each to its synchronizer, and from
+``rst_n`` to the flop of ``bs_req_valid``, to one period of its clock.
 
 The budgets of the partitions' own ports, which hold inside the block, are in
 the document Port budgets.
@@ -312,9 +312,13 @@ Resets
 ``rst_n`` resets the core domain and ``preset_n`` the APB registers. Each may
 assert and release at any time and must stay low for at least four cycles of
 its own clock. Each is synchronized inside the block by two flops in its own
-domain, so you need not synchronize them. ``rst_n`` also masks
-``bs_req_valid`` directly, so no backing-store request leaves while the pin is
-low, at power-up included. The SDC bounds that path to one core period.
+domain, so you need not synchronize them. ``rst_n`` also clears the flop of
+``bs_req_valid`` at the first rising edge of ``clk`` after the pin falls, so a
+backing-store request that is waiting then is either taken at that edge or
+never issued. At power-up ``bs_req_valid`` and the request fields are undefined
+until the first rising edge of ``clk`` with ``rst_n`` low. The backing store
+must take no request before that edge, for example by holding
+``bs_req_ready`` low while its own power-up reset lasts.
 
 You can reset either domain alone. What each reset does at the ports and
 registers is specified in Interface of cmc_top, section Resets, and the table

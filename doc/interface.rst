@@ -750,9 +750,14 @@ pin rises. Both clocks must run while either reset is asserted or released.
      - ``apb_ready`` low. The ``clk`` ports keep working, and every instance
        is disabled.
 
-The ``rst_n`` pin masks ``bs_req_valid`` directly, so no backing-store request
-leaves while the pin is low, at power-up included. A request that is waiting
-when the pin falls is withdrawn and never issued. The other ``clk`` ports
+The register that drives ``bs_req_valid`` takes the ``rst_n`` pin as well as
+the synchronized reset, so ``bs_req_valid`` is low from the first rising edge
+of ``clk`` after the pin falls and changes only at clock edges. A request that
+is waiting when the pin falls is taken at that edge if ``bs_req_ready`` is high
+then, and is otherwise withdrawn and never issued. At power-up,
+``bs_req_valid`` and the request fields are undefined until the first rising
+edge of ``clk`` with ``rst_n`` low, and the backing store must ignore them
+until then. The other ``clk`` ports
 follow the synchronized reset and are low from the fourth ``clk`` edge after
 the pin falls. Before that they can still show the state from before the
 reset, or an arbitrary state at power-up, and a request taken then gets no

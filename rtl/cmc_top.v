@@ -580,6 +580,7 @@ module cmc_top (
   cmc_top_store_request u_store_request (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .pin_rst_n  (rst_n),
     .scan_en    (scan_en),
     .in_valid   (store_req_valid),
     .in_write   (store_req_write),
@@ -595,17 +596,15 @@ module cmc_top (
     .bs_data    (bs_req_data)
   );
 
-  // Hold bs_req_valid low while the rst_n pin is low. The port register is
-  // cleared only when the synchronized reset arrives three edges later, and
-  // until then a power-up state would go out as a backing-store write.
-  assign bs_req_valid = store_port_valid & rst_n;
+  // Count a fence from the same registered handshake that the backing store sees
+  assign bs_req_valid = store_port_valid;
 
   cmc_top_store_response u_store_response (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .open       (core_rst_early_n),
-    .fence_sent (bs_req_valid & bs_req_ready & ~bs_req_write & (bs_req_tag == 6'd63)),
+    .fence_sent (store_port_valid & bs_req_ready & ~bs_req_write & (bs_req_tag == 6'd63)),
     .fences_clear (fences_clear),
     .bs_valid   (bs_rsp_valid),
     .bs_ready   (bs_rsp_ready),

@@ -3,6 +3,7 @@
 module cmc_top_store_request (
   input          clk,
   input          rst_n,
+  input          pin_rst_n,
   input          scan_en,
 
   // from the writeback partition
@@ -43,6 +44,9 @@ module cmc_top_store_request (
   // Two entries in series, the input register and then the port register. The
   // writeback sends only with a credit, so the input register is always free
   // or advancing when a beat arrives.
+  // The port's valid also takes the rst_n pin, so that a waiting request is
+  // withdrawn at the first edge after the pin falls rather than three edges
+  // later with the synchronized reset.
   assign pop = port_valid & bs_ready;
   assign advance = input_valid & (~port_valid | pop);
 
@@ -53,7 +57,7 @@ module cmc_top_store_request (
       credit_q <= 1'b0;
     end else begin
       input_valid <= in_valid | (input_valid & ~advance);
-      port_valid <= advance | (port_valid & ~pop);
+      port_valid <= (advance | (port_valid & ~pop)) & pin_rst_n;
       credit_q <= pop;
     end
   end

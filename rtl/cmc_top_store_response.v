@@ -34,7 +34,7 @@ module cmc_top_store_response (
   reg [575:0] output_data;
   reg [5:0]   fences_out;
   reg [5:0]   fences_stale;
-  wire        fence_sent_q;
+  reg         fence_sent_q;
   reg         fence_back_q;
   reg         dropped_q;
   reg         clear_q;
@@ -58,8 +58,8 @@ module cmc_top_store_response (
   // takes the first fence response as its own, and after a chain of resets a stale fence could
   // otherwise let the reads issued behind it pass as new data. A returned fence is counted a cycle
   // after it passes the response port, to keep the port's input delay off the counters, so a
-  // stale fence that was dropped in the last cycle is taken off here; a sent fence is counted two
-  // cycles after it leaves, through the synchronizer below.
+  // stale fence that was dropped in the last cycle is taken off here. A sent fence is counted a
+  // cycle after it leaves, for the same reason.
   assign stale_left = fences_stale - {5'd0, fence_back_q & dropped_q};
   assign dropping = (stale_left != 6'd0);
   assign take = accept & ~dropping;
@@ -114,18 +114,10 @@ module cmc_top_store_response (
     end
   end
 
-  // A fence is sent when the port's valid, which the rst_n pin gates without a register so that no
-  // power-up state leaves while it is low, meets the backing store's ready. The rst_n pin is
-  // asynchronous, so the sent fence is counted through a two-stage synchronizer rather than one
-  // register: a reset asserted near a clock edge may go either way, as it may at the backing
-  // store, but no metastable value reaches the counters. The second stage lands two edges after
-  // the fence, before the synchronized core reset takes the count as stale three edges after
-  // rst_n falls.
-  cmc_sync u_fence_sync (
-    .clk (clk),
-    .d   (fence_sent),
-    .q   (fence_sent_q)
-  );
+  // Register the sent fence
+  always @(posedge clk) begin
+    fence_sent_q <= fence_sent;
+  end
 
   // Gate the clocks of both entries
   cmc_clock_gate u_input_gate (

@@ -386,12 +386,11 @@ modes = ["func"]
 reason = "the core reset is synchronized in the core domain before use"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
-to = ["u_store_response.u_fence_sync.stage1"]
-gated_by = ["u_store_request.port_valid", "u_store_request.port_write", "u_store_request.port_tag", "bs_req_ready"]
+to = ["bs_req_valid*"]
 modes = ["func"]
-reason = "the rst_n pin masks the backing-store port's valid without a register, and a fence that the masked handshake sends is counted through a two-stage cmc_sync; the port's own valid, write and tag registers and the store's ready qualify it"
+reason = "the backing-store port's valid register takes the rst_n pin so that a waiting request is withdrawn at the first clock edge after the pin falls; bs_req_valid is that register's output, and the backing store and the fence counter both sample it one edge later, so a value taken near the pin's edge has most of a cycle to settle and both see the same handshake"
 
 [[crossing]]
 scheme = "reset"

@@ -80,11 +80,11 @@ set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset_sync.sta
 set_max_delay 10000 -ignore_clock_latency -from [get_ports preset_n] -to [get_pins u_apb_reset_sync.stage1*/D]
 set_false_path -hold -from [get_ports preset_n] -to [get_pins u_apb_reset_sync.stage1*/D]
 
-# rst_n also masks bs_req_valid directly, so that no backing-store request leaves while the pin is
-# low. The mask acts at once on assertion and after the port register has cleared on release, so
-# it gets the same one-period bound as the synchronizer input.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports bs_req_valid]
-set_false_path -hold -from [get_ports rst_n] -to [get_ports bs_req_valid]
+# The backing-store port's valid register also takes rst_n, to withdraw a waiting request at the
+# first edge after the pin falls. The pin is asynchronous there too, so it gets the same
+# one-period bound as the synchronizer input.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins bs_req_valid*/D]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins bs_req_valid*/D]
 
 # APB to core: the toggle requests and the APB reset level enter two-stage synchronizers, and
 # the instance table and clear command are held stable from before the toggle until it is
