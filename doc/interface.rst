@@ -477,8 +477,8 @@ reset can never be taken as new data. Responses carry no generation, so the
 design also counts the fences that are still owed when a core reset comes, and
 discards every response up to the last of them. This holds for any number of
 core resets in a row, each before the previous fence has returned, up to 63
-fences outstanding. The count is cleared only in the state of both resets, as
-at power-up.
+fences outstanding. The count is cleared only while both resets are asserted
+together, as at power-up, so the backing store must owe no read then.
 
 Memory that has never been written should read as zero. An all-zero word is a
 set of valid codewords, so it reads as zero comptags.
@@ -642,7 +642,7 @@ Bits that the table does not name read as 0 and are ignored on a write.
    * - [2:1]
      - last clear result
      - 0 none since the APB reset or while a clear is busy, 1 done, 2
-       aborted by a core reset
+       aborted by a core reset or not run because of one
    * - [6:4]
      - last clear instance
      - Instance of the clear that [0] and [2:1] describe
@@ -656,7 +656,9 @@ Bits that the table does not name read as 0 and are ignored on a write.
        and after a core reset until the table has been sent again
 
 Each instance is either cleared or uncleared. Enabling it (enable going from 0
-to 1) makes it uncleared, and a completed clear of it makes it cleared. After
+to 1) makes it uncleared, and a completed clear of it makes it cleared. An
+instance stays disabled for the whole of its own clear, because an enable
+write is refused then. After
 power-up every instance is disabled and cleared, and every INST[i] holds its
 reset value 0x0008_0000 (disabled, base 0, ``k`` = 8). The rules below refer
 to the values before the write.
@@ -668,6 +670,8 @@ to the values before the write.
   is enabled or uncleared. To move an enabled instance, you must first disable
   it in one write, clear it, and then write the new range.
   A change of any bit of ``B`` counts, the ignored low bits included.
+* An INST[i] write that sets the enable is refused while a clear of instance i
+  is busy (STATUS shows busy with instance i).
 * A CLEAR write is refused while a clear is busy, while the named instance is
   enabled, or while the core is in reset.
 * A write to ID, STATUS or an undefined address is refused.
@@ -700,7 +704,8 @@ new tenant. To clear instance D:
    transfer get ``ERR_DISABLED``.
 2. Write D to CLEAR. STATUS shows busy from the end of the transfer.
 3. Poll STATUS until busy is 0. The result is 1 (done) with instance D, or 2
-   (aborted) if a core reset came during the clear.
+   (aborted) with instance D if a core reset came during the clear or around
+   the CLEAR write.
 4. Write INST[D] with its new range, enabled if you wish.
 
 The clear walks the global sets of D's range in ascending order, so the banks
@@ -752,9 +757,14 @@ pin rises. Both clocks must run while either reset is asserted or released.
      - ``apb_ready`` low. The ``clk`` ports keep working, and every instance
        is disabled.
 
-The ``rst_n`` pin masks ``bs_req_valid`` directly, so no backing-store request
-leaves while the pin is low, at power-up included. A request that is waiting
-when the pin falls is withdrawn and never issued. The other ``clk`` ports
+The register that drives ``bs_req_valid`` takes the ``rst_n`` pin as well as
+the synchronized reset, so ``bs_req_valid`` is low from the first rising edge
+of ``clk`` after the pin falls and changes only at clock edges. A request that
+is waiting when the pin falls is taken at that edge if ``bs_req_ready`` is high
+then, and is otherwise withdrawn and never issued. At power-up,
+``bs_req_valid`` and the request fields are undefined until the first rising
+edge of ``clk`` with ``rst_n`` low, and the backing store must ignore them
+until then. The other ``clk`` ports
 follow the synchronized reset and are low from the fourth ``clk`` edge after
 the pin falls. Before that they can still show the state from before the
 reset, or an arbitrary state at power-up, and a request taken then gets no
@@ -781,8 +791,11 @@ Core reset alone
 * A running clear ends. STATUS shows busy 0 and result 2 (aborted).
 * A CLEAR write during the reset is refused. INST and INJECT writes complete
   as in `Registers`_, and one waiting for the core when the reset comes
-  completes then. A CLEAR write that is waiting then is either refused or
-  accepted and reported as aborted, and the order is free.
+  completes then. The core never runs a clear that reaches it while it is in
+  reset or waits for its table after the reset. A CLEAR write near the reset
+  is therefore either refused or accepted and reported as aborted (busy 0,
+  result 2, with the instance that was written), and the order is free. It is
+  never reported as done.
 * The APB registers keep their values. Every disabled instance becomes
   cleared, because it holds no lines. An enabled instance stays uncleared,
   because it can hold new lines by the time it is disabled.

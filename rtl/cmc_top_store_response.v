@@ -6,7 +6,7 @@ module cmc_top_store_response (
   input          scan_en,
   input          open,
 
-  // fences sent to the backing store, and the power-up state of both resets
+  // fences sent to the backing store, and both resets asserted together
   input          fence_sent,
   input          fences_clear,
 
@@ -34,7 +34,7 @@ module cmc_top_store_response (
   reg [575:0] output_data;
   reg [5:0]   fences_out;
   reg [5:0]   fences_stale;
-  wire        fence_sent_q;
+  reg         fence_sent_q;
   reg         fence_back_q;
   reg         dropped_q;
   reg         clear_q;
@@ -49,6 +49,7 @@ module cmc_top_store_response (
   wire [5:0] stale_left;
   wire       dropping;
   wire       take;
+  wire       fence_owed;
 
   // Two entries in series, the port register and then the output register
   assign accept = bs_valid & ready_q;
@@ -57,8 +58,8 @@ module cmc_top_store_response (
   // takes the first fence response as its own, and after a chain of resets a stale fence could
   // otherwise let the reads issued behind it pass as new data. A returned fence is counted a cycle
   // after it passes the response port, to keep the port's input delay off the counters, so a
-  // stale fence that was dropped in the last cycle is taken off here; a sent fence is counted two
-  // cycles after it leaves, through the synchronizer below.
+  // stale fence that was dropped in the last cycle is taken off here. A sent fence is counted a
+  // cycle after it leaves, for the same reason.
   assign stale_left = fences_stale - {5'd0, fence_back_q & dropped_q};
   assign dropping = (stale_left != 6'd0);
   assign take = accept & ~dropping;
@@ -87,14 +88,17 @@ module cmc_top_store_response (
     end
   end
 
-  // Count the fences the backing store still owes. Only the power-up state of both resets clears
-  // the count, since a core reset alone leaves the backing store's queue as it is.
+  // Count the fences the backing store still owes. Only both resets asserted together clear the
+  // count, since a core reset alone leaves the backing store's queue as it is. A fence response
+  // that finds the count at zero was sent before such a clear and leaves the count at zero.
   // Take the clear through a register of its own. It comes from the configuration logic, and on
   // the early-view trial it pulled the counters out of the strip into the channel between banks 1
   // and 2, 120 um from the ports whose handshakes they count.
   always @(posedge clk) begin
     clear_q <= fences_clear;
   end
+
+  assign fence_owed = (fences_out != 6'd0);
 
   always @(posedge clk) begin
     if (clear_q) begin
@@ -105,23 +109,15 @@ module cmc_top_store_response (
     end else begin
       fence_back_q <= accept & (bs_tag == 6'd63);
       dropped_q <= dropping;
-      fences_out <= fences_out + {5'd0, fence_sent_q} - {5'd0, fence_back_q};
+      fences_out <= fences_out + {5'd0, fence_sent_q} - {5'd0, fence_back_q & fence_owed};
       fences_stale <= rst_n ? stale_left : fences_out;
     end
   end
 
-  // A fence is sent when the port's valid, which the rst_n pin gates without a register so that no
-  // power-up state leaves while it is low, meets the backing store's ready. The rst_n pin is
-  // asynchronous, so the sent fence is counted through a two-stage synchronizer rather than one
-  // register: a reset asserted near a clock edge may go either way, as it may at the backing
-  // store, but no metastable value reaches the counters. The second stage lands two edges after
-  // the fence, before the synchronized core reset takes the count as stale three edges after
-  // rst_n falls.
-  cmc_sync u_fence_sync (
-    .clk (clk),
-    .d   (fence_sent),
-    .q   (fence_sent_q)
-  );
+  // Register the sent fence
+  always @(posedge clk) begin
+    fence_sent_q <= fence_sent;
+  end
 
   // Gate the clocks of both entries
   cmc_clock_gate u_input_gate (
