@@ -402,6 +402,9 @@ REPLAY and the broadcasts on the fill bus.
   A FETCH of a pair waits while a read-modify-write of that pair has not
   issued its write. Each read-modify-write slot takes its read data into its
   own register, so a backing response never waits for a request credit.
+* The four slots are allocated in rotation and issue their writes in the same
+  rotation. Responses return in read order, so the writes reach the backing
+  store in the order in which their WRITEBACK or WRITE beats were taken.
 * Read tags 0 to 62 are used for ordinary reads. After every core reset the
   partition first issues a fence read with tag 63, discards every response
   until the fence returns, and issues no fill before then.
@@ -413,11 +416,13 @@ A clear of instance D runs as follows.
    get ``ERR_CLEARING``. D's outstanding fills are not installed, so the
    requests waiting on them get ``ERR_CLEARING`` too.
 2. The walker sends FLUSH(set, D) for each global set g of the range in
-   ascending order (bank ``g[1:0]``, set ``g[7:2]``), paced by the fill
-   credits. The bank reads the set's tags in its pipeline. It sends each of D's
-   dirty lines as WRITEBACK in way order, with data forwarded from the write
-   buffer, and invalidates every line of D. A valid way with bad parity is
-   invalidated whatever its owner and never written back.
+   ascending order (bank ``g[1:0]``, set ``g[7:2]``). The bank reads the set's
+   tags in its pipeline. It sends each of D's dirty lines as WRITEBACK in way
+   order, with data forwarded from the write buffer, and invalidates every
+   line of D. A valid way with bad parity is invalidated whatever its owner
+   and never written back. The next FLUSH waits until the writebacks of this
+   one have been taken from the intake, as described below, so the writes
+   reach the backing store in walk order.
 3. While the walk runs, a write of another instance that hits is not written
    to the data array. The bank sends it as PARK with its set and hit way,
    acknowledges it and pins the line. A read that hits a pinned line is parked
@@ -445,6 +450,21 @@ A clear of instance D runs as follows.
 The markers close the gap between a write's acknowledgement and its arrival in
 the park buffer. Without them a clear could complete while an acknowledged
 PARK was still on its way.
+
+The intake serves the four evict channels round-robin, so it keeps walk order
+only if no two FLUSH operations have writebacks in flight together. A FLUSH
+has ended in its bank when its fill credit returns. Its writebacks are then in
+the bank's evict queue, which holds at most four entries of at most two beats.
+The writeback partition mirrors each bank's evict credit count, which it can
+do because the evict bus and its credits carry no register in the top. A
+cycle in which the bank holds a credit and sends no beat shows an empty evict
+queue. The walker counts the FLUSH's writebacks as sent from the first such
+cycle after the credit, or once eight beats have arrived, and then waits until
+the intake has popped every beat that it held at that point, or holds no
+WRITEBACK at all. A FLUSH of a set with no dirty line of D therefore takes
+about eight cycles, and a walk of 256 sets about 2,200 cycles with the
+backing store idle. A pipeline register on the evict bus would need the same
+delay in the mirror.
 
 A parked operation carries its hit way, so the replay writes the array without
 a second tag compare. This follows the one-way access of "Low-Power 2-level

@@ -23,6 +23,8 @@ module cmc_wb_intake (
   // queue head
   input          pop,
   output         head_valid,
+  output [2:0]   level,
+  output         writeback_held,
   output [1:0]   head_index,
   output [2:0]   head_kind,
   output [21:0]  head_line,
@@ -43,6 +45,7 @@ module cmc_wb_intake (
   reg  [1:0] read_pointer;
   reg  [2:0] count;
   reg        credit_q;
+  reg  [2:0] writebacks;
   reg  [37:0] head_control;
 
   wire [21:0]  in_address;
@@ -52,6 +55,8 @@ module cmc_wb_intake (
   wire [1:0]   next_pointer;
   wire [37:0]  stay_control;
   wire [37:0]  advance_control;
+  wire         in_writeback;
+  wire         pop_writeback;
 
   // Pack the park fields into the unused line field
   assign in_address = (in_kind == KIND_PARK) ? {3'b000, in_set, in_way, in_port, in_id, in_read} : in_line;
@@ -86,6 +91,10 @@ module cmc_wb_intake (
     end
   endgenerate
 
+  // Count the writebacks held
+  assign in_writeback = in_valid & (in_kind == KIND_WRITEBACK);
+  assign pop_writeback = pop & (head_kind == KIND_WRITEBACK);
+
   // Advance the pointers and return a credit per popped entry
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -93,6 +102,7 @@ module cmc_wb_intake (
       read_pointer <= 2'd0;
       count <= 3'd0;
       credit_q <= 1'b0;
+      writebacks <= 3'd0;
     end else begin
       if (in_valid)
         write_pointer <= write_pointer + 2'd1;
@@ -103,6 +113,10 @@ module cmc_wb_intake (
       else if (~in_valid & pop)
         count <= count - 3'd1;
       credit_q <= pop;
+      if (in_writeback & ~pop_writeback)
+        writebacks <= writebacks + 3'd1;
+      else if (~in_writeback & pop_writeback)
+        writebacks <= writebacks - 3'd1;
     end
   end
 
@@ -121,6 +135,8 @@ module cmc_wb_intake (
   end
 
   assign head_valid = (count != 3'd0);
+  assign level = count;
+  assign writeback_held = (writebacks != 3'd0);
   assign head_index = read_pointer;
   assign head_kind = head_control[37:35];
   assign head_entry = head_control[34:32];

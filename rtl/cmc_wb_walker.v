@@ -33,6 +33,13 @@ module cmc_wb_walker (
   input  [30:0] park_entry,
   output        park_full,
 
+  // evict channels, for the order of the walk
+  input  [3:0]  evict_arrival,
+  input  [3:0]  channel_empty,
+  input  [11:0] intake_level,
+  input  [3:0]  intake_writeback,
+  input  [3:0]  intake_credit,
+
   // read-modify-write slots
   input  [3:0]  slot_busy,
   input  [3:0]  slot_write_issued
@@ -51,6 +58,12 @@ module cmc_wb_walker (
   localparam [2:0] OP_CLEAR_BEGIN = 3'd3;
   localparam [2:0] OP_HOLD = 3'd4;
   localparam [2:0] OP_RELEASE = 3'd5;
+
+  localparam [2:0] ORDER_IDLE = 3'd0;
+  localparam [2:0] ORDER_CREDIT = 3'd1;
+  localparam [2:0] ORDER_SETTLE = 3'd2;
+  localparam [2:0] ORDER_DRAIN = 3'd3;
+  localparam [2:0] ORDER_POP = 3'd4;
 
   localparam [1:0] FILL_CREDITS = 2'd2;
 
@@ -72,6 +85,10 @@ module cmc_wb_walker (
   reg         read_pending;
   reg         staging_valid;
   reg  [30:0] staging;
+  reg  [2:0]  order_state;
+  reg  [1:0]  order_bank;
+  reg  [2:0]  order_beats;
+  reg  [2:0]  order_remaining;
 
   wire [7:0]  start_mask;
   wire [7:0]  global_set;
@@ -88,6 +105,10 @@ module cmc_wb_walker (
   wire        finish;
   wire        replay_read;
   wire [3:0]  sent;
+  wire        order_idle;
+  wire        order_drained;
+  wire [2:0]  order_level;
+  wire        order_writeback;
   // The macro is 64 bits wide and an entry uses the low 31
   /* verilator lint_off UNUSEDSIGNAL */
   wire [63:0] park_read_data;
@@ -114,7 +135,7 @@ module cmc_wb_walker (
 
   // Choose the beat of this cycle, after any fill on the bus
   assign send_begin = (state == STATE_BEGIN) & ~bus_busy;
-  assign send_flush = (state == STATE_FLUSH) & ~bus_busy & credit_free[flush_bank];
+  assign send_flush = (state == STATE_FLUSH) & ~bus_busy & credit_free[flush_bank] & order_idle;
   assign send_hold = (state == STATE_HOLD) & ~bus_busy;
   assign send_replay = (state == STATE_REPLAY) & staging_valid & ~bus_busy & credit_free[replay_bank];
   assign send_release = (state == STATE_RELEASE) & ~bus_busy;
@@ -178,6 +199,59 @@ module cmc_wb_walker (
         end
         default: begin
           state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hold each FLUSH until the writebacks of the one before it are taken
+  // The intake serves the banks round-robin, so writebacks of two sets in
+  // flight together could reach the slots out of walk order. A FLUSH has
+  // ended at its bank when its fill credit returns, and its writebacks are
+  // then in the bank's evict queue, which holds at most eight beats. They
+  // have left it once the channel shows an empty queue or eight beats have
+  // arrived, and are taken once the intake has popped what it held then or
+  // holds no writeback at all.
+  assign order_idle = (order_state == ORDER_IDLE);
+  assign order_drained = channel_empty[order_bank] | ((order_beats == 3'd7) & evict_arrival[order_bank]);
+  assign order_level = intake_level[3*order_bank +: 3];
+  assign order_writeback = intake_writeback[order_bank];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      order_state <= ORDER_IDLE;
+      order_bank <= 2'd0;
+      order_beats <= 3'd0;
+      order_remaining <= 3'd0;
+    end else begin
+      case (order_state)
+        ORDER_IDLE: begin
+          if (send_flush) begin
+            order_state <= ORDER_CREDIT;
+            order_bank <= flush_bank;
+          end
+        end
+        ORDER_CREDIT: begin
+          order_beats <= 3'd0;
+          if (fill_credit[order_bank])
+            order_state <= ORDER_SETTLE;
+        end
+        ORDER_SETTLE: begin
+          order_state <= ORDER_DRAIN;
+        end
+        ORDER_DRAIN: begin
+          order_beats <= order_beats + {2'd0, evict_arrival[order_bank]};
+          order_remaining <= order_level;
+          if (order_drained)
+            order_state <= ((order_level == 3'd0) | ~order_writeback) ? ORDER_IDLE : ORDER_POP;
+        end
+        ORDER_POP: begin
+          order_remaining <= order_remaining - {2'd0, intake_credit[order_bank]};
+          if (((order_remaining == 3'd1) & intake_credit[order_bank]) | ~order_writeback)
+            order_state <= ORDER_IDLE;
+        end
+        default: begin
+          order_state <= ORDER_IDLE;
         end
       endcase
     end

@@ -82,6 +82,8 @@ module cmc_writeback (
 
   // intake heads
   wire [3:0]   head_valid;
+  wire [11:0]  intake_level;
+  wire [3:0]   intake_writeback;
   wire [7:0]   head_index;
   wire [11:0]  head_kind;
   wire [87:0]  head_line;
@@ -193,6 +195,10 @@ module cmc_writeback (
   wire         walker_read;
   wire         park_full;
   wire [3:0]   marker;
+  reg  [11:0]  bank_credits;
+  reg  [3:0]   credit_returned;
+  reg  [3:0]   evict_arrival;
+  reg  [3:0]   channel_empty;
 
   // fill bus and status registers
   reg          fill_valid_q;
@@ -234,6 +240,8 @@ module cmc_writeback (
         .credit      (evict_credit[b]),
         .pop         (pop[b]),
         .head_valid  (head_valid[b]),
+        .level       (intake_level[3*b +: 3]),
+        .writeback_held (intake_writeback[b]),
         .head_index  (head_index[2*b +: 2]),
         .head_kind   (head_kind[3*b +: 3]),
         .head_line   (head_line[22*b +: 22]),
@@ -247,12 +255,34 @@ module cmc_writeback (
     end
   endgenerate
 
+  // Mirror each bank's evict credits
+  // The evict buses carry no register in the top, so this count equals the
+  // bank's own one cycle later. A bank that held a credit and sent no beat had
+  // an empty evict queue.
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_channel
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          bank_credits[3*b +: 3] <= 3'd4;
+          credit_returned[b] <= 1'b0;
+          evict_arrival[b] <= 1'b0;
+          channel_empty[b] <= 1'b0;
+        end else begin
+          bank_credits[3*b +: 3] <= bank_credits[3*b +: 3] - {2'd0, evict_valid[b]} + {2'd0, credit_returned[b]};
+          credit_returned[b] <= evict_credit[b];
+          evict_arrival[b] <= evict_valid[b];
+          channel_empty[b] <= (bank_credits[3*b +: 3] != 3'd0) & ~evict_valid[b];
+        end
+      end
+    end
+  endgenerate
+
   // Check which heads can go this cycle
   // A read of a pair waits while a slot holds that pair, so a fetch never
   // overtakes a writeback of its own line and two slots never share a pair.
   assign credit_ready = (request_credits != 2'd0);
-  assign write_wanted = |slot_write_pending;
-  assign slot_free = ~(&slot_busy);
+  assign write_wanted = slot_write_pending[write_slot];
+  assign slot_free = ~slot_busy[free_slot];
   assign read_ok = fence_done & credit_ready & tag_available & ~write_wanted;
 
   generate
@@ -320,28 +350,20 @@ module cmc_writeback (
       last_grant <= grant_bank;
   end
 
-  // Pick the lowest free slot for a read-modify-write
-  always @(*) begin
-    if (~slot_busy[0])
-      free_slot = 2'd0;
-    else if (~slot_busy[1])
-      free_slot = 2'd1;
-    else if (~slot_busy[2])
-      free_slot = 2'd2;
-    else
-      free_slot = 2'd3;
-  end
-
-  // Pick the lowest slot with a merged word to write
-  always @(*) begin
-    if (slot_write_pending[0])
-      write_slot = 2'd0;
-    else if (slot_write_pending[1])
-      write_slot = 2'd1;
-    else if (slot_write_pending[2])
-      write_slot = 2'd2;
-    else
-      write_slot = 2'd3;
+  // Allocate slots and issue their writes in one rotation
+  // Slots then free in allocation order, so the next slot in turn is free
+  // whenever any is. Responses return in read order, so the oldest slot is
+  // also the first to hold its merged word.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_slot <= 2'd0;
+      write_slot <= 2'd0;
+    end else begin
+      if (grant_rmw)
+        free_slot <= free_slot + 2'd1;
+      if (write_issue)
+        write_slot <= write_slot + 2'd1;
+    end
   end
 
   // Order backing requests: fence, then slot writes, then reads
@@ -563,6 +585,11 @@ module cmc_writeback (
     .park_push         (grant_park_push),
     .park_entry        ({grant_bank, grant_park, grant_sector, grant_wdata}),
     .park_full         (park_full),
+    .evict_arrival     (evict_arrival),
+    .channel_empty     (channel_empty),
+    .intake_level      (intake_level),
+    .intake_writeback  (intake_writeback),
+    .intake_credit     (evict_credit),
     .slot_busy         (slot_busy),
     .slot_write_issued (slot_write_issued)
   );
