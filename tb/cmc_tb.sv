@@ -1227,8 +1227,66 @@ module cmc_tb;
       clear_instance(i);
     status_check();
     sweep(8'h0F);
+    clear_aborted_fill();
     apb_reset_named_clear();
     check_backing_all();
+  endtask
+
+  // A clear of instance 2 aborts a fill that the backing store holds and completes before the
+  // fill returns. Instance 2 is enabled again on the same range and reads the line. That read
+  // must not join the aborted entry, so it needs a backing read of its own and gets READ.
+  task automatic clear_aborted_fill();
+    cmc_request first;
+    cmc_request second;
+    bit [23:0] line;
+    bit [31:0] status;
+    int unsigned reads_before;
+    int waited;
+    note("read after a clear on a line whose fill the clear aborted");
+    line = line_of(2, 7, 9);
+    program_instance(2, 8'h00, 4'd8);
+    reads_before = u_bs.reads_of(line[23:1]);
+
+    // hold the fill in the backing store
+    u_bs.hold = 1;
+    u_bs.release_budget = 0;
+    first = make(0, OP_READ, 2, line, 6'd9, 0);
+    first.status_allowed = 16'd1 << ST_ERR_CLEARING;
+    send(first);
+    waited = 0;
+    while (u_bs.reads_of(line[23:1]) == reads_before && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_bs.reads_of(line[23:1]) == reads_before)
+      fail($sformatf("no backing read for the miss on line %h", line));
+
+    // clear instance 2 while its fill is out
+    disable_instance(2);
+    clear_instance(2);
+    reg_read(REG_STATUS, status);
+    note($sformatf("STATUS after the clear %h, %0d backing responses held", status, u_bs.pending.size()));
+    if (u_bs.pending.size() == 0)
+      fail("aborted fill returned before the clear completed; the case is not reached");
+
+    // enable again and read the same line, then release the store
+    inst_write(2, 1, 8'h00, 4'd8);
+    second = make(1, OP_READ, 2, line, 6'd9, 0);
+    send(second);
+    tick(60);
+    u_bs.hold = 0;
+    wait_answer(first);
+    wait_answer(second);
+    note($sformatf("first read %s, second read %s with ctag %h, %0d backing reads of the line",
+                   status_name(first.status), status_name(second.status), second.ctag,
+                   u_bs.reads_of(line[23:1]) - reads_before));
+    if (u_bs.reads_of(line[23:1]) != reads_before + 2)
+      fail($sformatf("read of line %h after the clear made %0d backing reads, expected 2 with the aborted fill",
+                     line, u_bs.reads_of(line[23:1]) - reads_before));
+
+    quiesce();
+    disable_instance(2);
+    clear_instance(2);
   endtask
 
   // An APB reset while a clear of instance 5 runs. The core finishes the clear, and until then
