@@ -165,6 +165,128 @@ module cmc_bs_model (
     return responses_through_fence(reset_number) > 0;
   endfunction
 
+  // bursts of ready, 1 to 4 cycles, between 5 and 40 cycles of not ready
+  bit          burst_on = 0;
+  bit          burst_state = 0;
+  int unsigned burst_left = 0;
+
+  function automatic bit burst_ready();
+    if (burst_left == 0) begin
+      burst_state = !burst_state;
+      burst_left = burst_state ? 1 + rnd(4) : 5 + rnd(36);
+    end
+    burst_left--;
+    return burst_state;
+  endfunction
+
+  // Order of a clear's writebacks. Each write is matched to the read of its read-modify-write,
+  // and the line that it writes back is the half of the word whose data changed.
+  typedef struct {
+    bit [22:0]  addr;
+    bit [575:0] old_word;
+    int         read_rank;
+    int         write_rank;
+    int         global_set;
+  } order_entry_t;
+
+  bit           order_on = 0;
+  bit [7:0]     order_base = '0;
+  bit [3:0]     order_size = '0;
+  order_entry_t order_rmw [$];
+  int           order_writes [$];
+  string        order_problem = "";
+
+  function automatic void order_start(bit [7:0] base, bit [3:0] size);
+    order_rmw.delete();
+    order_writes.delete();
+    order_problem = "";
+    order_base = base;
+    order_size = size;
+    order_on = 1;
+  endfunction
+
+  function automatic void order_take_read(bit [22:0] addr);
+    order_entry_t entry;
+    entry.addr = addr;
+    entry.old_word = peek_word(addr);
+    entry.read_rank = order_rmw.size();
+    entry.write_rank = -1;
+    entry.global_set = -1;
+    order_rmw.push_back(entry);
+  endfunction
+
+  function automatic void order_take_write(bit [22:0] addr, bit [575:0] word);
+    bit [511:0] old_data;
+    bit [511:0] new_data;
+    bit [7:0] mask;
+    bit [23:0] line;
+    bit even_changed;
+    bit odd_changed;
+    int state_even;
+    int state_odd;
+    int n;
+    n = -1;
+    foreach (order_rmw[k])
+      if (order_rmw[k].addr == addr && order_rmw[k].write_rank < 0)
+        n = k;
+    if (n < 0) begin
+      if (order_problem == "")
+        order_problem = $sformatf("write of pair %h with no read of it during the clear", addr);
+      return;
+    end
+    pair_decode(order_rmw[n].old_word, old_data, state_even, state_odd);
+    pair_decode(word, new_data, state_even, state_odd);
+    even_changed = old_data[255:0] != new_data[255:0];
+    odd_changed = old_data[511:256] != new_data[511:256];
+    if (even_changed == odd_changed && order_problem == "")
+      order_problem = $sformatf("write of pair %h changes %s of its lines", addr, even_changed ? "both" : "neither");
+    line = {addr, odd_changed};
+    mask = 8'((1 << order_size) - 1);
+    order_rmw[n].global_set = int'((order_base & ~mask) | (line[7:0] & mask));
+    order_rmw[n].write_rank = order_writes.size();
+    order_writes.push_back(n);
+  endfunction
+
+  // global sets in the order that the writes reached the store
+  function automatic string order_text();
+    string text;
+    text = "";
+    foreach (order_writes[w])
+      text = {text, $sformatf(" %0d", order_rmw[order_writes[w]].global_set)};
+    return text;
+  endfunction
+
+  // Writes must reach the store in ascending global sets, and each write must keep the place
+  // of its read, which fixes the way order within a set
+  function automatic string order_finish();
+    int previous;
+    order_on = 0;
+    if (order_problem != "")
+      return order_problem;
+    foreach (order_rmw[n])
+      if (order_rmw[n].write_rank < 0)
+        return $sformatf("read of pair %h during the clear has no write", order_rmw[n].addr);
+    previous = -1;
+    foreach (order_writes[w]) begin
+      if (order_rmw[order_writes[w]].global_set < previous)
+        return $sformatf("clear writes reached the backing store in global sets%s, expected ascending",
+                         order_text());
+      if (order_writes[w] != w)
+        return $sformatf("write %0d of the clear completes read %0d, out of read order, in global sets%s",
+                         w, order_writes[w], order_text());
+      previous = order_rmw[order_writes[w]].global_set;
+    end
+    return "";
+  endfunction
+
+  always @(posedge clk)
+    if (order_on && req_valid && req_ready) begin
+      if (req_write)
+        order_take_write(req_addr, req_data);
+      else if (req_tag != FENCE_TAG)
+        order_take_read(req_addr);
+    end
+
   always @(posedge clk) begin
     read_entry_t entry;
     int unsigned latency;
@@ -298,7 +420,10 @@ module cmc_bs_model (
     end
 
     // back-pressure
-    req_ready <= chance(ready_percent);
+    if (burst_on)
+      req_ready <= burst_ready();
+    else
+      req_ready <= chance(ready_percent);
 
     // present the oldest due response, held until taken
     if (rsp_valid && !rsp_ready) begin

@@ -1369,7 +1369,68 @@ module cmc_tb;
     park_share();
     clear_ranges();
     pins_all_sets();
+    clear_order();
     check_backing_all();
+  endtask
+
+  // one write of instance 0 in each line, to a value that the backing word does not hold
+  task automatic dirty_lines(bit [23:0] lines [$]);
+    bit [255:0] data;
+    int state;
+    bit [5:0] sector;
+    foreach (lines[n]) begin
+      sector = 6'(rnd(64));
+      u_bs.peek_line(lines[n], data, state);
+      send(make(0, OP_WRITE, 0, lines[n], sector, ~data[4*sector +: 4]));
+    end
+    quiesce();
+  endtask
+
+  // clear instance 0 and check the order of its writes at the backing store
+  task automatic clear_in_order(string store);
+    string problem;
+    disable_instance(0);
+    u_bs.order_start(8'h00, 4'd8);
+    clear_instance(0);
+    problem = u_bs.order_finish();
+    note($sformatf("%s: %0d writebacks reached the backing store in global sets%s", store,
+                   u_bs.order_writes.size(), u_bs.order_text()));
+    if (problem != "")
+      fail(problem);
+  endtask
+
+  // Clears of instance 0 (base 0, k 8) must write back in ascending global sets and in way
+  // order within a set, under a store that answers late and one that takes requests in bursts
+  task automatic clear_order();
+    bit [23:0] lines [$];
+    note("order of writebacks in a clear");
+
+    // four lines in global set 0 and one in each of sets 1 to 3
+    program_instance(0, 8'h00, 4'd8);
+    lines = '{24'h001000, 24'h002000, 24'h003000, 24'h004000, 24'h001001, 24'h001002, 24'h001003};
+    dirty_lines(lines);
+    u_bs.latency_min = 20;
+    u_bs.latency_max = 20;
+    clear_in_order("store answering after 20 cycles");
+
+    // Fill the 16 sets of bank 3 in the range, two lines a set and then four. The store's bursts
+    // let several read-modify-writes wait for the port at once, and four lines a set make that
+    // common, so the full sets are repeated.
+    for (int round = 0; round < 7; round++) begin
+      program_instance(0, 8'h00, 4'd8);
+      lines.delete();
+      for (int n = 0; n < 16; n++)
+        for (int tag = 0; tag < (round == 0 ? 2 : 4); tag++)
+          lines.push_back(24'(((16'h0110 + 4 * round + tag) << 8) | (4 * n + 3)));
+      dirty_lines(lines);
+      u_bs.burst_on = 1;
+      u_bs.latency_min = 1;
+      u_bs.latency_max = 8;
+      clear_in_order("store taking requests in bursts");
+      u_bs.burst_on = 0;
+    end
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
   endtask
 
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
