@@ -359,9 +359,10 @@ is applied.
 Each bank takes one lookup per cycle, four per cycle for the whole cache. The
 testbench's ``workload`` run offers a request on every port in every cycle,
 spread so that every bank gets one per cycle, with three reads to each write,
-random sectors and only hits after warm-up. It reports
-``FIGURE lookups_per_kcycle`` over a steady window. The specification's goal is
-at least 3,960 (4,000 at one lookup per cycle per bank).
+random sectors and only hits after warm-up. It counts the lookups in 16
+windows of 1,000 cycles in a row and reports the lowest count as
+``FIGURE lookups_per_kcycle``. The specification's goal is at least 3,960
+(4,000 at one lookup per cycle per bank), and it must hold in every window.
 
 The data memories of a bank are two single-port macros, and a line's 64
 sectors are split between them by ``sector[0] ^ set[0] ^ way[0]``. A read

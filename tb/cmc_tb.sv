@@ -951,6 +951,26 @@ module cmc_tb;
                    held_cycles));
   endtask
 
+  // Count lookups in back-to-back windows of 1000 cycles and keep the lowest. Every window must
+  // reach the goal, also after a bank has held a request to drain its write buffer, and with
+  // this mix the first such hold can take ten thousand cycles to come.
+  task automatic sustained_rate(output longint lowest);
+    lowest = 4000;
+    @(negedge clk);
+    for (int n = 0; n < 16; n++) begin
+      window_accepts = 0;
+      held_cycles = 0;
+      measuring = 1;
+      tick(1000);
+      measuring = 0;
+      note($sformatf("window %0d: %0d lookups, %0d port-cycles held", n, window_accepts, held_cycles));
+      if (window_accepts < 3960)
+        fail($sformatf("window %0d: %0d lookups in 1000 cycles, below the goal of 3960", n, window_accepts));
+      if (window_accepts < lowest)
+        lowest = window_accepts;
+    end
+  endtask
+
   // run: workload
   task automatic test_workload();
     int latency;
@@ -963,7 +983,7 @@ module cmc_tb;
     rotate_banks = 1;
     auto_all();
     tick(400);
-    measure_window(4000, rate);
+    sustained_rate(rate);
     $display("FIGURE lookups_per_kcycle %0d", rate);
     if (rate < 3960)
       note($sformatf("%0d lookups per kcycle, below the goal of 3960", rate));
