@@ -951,6 +951,26 @@ module cmc_tb;
                    held_cycles));
   endtask
 
+  // Count lookups in back-to-back windows of 1000 cycles and keep the lowest. Every window must
+  // reach the goal, also after a bank has held a request to drain its write buffer, and with
+  // this mix the first such hold can take ten thousand cycles to come.
+  task automatic sustained_rate(output longint lowest);
+    lowest = 4000;
+    @(negedge clk);
+    for (int n = 0; n < 16; n++) begin
+      window_accepts = 0;
+      held_cycles = 0;
+      measuring = 1;
+      tick(1000);
+      measuring = 0;
+      note($sformatf("window %0d: %0d lookups, %0d port-cycles held", n, window_accepts, held_cycles));
+      if (window_accepts < 3960)
+        fail($sformatf("window %0d: %0d lookups in 1000 cycles, below the goal of 3960", n, window_accepts));
+      if (window_accepts < lowest)
+        lowest = window_accepts;
+    end
+  endtask
+
   // run: workload
   task automatic test_workload();
     int latency;
@@ -963,7 +983,7 @@ module cmc_tb;
     rotate_banks = 1;
     auto_all();
     tick(400);
-    measure_window(4000, rate);
+    sustained_rate(rate);
     $display("FIGURE lookups_per_kcycle %0d", rate);
     if (rate < 3960)
       note($sformatf("%0d lookups per kcycle, below the goal of 3960", rate));
@@ -1314,9 +1334,67 @@ module cmc_tb;
       clear_instance(i);
     status_check();
     sweep(8'h0F);
+    clear_aborted_fill();
     apb_reset_named_clear();
     clear_around_reset();
     check_backing_all();
+  endtask
+
+  // A clear of instance 2 aborts a fill that the backing store holds and completes before the
+  // fill returns. Instance 2 is enabled again on the same range and reads the line. That read
+  // must not join the aborted entry, so it needs a backing read of its own and gets READ.
+  task automatic clear_aborted_fill();
+    cmc_request first;
+    cmc_request second;
+    bit [23:0] line;
+    bit [31:0] status;
+    int unsigned reads_before;
+    int waited;
+    note("read after a clear on a line whose fill the clear aborted");
+    line = line_of(2, 7, 9);
+    program_instance(2, 8'h00, 4'd8);
+    reads_before = u_bs.reads_of(line[23:1]);
+
+    // hold the fill in the backing store
+    u_bs.hold = 1;
+    u_bs.release_budget = 0;
+    first = make(0, OP_READ, 2, line, 6'd9, 0);
+    first.status_allowed = 16'd1 << ST_ERR_CLEARING;
+    send(first);
+    waited = 0;
+    while (u_bs.reads_of(line[23:1]) == reads_before && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_bs.reads_of(line[23:1]) == reads_before)
+      fail($sformatf("no backing read for the miss on line %h", line));
+
+    // clear instance 2 while its fill is out
+    disable_instance(2);
+    clear_instance(2);
+    reg_read(REG_STATUS, status);
+    note($sformatf("STATUS after the clear %h, %0d backing responses held", status, u_bs.pending.size()));
+    if (u_bs.pending.size() == 0)
+      fail("aborted fill returned before the clear completed; the case is not reached");
+
+    // enable again and read the same line, then release the store
+    inst_write(2, 1, 8'h00, 4'd8);
+    second = make(1, OP_READ, 2, line, 6'd9, 0);
+    send(second);
+    tick(60);
+    u_bs.hold = 0;
+    wait_answer(first);
+    wait_answer(second);
+    note($sformatf("first read %s, second read %s with ctag %h, %0d backing reads of the line",
+                   status_name(first.status), status_name(second.status), second.ctag,
+                   u_bs.reads_of(line[23:1]) - reads_before));
+    if (u_bs.reads_of(line[23:1]) != reads_before + 2)
+      fail($sformatf("read of line %h after the clear made %0d backing reads, expected 2 with the aborted fill",
+                     line, u_bs.reads_of(line[23:1]) - reads_before));
+
+    quiesce();
+    disable_instance(2);
+    clear_instance(2);
   endtask
 
   // An APB reset while a clear of instance 5 runs. The core finishes the clear, and until then
@@ -1466,6 +1544,7 @@ module cmc_tb;
     park_share();
     clear_ranges();
     pins_all_sets();
+    clear_order();
     check_backing_all();
     enable_in_own_clear();
   endtask
@@ -1574,6 +1653,66 @@ module cmc_tb;
     u_bs.latency_min = 4;
     u_bs.latency_max = 12;
     u_bs.ready_percent = 100;
+  endtask
+
+  // one write of instance 0 in each line, to a value that the backing word does not hold
+  task automatic dirty_lines(bit [23:0] lines [$]);
+    bit [255:0] data;
+    int state;
+    bit [5:0] sector;
+    foreach (lines[n]) begin
+      sector = 6'(rnd(64));
+      u_bs.peek_line(lines[n], data, state);
+      send(make(0, OP_WRITE, 0, lines[n], sector, ~data[4*sector +: 4]));
+    end
+    quiesce();
+  endtask
+
+  // clear instance 0 and check the order of its writes at the backing store
+  task automatic clear_in_order(string store);
+    string problem;
+    disable_instance(0);
+    u_bs.order_start(8'h00, 4'd8);
+    clear_instance(0);
+    problem = u_bs.order_finish();
+    note($sformatf("%s: %0d writebacks reached the backing store in global sets%s", store,
+                   u_bs.order_writes.size(), u_bs.order_text()));
+    if (problem != "")
+      fail(problem);
+  endtask
+
+  // Clears of instance 0 (base 0, k 8) must write back in ascending global sets and in way
+  // order within a set, under a store that answers late and one that takes requests in bursts
+  task automatic clear_order();
+    bit [23:0] lines [$];
+    note("order of writebacks in a clear");
+
+    // four lines in global set 0 and one in each of sets 1 to 3
+    program_instance(0, 8'h00, 4'd8);
+    lines = '{24'h001000, 24'h002000, 24'h003000, 24'h004000, 24'h001001, 24'h001002, 24'h001003};
+    dirty_lines(lines);
+    u_bs.latency_min = 20;
+    u_bs.latency_max = 20;
+    clear_in_order("store answering after 20 cycles");
+
+    // Fill the 16 sets of bank 3 in the range, two lines a set and then four. The store's bursts
+    // let several read-modify-writes wait for the port at once, and four lines a set make that
+    // common, so the full sets are repeated.
+    for (int round = 0; round < 7; round++) begin
+      program_instance(0, 8'h00, 4'd8);
+      lines.delete();
+      for (int n = 0; n < 16; n++)
+        for (int tag = 0; tag < (round == 0 ? 2 : 4); tag++)
+          lines.push_back(24'(((16'h0110 + 4 * round + tag) << 8) | (4 * n + 3)));
+      dirty_lines(lines);
+      u_bs.burst_on = 1;
+      u_bs.latency_min = 1;
+      u_bs.latency_max = 8;
+      clear_in_order("store taking requests in bursts");
+      u_bs.burst_on = 0;
+    end
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
   endtask
 
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
