@@ -166,9 +166,11 @@ module cmc_bank_fill_buffer #(
         end
       end
 
-      // Match on owner and line, and mark the way held for the fill
-      assign match_vec[e] = active && owner == lookup_inst && line == lookup_line;
-      assign head_vec[e] = active && owner == head_inst && line == head_line;
+      // Match on owner and line, and mark the way held for the fill. A
+      // cancelled entry matches nothing, so a request after the clear starts
+      // a fill of its own in another entry.
+      assign match_vec[e] = active && !cancel && owner == lookup_inst && line == lookup_line;
+      assign head_vec[e] = active && !cancel && owner == head_inst && line == head_line;
       assign reserved_flat[4*e+3:4*e] = {4{active && install && set == lookup_set}} & (4'b0001 << way);
 
       assign active_vec[e] = active;
