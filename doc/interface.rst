@@ -349,7 +349,9 @@ rising edges sees it at edge t+7. The testbench reports this sampled count,
 7, as ``FIGURE hit_latency_cycles``. The specification's bound is 9.
 
 A hit takes longer when several ports send to one bank in the same cycle
-(each bank serves the ports round-robin), when fill installs, clear operations
+(each bank serves first a request that has waited four cycles, then one
+that has just reached the head of a port other than the one served last, and
+otherwise the ports in turn), when fill installs, clear operations
 or replays use the bank's pipeline, which they take ahead of requests, when a
 bank holds a request for a cycle to drain its write buffer, and when several
 banks answer one port in the same cycle. A miss adds at least one backing-store
@@ -371,9 +373,11 @@ write therefore need five accesses for four lookups. Spread over both macros,
 that is 0.625 accesses per lookup on each, and one lookup per cycle holds.
 When every access falls in one macro, that macro needs 1.25 cycles per lookup,
 so the bank sustains about 1 / 1.25 = 0.8 lookups per cycle, 3,200 per kcycle
-for four banks. You get this worst case with a fixed ``sector[0]`` on a single
-line per bank, because the set and way of that line are then fixed too. The
-``same_macro`` run measures it. It is a stated property, not a goal.
+for four banks. It is a stated property, not a goal, and it holds when the
+writes go to different words of the macro. The ``same_macro`` run keeps every
+access in one macro with a fixed ``sector[0]`` on a single line per bank, so
+all of its writes merge into one buffered word, and it measures more (see
+Plan of porpoise-cmc, Known limitations).
 
 
 Where requests meet

@@ -286,7 +286,7 @@ pipeline.
      - Request accepted into the port register
    * - 1
      - top
-     - Bank select, round-robin arbitration per bank, crossbar, into the
+     - Bank select, arbitration per bank, crossbar, into the
        bank's input register
    * - 2
      - bank
@@ -1274,14 +1274,25 @@ The testbench runs of the current design measure the following throughput.
      - 4,000
      - At least 3,960, the specification's goal
    * - ``+test=same_macro``
-     - 3,200
-     - About 3,200, as stated in `Bank`_
+     - 3,824
+     - None. The bound of about 3,200 in `Bank`_ is not reached, because
+       every write of this run falls in one buffered word and merges there.
 
-With a four-entry write buffer and four request credits, the first design
-measured 3,199. A bank held its input for a cycle now and then on the
-write-buffer room check, and because the offered load equals the bank's
-capacity the backlog never drained, so the rare holds locked the rotation of
-the four ports into a pattern that served four lookups in five cycles. The
-exact room count, six buffer entries and seven request credits remove the
-holds or absorb them, and the workload measured 4,000 with seeds 1 to 10. The
-margin against a burst of holds is statistical and not proven.
+The offered load of the workload equals the banks' capacity. A bank that
+holds a request for a write-buffer drain therefore keeps the extra request in
+its input queue for good, and once that queue is full, the next hold refuses
+one port's head. That port is then a cycle behind the others, and its head
+meets another port's head at every bank that it reaches. The bank arbiter
+serves a head that has just arrived ahead of one that has already waited, so
+the late port waits four cycles, until the others have moved past its bank,
+and the ports are in step again. Each hold at a full queue costs four lookups,
+and there is no lock-in. Plain round robin served the same ports four lookups
+in five cycles from the first such hold on.
+
+A longer bench of the workload (port p sends to bank (p + cycle) mod 4, one
+request in four a write, random sectors, all hits, store latency 10 cycles)
+was run for 25,000 cycles with seeds 1 to 6. The lowest window of 1,000
+cycles was 3,988 and the mean 3,998 to 3,999, in both directions of rotation.
+With one write in every cycle from a port that changes each cycle, banks 0 and
+2 take every write and hold more often. The mean was then 3,985 to 3,990 and
+the lowest window 3,952, which is four lookups for each hold at those banks.
