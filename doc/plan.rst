@@ -1293,7 +1293,7 @@ The testbench runs of the current design measure the following throughput.
      - Lookups per 1,000 cycles
      - Target
    * - ``+test=workload``
-     - 4,000
+     - 3,980, the lowest of 16 windows of 1,000 cycles
      - At least 3,960, the specification's goal
    * - ``+test=same_macro``
      - 3,824
@@ -1311,10 +1311,10 @@ and the ports are in step again. Each hold at a full queue costs four lookups,
 and there is no lock-in. Plain round robin served the same ports four lookups
 in five cycles from the first such hold on.
 
-A longer bench of the workload (port p sends to bank (p + cycle) mod 4, one
-request in four a write, random sectors, all hits, store latency 10 cycles)
-was run for 25,000 cycles with seeds 1 to 6. The lowest window of 1,000
-cycles was 3,988 and the mean 3,998 to 3,999, in both directions of rotation.
-With one write in every cycle from a port that changes each cycle, banks 0 and
-2 take every write and hold more often. The mean was then 3,985 to 3,990 and
-the lowest window 3,952, which is four lookups for each hold at those banks.
+The workload run offers its traffic for 16 windows of 1,000 cycles after
+warm-up, long enough for such holds, and reports the lowest window (3,980 at
+commit 38c63f4 with seed 1). A mix that is not the specification's workload
+does less well. With one write in every cycle from a port that changes each
+cycle, banks 0 and 2 take every write and hold more often, and a simulation
+of that mix over 25,000 cycles, outside the testbench's runs, had its lowest
+window at 3,952, four lookups for each hold at those banks.
