@@ -463,3 +463,93 @@ the plan and the flow. Each was fixed at its cause.
        ``scan_tail_off_sync``, e2a4936).
      - A trial of the top's tree stage on run 048's placement ends chain 15 on
        ``table_enable[2]``; the top was not rebuilt with it (runs/048)
+
+
+Defects at the ports after release 1.0
+--------------------------------------
+
+Cases run against the top of release 1.0 showed seven faults, each with an
+input that the specification allows. Each was mended at its cause in the RTL,
+and each case is now a phase of a testbench run that fails on the RTL of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Power-up with ``rst_n`` released 30 ns before ``preset_n``. The core
+       sends its fence while the APB side is still in reset, and the fence
+       counters were cleared on the core's wait for its table and the APB
+       reset together, so the fence was not counted and its response took the
+       count from 0 to 63. The next core reset then dropped every response,
+       its own fence included, and every later miss hung.
+     - critical
+     - The counters are cleared only while the synchronized core reset and
+       the APB reset are both asserted, and the count never goes below zero.
+     - ``+test=apb_reset``, core released first
+   * - P2
+     - ``rst_n`` falls 200 ps before the edge at which the backing store takes
+       a waiting fence, and the store's input flop sees the port 400 ps after
+       the top's own flops. ``bs_req_valid`` was the port register ANDed with
+       the pin, so the store and the fence counter sampled different values:
+       the store took three fences and the top counted two, and misses hung
+       after the third reset.
+     - critical
+     - ``bs_req_valid`` is the port's valid register, which also takes the
+       pin and falls at the first edge after it. The sent fence is counted
+       from that registered handshake.
+     - ``+test=double_reset``, store input 400 ps late
+   * - P3
+     - Instance 4 is enabled again while its own clear runs, writes a line,
+       and is then moved. The completed clear had marked it cleared, so the
+       range change was accepted and the dirty line stayed outside the new
+       range, where no clear walks. A later read returned the old data.
+     - critical
+     - An INST write that sets the enable is refused while a clear of that
+       instance is busy.
+     - ``+test=clear``, enable during its own clear
+   * - P4
+     - An instance is cleared while one of its fills is out, enabled again,
+       and reads the same line. The read joined the aborted fill and got
+       ``ERR_CLEARING`` when that fill returned.
+     - medium
+     - The fill buffer's request match and head search skip cancelled
+       entries, so the read starts a fill of its own.
+     - ``+test=reset_in_clear``, aborted fill
+   * - P5
+     - A CLEAR write meets a core reset. The core took it while waiting for
+       its table and walked an empty cache, or acknowledged it without taking
+       it, and STATUS reported result 1 (done) with this or the previous
+       clear's instance.
+     - high
+     - The core takes no clear in reset or while it waits for its table, and
+       marks one that it drops as aborted with its instance. The status word
+       carries busy, result and instance of one clear together.
+     - ``+test=reset_in_clear``, CLEAR around a core reset
+   * - P6
+     - A clear with dirty lines in several banks' sets, and a store that
+       holds back writes. The walker sent FLUSHes on fill credits alone, the
+       intake served the banks in turn, and slots wrote lowest first, so
+       writes reached the store in global sets 0 2 0 0 1 3 0.
+     - medium
+     - The walker sends the next FLUSH only once the previous one's
+       writebacks have been taken, and the slots are allocated and write in
+       one rotation.
+     - ``+test=clear``, walk order
+   * - P7
+     - The workload ran at 4,000 lookups per 1,000 cycles until a bank's
+       drain holds filled its input queue, and then at 3,200 for as long as
+       it ran. The bank's round robin kept meeting two port heads in every
+       cycle. The workload run measured one window, which ended before the
+       first such hold.
+     - high
+     - Each bank serves a head that has waited four cycles first, then a head
+       that has just arrived from a port other than the one served last, so
+       a late port falls back into step.
+     - ``+test=workload``, 16 windows of 1,000 cycles
