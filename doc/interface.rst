@@ -744,7 +744,10 @@ writeback logic and the ports in the ``clk`` domain. ``preset_n`` resets the
 APB registers. Each reset may assert and release at any time. It is
 synchronized by two flops in its own domain and then used synchronously, so
 it takes hold a few cycles after the pin falls and ends a few cycles after the
-pin rises. Both clocks must run while either reset is asserted or released.
+pin rises. ``preset_n`` is also synchronized in the ``clk`` domain, so the
+core sees an APB reset within three ``clk`` edges and sees the APB side up
+again only once its own reset has ended. Both clocks must run while either
+reset is asserted or released.
 
 .. list-table::
    :header-rows: 1

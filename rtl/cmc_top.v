@@ -151,6 +151,7 @@ module cmc_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .apb_rst_n         (apb_rst_n),
+    .apb_pin_n         (preset_n),
     .table_enable      (table_enable),
     .table_base        (table_base),
     .table_size        (table_size),

@@ -6,6 +6,7 @@ module cmc_top_core_config (
 
   // from the APB registers, held while their toggle is open
   input          apb_rst_n,
+  input          apb_pin_n,
   input  [7:0]   table_enable,
   input  [63:0]  table_base,
   input  [31:0]  table_size,
@@ -42,6 +43,7 @@ module cmc_top_core_config (
   localparam [31:0] SIZE_RESET = {8{4'd8}};
 
   wire apb_up_sync;
+  wire apb_pin_sync;
   wire table_req_sync;
   wire clear_req_sync;
   wire status_ack_sync;
@@ -83,6 +85,16 @@ module cmc_top_core_config (
     .q   (apb_up_sync)
   );
 
+  // Take the preset_n pin into this domain as well, so that an APB reset is seen here within
+  // three edges, inside the shortest core reset. The APB side's own reset takes about three pclk
+  // periods to cross. The APB side counts as down from the earlier of the two and as up only once
+  // its own reset has ended.
+  cmc_sync u_apb_pin_sync (
+    .clk (clk),
+    .d   (apb_pin_n),
+    .q   (apb_pin_sync)
+  );
+
   cmc_sync u_table_req_sync (
     .clk (clk),
     .d   (table_req),
@@ -101,7 +113,7 @@ module cmc_top_core_config (
     .q   (status_ack_sync)
   );
 
-  assign apb_down = ~apb_up_sync;
+  assign apb_down = ~apb_up_sync | ~apb_pin_sync;
   assign status_reset = core_wait_q & apb_down;
   assign both_resets = ~rst_n & apb_down;
 

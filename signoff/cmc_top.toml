@@ -398,3 +398,10 @@ from = ["preset_n"]
 to = ["u_apb_reset_sync.stage1"]
 modes = ["func"]
 reason = "the APB reset is synchronized in the APB domain before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_config.u_apb_pin_sync.stage1"]
+modes = ["func"]
+reason = "the core domain also synchronizes the APB reset pin, so that it sees an APB reset inside the shortest core reset"

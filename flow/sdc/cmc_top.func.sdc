@@ -73,12 +73,15 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 380 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
-# Resets are asynchronous at the pins and each enters only its own two-stage synchronizer.
+# Resets are asynchronous at the pins and enter only two-stage synchronizers, preset_n one in each
+# domain.
 # Bound the wire to the first stage to one period of its clock; hold is meaningless there.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage1*/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage1*/D]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports preset_n] -to [get_pins u_apb_reset_sync.stage1*/D]
 set_false_path -hold -from [get_ports preset_n] -to [get_pins u_apb_reset_sync.stage1*/D]
+set_max_delay 943 -ignore_clock_latency -from [get_ports preset_n] -to [get_pins u_config.u_apb_pin_sync.stage1*/D]
+set_false_path -hold -from [get_ports preset_n] -to [get_pins u_config.u_apb_pin_sync.stage1*/D]
 
 # The backing-store port's valid register also takes rst_n, to withdraw a waiting request at the
 # first edge after the pin falls. The pin is asynchronous there too, so it gets the same
