@@ -186,15 +186,27 @@ foreach half {-1 1} {
 # read 101.2 ps of clock slew at TT against sign-off's 60 ps (run 044).
 set strip_tap [trunk_buffer $center $strip_y $strip]
 set strip_taps [list $strip_tap]
-set strip_top [expr {[$writeback_box yMin] / 1000.0}]
+# Registers in the channels beside the partition count as the strip's too: the nearest ingress tap
+# lies 200 um north of them, and the clear command's registers, placed at the partition's west
+# edge, ended on the root net when the tree builder was given them from there (run 049).
+set strip_top [expr {[$writeback_box yMax] / 1000.0}]
+set own_taps {}
 foreach term $registers {
   lassign [$term getAvgXY] found x y
   if {$y / 1000.0 < $strip_top} {
     if {abs($x / 1000.0 - $center) > 40} {
-      set own_tap [trunk_buffer [expr {$x / 1000.0}] $strip_y $strip]
-      lappend strip_taps $own_tap
+      # Share a tap with registers within 20 um
+      set own_tap ""
+      foreach {tap_x net} $own_taps {
+        if {abs($x / 1000.0 - $tap_x) < 20} { set own_tap $net }
+      }
+      if {$own_tap eq ""} {
+        set own_tap [trunk_buffer [expr {$x / 1000.0}] $strip_y $strip]
+        lappend own_taps [expr {$x / 1000.0}] $own_tap
+        lappend strip_taps $own_tap
+      }
       $term connect $own_tap
-      utl::info FLW 178 [format "Strip register %s at x %.1f um has a clock tap of its own." [[$term getInst] getName] [expr {$x / 1000.0}]]
+      utl::info FLW 178 [format "Strip register %s at x %.1f um hangs on the clock tap %s beside it." [[$term getInst] getName] [expr {$x / 1000.0}] [$own_tap getName]]
     } else {
       $term connect $strip_tap
     }
