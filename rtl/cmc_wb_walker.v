@@ -89,6 +89,7 @@ module cmc_wb_walker (
   reg  [1:0]  order_bank;
   reg  [2:0]  order_beats;
   reg  [2:0]  order_remaining;
+  reg         order_credit;
 
   wire [7:0]  start_mask;
   wire [7:0]  global_set;
@@ -217,6 +218,16 @@ module cmc_wb_walker (
   assign order_level = intake_level[3*order_bank +: 3];
   assign order_writeback = intake_writeback[order_bank];
 
+  // Register the FLUSH's returning credit before the state logic. The fill credit comes from the
+  // bank late in the cycle, and through the state logic it missed setup by 68 ps at the global
+  // route (run 049). Waiting a cycle more only delays the drain check.
+  always @(posedge clk) begin
+    if (!rst_n)
+      order_credit <= 1'b0;
+    else
+      order_credit <= (order_state == ORDER_CREDIT) & fill_credit[order_bank];
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       order_state <= ORDER_IDLE;
@@ -233,7 +244,7 @@ module cmc_wb_walker (
         end
         ORDER_CREDIT: begin
           order_beats <= 3'd0;
-          if (fill_credit[order_bank])
+          if (order_credit)
             order_state <= ORDER_SETTLE;
         end
         ORDER_SETTLE: begin
