@@ -553,3 +553,40 @@ release 1.0.
        that has just arrived from a port other than the one served last, so
        a late port falls back into step.
      - ``+test=workload``, 16 windows of 1,000 cycles
+
+The mended RTL was reviewed again in the same way, by working cases through it
+with a bench of the review's own. Two more faults showed, one of them brought
+in by the mend of P1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P8
+     - A core reset leaves its fence held by the store. Then ``rst_n`` and
+       ``preset_n`` fall on one edge with the store reset with the block,
+       ``rst_n`` low for 6 cycles. The APB reset took about 25 ns to reach
+       the core domain, so it never overlapped the synchronized core reset,
+       the fence count stayed at 1, and every later fence was dropped as
+       stale. No miss was answered again.
+     - critical
+     - The core domain also synchronizes the ``preset_n`` pin and counts the
+       APB side as down from the earlier of the two paths, so an APB reset is
+       seen within three ``clk`` edges, inside the shortest core reset.
+     - ``+test=double_reset``, both resets on one edge
+   * - P9
+     - Power-up from a random flop state, ``rst_n`` released after 4 cycles and
+       ``preset_n`` after 6 ``pclk`` cycles. The core took a random table
+       toggle before the APB reset had crossed, left its wait for the table,
+       and then marked every range lost, or hung on a random fence count
+       (15 of 50 start states, and from all ones).
+     - high
+     - The same synchronizer. The core holds its receivers from its first
+       edges, while ``rst_n`` is still low.
+     - ``+test=apb_reset`` power-up, in sign-off's gate-level runs from
+       random and all-ones starts
