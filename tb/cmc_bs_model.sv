@@ -193,6 +193,16 @@ module cmc_bs_model (
     return responses_through_fence(reset_number) > 0;
   endfunction
 
+  // Reset of the store with the block. Every read that it owes is lost, fences included.
+  function automatic void forget_reads();
+    if (rsp_valid)
+      report_error("store reset while a response is presented");
+    trace($sformatf("store reset, %0d responses forgotten", pending.size()));
+    pending.delete();
+    hold = 0;
+    release_budget = 0;
+  endfunction
+
   // bursts of ready, 1 to 4 cycles, between 5 and 40 cycles of not ready
   bit          burst_on = 0;
   bit          burst_state = 0;

@@ -3637,6 +3637,7 @@ module cmc_tb;
     late_store_sample(8);
     clear_all_instances(4);
     check_backing_all();
+    both_resets_store_reset();
   endtask
 
   // Read misses after a core reset must reach the backing store and be answered
@@ -3726,6 +3727,110 @@ module cmc_tb;
     u_bs.latency_min = 4;
     u_bs.latency_max = 12;
     settle();
+  endtask
+
+  task automatic wait_ports_ready(string after);
+    int waited;
+    waited = 0;
+    while (req_ready != 4'hF && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready != 4'hF)
+      fail($sformatf("req_ready %b %0d cycles after %s", req_ready, waited, after));
+    else
+      note($sformatf("request ports ready %0d cycles after %s", waited, after));
+  endtask
+
+  // A read miss of instance 0 that must be answered with the comptag that the store holds
+  task automatic miss_from_store(bit [23:0] line, bit [5:0] sector, string when);
+    cmc_request request;
+    bit [255:0] data;
+    int state;
+    int unsigned reads_before;
+    reads_before = u_bs.reads_of(line[23:1]);
+    u_bs.peek_line(line, data, state);
+    request = make(0, OP_READ, 0, line, sector, 0);
+    send(request);
+    wait_answer(request, 3000);
+    if (request.resp < 0) begin
+      show_timeline(u_bs.generation - 2, u_bs.generation);
+      fail($sformatf("read miss %s not answered, %0d backing reads of its pair", when,
+                     u_bs.reads_of(line[23:1]) - reads_before));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (request.status != ST_READ || request.ctag != data[4*sector +: 4])
+      fail($sformatf("read miss %s answered with status %s and comptag %h, expected %s and %h", when,
+                     status_name(request.status), request.ctag, status_name(ST_READ), data[4*sector +: 4]));
+    if (u_bs.reads_of(line[23:1]) != reads_before + 1)
+      fail($sformatf("%0d backing reads for one read miss %s, expected 1", u_bs.reads_of(line[23:1]) - reads_before, when));
+    note($sformatf("read miss %s answered %0d cycles after it was taken", when, request.resp - request.accept));
+  endtask
+
+  // Both resets fall on one edge while the store owes the fence of the core reset before, and
+  // the store is reset with the block, so that fence never returns. Asserted together, the two
+  // resets must clear the count of owed fences although rst_n is far shorter than the APB reset.
+  task automatic both_resets_store_reset();
+    cmc_request first [$];
+    int g;
+    note("both resets on one edge with the store reset, after a core reset whose fence it holds");
+    quiesce();
+
+    // answer a miss
+    program_instance(0, 8'h00, 4'd8);
+    miss_from_store(24'h001234, 6'd9, "before the resets");
+
+    // hold the fence of a core reset
+    u_bs.hold = 1;
+    core_reset_pulse(6, first);
+    g = u_bs.generation;
+    wait_fence_issued(g);
+    tick(20);
+    if (!u_bs.fence_waiting(g))
+      fail($sformatf("fence of core reset %0d not held by the store; the case is not reached", g));
+
+    // drop both pins together and reset the store
+    @(negedge clk);
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    u_bs.fence_required = 1;
+    u_bs.forget_reads();
+    model.apb_reset(cyc);
+    note("rst_n and preset_n asserted together, backing store reset");
+
+    // release rst_n after 6 clk edges and preset_n after 5 pclk edges
+    fork
+      begin
+        tick(5);
+        core_reset_release = 1;
+      end
+      begin
+        repeat (5) @(posedge pclk);
+        @(negedge pclk);
+        model.apb_reset_done(cyc + 2);
+        preset_n = 1'b1;
+      end
+    join
+    note("both resets released");
+    wait_ports_ready("both resets");
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+
+    // read STATUS at its reset value, nothing range lost
+    reg_expect(REG_STATUS, 32'h0, 32'h0001_FF77);
+    model.last_inst = 0;
+
+    // read a miss after both resets, then after a core reset alone
+    program_instance(0, 8'h00, 4'd8);
+    miss_from_store(24'h002234, 6'd9, "after both resets");
+    core_reset_pulse(6, first);
+    wait_ports_ready("the core reset");
+    miss_from_store(24'h003234, 6'd9, "after a core reset alone");
+    show_timeline(g, u_bs.generation);
   endtask
 
   // main
