@@ -869,6 +869,59 @@ module cmc_tb;
       inst_learn(i);
   endtask
 
+  // Power-up with the core released first, rst_n after 4 clk cycles and preset_n after 6 pclk
+  // cycles. From a random power-up state the core must still wait for the APB reset and the
+  // table, so nothing is range lost and a read miss is answered.
+  task automatic power_up_core_first();
+    cmc_request request;
+    bit [31:0] status;
+    bit [23:0] line;
+    int unsigned reads_before;
+    note("power-up reset, the core released first");
+    u_bs.fence_required = 1;
+    preset_n = 1'b0;
+
+    // release rst_n, then preset_n
+    repeat (4) @(negedge clk);
+    checks_on = 1;
+    core_reset_release = 1;
+    note("rst_n released, preset_n low");
+    repeat (6) @(negedge pclk);
+    preset_n = 1'b1;
+    note("preset_n released");
+    wait_ports_ready("power-up");
+    reg_expect(REG_ID, ID_VALUE);
+
+    // read STATUS with nothing range lost
+    reg_read(REG_STATUS, status);
+    note($sformatf("STATUS after power-up %h", status));
+    if (status[15:8] != 8'h00)
+      fail($sformatf("range lost %h after power-up with the core released first, expected 00", status[15:8]));
+    status_check();
+    for (int i = 0; i < 8; i++)
+      inst_learn(i);
+
+    // read a miss on instance 7 at its reset range, then disable it
+    inst_write(7, 1, model.base[7], model.size[7]);
+    line = 24'h007A55;
+    reads_before = u_bs.reads_of(line[23:1]);
+    request = make(0, OP_READ, 7, line, 6'd21, 0);
+    send(request);
+    wait_answer(request, 3000);
+    if (request.resp < 0) begin
+      show_timeline(1, u_bs.generation);
+      fail($sformatf("read miss after power-up not answered, %0d backing reads of its pair",
+                     u_bs.reads_of(line[23:1]) - reads_before));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (u_bs.reads_of(line[23:1]) != reads_before + 1)
+      fail($sformatf("%0d backing reads for one read miss, expected 1", u_bs.reads_of(line[23:1]) - reads_before));
+    note($sformatf("read miss after power-up answered %0d cycles after it was taken", request.resp - request.accept));
+    disable_instance(7);
+  endtask
+
   task automatic finish_run();
     quiesce();
     if (preset_n)
@@ -3842,7 +3895,13 @@ module cmc_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_seed(seed);
     note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
-    power_up();
+
+    // Power up the apb_reset run with the core released first. Gate-level runs start from random
+    // and all-ones flop states, and only a power-up sequence meets those states.
+    if (test_name == "apb_reset")
+      power_up_core_first();
+    else
+      power_up();
     case (test_name)
       "workload":       run_index = 0;
       "same_macro":     run_index = 1;
