@@ -390,15 +390,15 @@ if {[sta::worst_slack_cmd max] < 0} {
 set eco_hold_margin_ps 2
 repair_hold $eco_hold_margin_ps 5 -setup_margin 0
 
-# The hold misses under the margin at each corner of eco_hold_corners (a level's setting; the fast
-# corner alone by default). At the top the slow corner binds on input ports: its clock arrives
-# later there against the same minimum input delay (run 044: scan_in[13] to a scan input at
-# -9.2 ps at SS, which repair_hold left and these steps, searching only the fast corner, did
-# not see).
+# The hold misses under the margin at each corner of eco_hold_corners (a level's setting; both
+# corners by default). The slow corner binds on input ports: its clock arrives later there
+# against the same minimum input delay (run 044: the top's scan_in[13] to a scan input at -9.2 ps
+# at SS; run 049: the bank's scan_in[0] at -1.6 ps at SS, which sign-off failed and a search of
+# the fast corner alone did not see).
 # Each path is returned as its pins, the endpoint first, taken before the next corner's search,
 # which frees the path ends of the one before.
 proc hold_path_pins {hold_margin} {
-  set corners ff
+  set corners {ss ff}
   if {[info exists ::eco_hold_corners]} { set corners $::eco_hold_corners }
   set paths {}
   foreach corner $corners {
