@@ -220,6 +220,7 @@ module cmc_bs_model (
   bit           order_on = 0;
   bit [7:0]     order_base = '0;
   bit [3:0]     order_size = '0;
+  bit           order_pairs [bit [22:0]];
   order_entry_t order_rmw [$];
   int           order_writes [$];
   string        order_problem = "";
@@ -230,7 +231,17 @@ module cmc_bs_model (
     order_problem = "";
     order_base = base;
     order_size = size;
+    order_pairs.delete();
     order_on = 1;
+  endfunction
+
+  // Follow only these pairs, so that reads of other instances during the clear are left out
+  function automatic void order_watch(bit [22:0] addr);
+    order_pairs[addr] = 1;
+  endfunction
+
+  function automatic bit order_follows(bit [22:0] addr);
+    return order_pairs.size() == 0 || order_pairs.exists(addr);
   endfunction
 
   function automatic void order_take_read(bit [22:0] addr);
@@ -308,7 +319,7 @@ module cmc_bs_model (
   endfunction
 
   always @(posedge clk)
-    if (order_on && req_valid && req_ready) begin
+    if (order_on && req_valid && req_ready && order_follows(req_addr)) begin
       if (req_write)
         order_take_write(req_addr, req_data);
       else if (req_tag != FENCE_TAG)

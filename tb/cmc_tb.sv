@@ -1545,6 +1545,12 @@ module cmc_tb;
     clear_ranges();
     pins_all_sets();
     clear_order();
+    fill_sector_write_set();
+    clear_order_banks();
+    disable_instance(4);
+    disable_instance(5);
+    clear_instance(4);
+    clear_instance(5);
     check_backing_all();
     enable_in_own_clear();
   endtask
@@ -1668,11 +1674,13 @@ module cmc_tb;
     quiesce();
   endtask
 
-  // clear instance 0 and check the order of its writes at the backing store
-  task automatic clear_in_order(string store);
+  // clear instance 0 and check the order of its writes of the given lines at the backing store
+  task automatic clear_in_order(bit [23:0] lines [$], string store);
     string problem;
     disable_instance(0);
-    u_bs.order_start(8'h00, 4'd8);
+    u_bs.order_start(model.base[0], model.size[0]);
+    foreach (lines[n])
+      u_bs.order_watch(lines[n][23:1]);
     clear_instance(0);
     problem = u_bs.order_finish();
     note($sformatf("%s: %0d writebacks reached the backing store in global sets%s", store,
@@ -1693,7 +1701,7 @@ module cmc_tb;
     dirty_lines(lines);
     u_bs.latency_min = 20;
     u_bs.latency_max = 20;
-    clear_in_order("store answering after 20 cycles");
+    clear_in_order(lines, "store answering after 20 cycles");
 
     // Fill the 16 sets of bank 3 in the range, two lines a set and then four. The store's bursts
     // let several read-modify-writes wait for the port at once, and four lines a set make that
@@ -1708,8 +1716,52 @@ module cmc_tb;
       u_bs.burst_on = 1;
       u_bs.latency_min = 1;
       u_bs.latency_max = 8;
-      clear_in_order("store taking requests in bursts");
+      clear_in_order(lines, "store taking requests in bursts");
       u_bs.burst_on = 0;
+    end
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+  endtask
+
+  // Instance 4 holds every way of global set 0x40, which lies in bank 0 and in the range of
+  // instance 5, so writes of instance 5 to lines of that set go to the store as sector writes
+  task automatic fill_sector_write_set();
+    cmc_request request;
+    program_instance(4, 8'h40, 4'd2);
+    program_instance(5, 8'h40, 4'd6);
+    for (int w = 0; w < 4; w++)
+      access(w, OP_READ, 4, line_of(4, w, 0), 6'(w), 0, request);
+  endtask
+
+  // Queue requests of instance 5 for one clear: read misses in banks 1 to 3 on ports 1 to 3,
+  // and sector writes into bank 0 on port 0
+  task automatic queue_other_traffic(int round);
+    for (int n = 0; n < 96; n++)
+      send(make(1 + n % 3, OP_READ, 5, line_of(5, 8 * round + n / 48, 4 * (n % 16) + 1 + n % 3), 6'(rnd(64)), 0));
+    for (int n = 0; n < 128; n++)
+      send(make(0, OP_WRITE, 5, line_of(5, 64 + n % 16, 0), 6'(rnd(64)), 4'(rnd(16))));
+  endtask
+
+  // Clears of instance 0 with four dirty lines in each of eight sets, two sets in each bank,
+  // under a store that answers late and with requests of instance 5 queued. The writebacks of
+  // one set still wait for a slot in their intake when the walk flushes the next set in the
+  // next bank, and they must reach the store first.
+  task automatic clear_order_banks();
+    bit [23:0] lines [$];
+    note("order of writebacks across banks, with traffic of instance 5");
+    for (int round = 0; round < 6; round++) begin
+      program_instance(0, 8'h20, 4'd3);
+      lines.delete();
+      for (int g = 0; g < 8; g++)
+        for (int tag = 0; tag < 4; tag++)
+          lines.push_back(24'(((16'h0140 + 4 * round + tag) << 8) | (8'h20 + g)));
+      dirty_lines(lines);
+      u_bs.latency_min = 16 + 4 * round;
+      u_bs.latency_max = 24 + 4 * round;
+      queue_other_traffic(round);
+      clear_in_order(lines, $sformatf("store answering after %0d to %0d cycles", u_bs.latency_min,
+                                      u_bs.latency_max));
+      quiesce();
     end
     u_bs.latency_min = 4;
     u_bs.latency_max = 12;
