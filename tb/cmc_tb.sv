@@ -1547,6 +1547,7 @@ module cmc_tb;
     clear_order();
     fill_sector_write_set();
     clear_order_banks();
+    clear_evict_room();
     disable_instance(4);
     disable_instance(5);
     clear_instance(4);
@@ -1735,10 +1736,10 @@ module cmc_tb;
 
   // Queue requests of instance 5 for one clear: read misses in banks 1 to 3 on ports 1 to 3,
   // and sector writes into bank 0 on port 0
-  task automatic queue_other_traffic(int round);
+  task automatic queue_other_traffic(int round, int writes = 128);
     for (int n = 0; n < 96; n++)
       send(make(1 + n % 3, OP_READ, 5, line_of(5, 8 * round + n / 48, 4 * (n % 16) + 1 + n % 3), 6'(rnd(64)), 0));
-    for (int n = 0; n < 128; n++)
+    for (int n = 0; n < writes; n++)
       send(make(0, OP_WRITE, 5, line_of(5, 64 + n % 16, 0), 6'(rnd(64)), 4'(rnd(16))));
   endtask
 
@@ -1765,6 +1766,25 @@ module cmc_tb;
     end
     u_bs.latency_min = 4;
     u_bs.latency_max = 12;
+  endtask
+
+  // Clears of instance 0 with one dirty line in each of its 16 sets in bank 0, while the sector
+  // writes of instance 5 stream into bank 0. They keep the bank's evict queue full, so each
+  // FLUSH enters the pipeline between requests that add evict records, and the queue must not
+  // take more records than it holds.
+  task automatic clear_evict_room();
+    bit [23:0] lines [$];
+    note("flushes into bank 0 while its evict queue is full");
+    for (int round = 0; round < 10; round++) begin
+      program_instance(0, 8'h00, 4'd6);
+      lines.delete();
+      for (int g = 0; g < 16; g++)
+        lines.push_back(24'(((16'h0180 + round) << 8) | (4 * g)));
+      dirty_lines(lines);
+      queue_other_traffic(6 + round, 192);
+      clear_in_order(lines, "sector writes streaming into bank 0");
+      quiesce();
+    end
   endtask
 
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
