@@ -1789,7 +1789,9 @@ module cmc_tb;
 
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
   // eight sets of every bank in each clear and all 64 sets in eight clears. Each write pins its
-  // line, and the later read of it is parked and sees the write.
+  // line, and the later read of it is parked and sees the write. Every line of instance 6 sits
+  // in way 0, so two reads of unpinned sets of the same bank go just ahead of each of those
+  // reads, and a pin that takes another set's state shows.
   task automatic pins_all_sets();
     bit [5:0] sectors [8];
     bit started;
@@ -1813,8 +1815,11 @@ module cmc_tb;
           sectors[k] = 6'(rnd(64));
           send(make(b, OP_WRITE, 6, 24'((16'h0200 << 8) | (4 * (8 * round + k) + b)), sectors[k], 4'(rnd(16))));
         end
-        for (int k = 0; k < 8; k++)
+        for (int k = 0; k < 8; k++) begin
+          for (int other = 4; other < 6; other++)
+            send(make(b, OP_READ, 6, 24'((16'h0200 << 8) | (4 * (8 * ((round + other) % 8) + k) + b)), 6'(rnd(64)), 0));
           send(make(b, OP_READ, 6, 24'((16'h0200 << 8) | (4 * (8 * round + k) + b)), sectors[k], 0));
+        end
       end
       if (started)
         clear_wait();
