@@ -1598,6 +1598,13 @@ module cmc_tb;
     clear_ranges();
     pins_all_sets();
     clear_order();
+    fill_sector_write_set();
+    clear_order_banks();
+    clear_evict_room();
+    disable_instance(4);
+    disable_instance(5);
+    clear_instance(4);
+    clear_instance(5);
     check_backing_all();
     enable_in_own_clear();
   endtask
@@ -1721,11 +1728,13 @@ module cmc_tb;
     quiesce();
   endtask
 
-  // clear instance 0 and check the order of its writes at the backing store
-  task automatic clear_in_order(string store);
+  // clear instance 0 and check the order of its writes of the given lines at the backing store
+  task automatic clear_in_order(bit [23:0] lines [$], string store);
     string problem;
     disable_instance(0);
-    u_bs.order_start(8'h00, 4'd8);
+    u_bs.order_start(model.base[0], model.size[0]);
+    foreach (lines[n])
+      u_bs.order_watch(lines[n][23:1]);
     clear_instance(0);
     problem = u_bs.order_finish();
     note($sformatf("%s: %0d writebacks reached the backing store in global sets%s", store,
@@ -1746,7 +1755,7 @@ module cmc_tb;
     dirty_lines(lines);
     u_bs.latency_min = 20;
     u_bs.latency_max = 20;
-    clear_in_order("store answering after 20 cycles");
+    clear_in_order(lines, "store answering after 20 cycles");
 
     // Fill the 16 sets of bank 3 in the range, two lines a set and then four. The store's bursts
     // let several read-modify-writes wait for the port at once, and four lines a set make that
@@ -1761,16 +1770,81 @@ module cmc_tb;
       u_bs.burst_on = 1;
       u_bs.latency_min = 1;
       u_bs.latency_max = 8;
-      clear_in_order("store taking requests in bursts");
+      clear_in_order(lines, "store taking requests in bursts");
       u_bs.burst_on = 0;
     end
     u_bs.latency_min = 4;
     u_bs.latency_max = 12;
   endtask
 
+  // Instance 4 holds every way of global set 0x40, which lies in bank 0 and in the range of
+  // instance 5, so writes of instance 5 to lines of that set go to the store as sector writes
+  task automatic fill_sector_write_set();
+    cmc_request request;
+    program_instance(4, 8'h40, 4'd2);
+    program_instance(5, 8'h40, 4'd6);
+    for (int w = 0; w < 4; w++)
+      access(w, OP_READ, 4, line_of(4, w, 0), 6'(w), 0, request);
+  endtask
+
+  // Queue requests of instance 5 for one clear: read misses in banks 1 to 3 on ports 1 to 3,
+  // and sector writes into bank 0 on port 0
+  task automatic queue_other_traffic(int round, int writes = 128);
+    for (int n = 0; n < 96; n++)
+      send(make(1 + n % 3, OP_READ, 5, line_of(5, 8 * round + n / 48, 4 * (n % 16) + 1 + n % 3), 6'(rnd(64)), 0));
+    for (int n = 0; n < writes; n++)
+      send(make(0, OP_WRITE, 5, line_of(5, 64 + n % 16, 0), 6'(rnd(64)), 4'(rnd(16))));
+  endtask
+
+  // Clears of instance 0 with four dirty lines in each of eight sets, two sets in each bank,
+  // under a store that answers late and with requests of instance 5 queued. The writebacks of
+  // one set still wait for a slot in their intake when the walk flushes the next set in the
+  // next bank, and they must reach the store first.
+  task automatic clear_order_banks();
+    bit [23:0] lines [$];
+    note("order of writebacks across banks, with traffic of instance 5");
+    for (int round = 0; round < 6; round++) begin
+      program_instance(0, 8'h20, 4'd3);
+      lines.delete();
+      for (int g = 0; g < 8; g++)
+        for (int tag = 0; tag < 4; tag++)
+          lines.push_back(24'(((16'h0140 + 4 * round + tag) << 8) | (8'h20 + g)));
+      dirty_lines(lines);
+      u_bs.latency_min = 16 + 4 * round;
+      u_bs.latency_max = 24 + 4 * round;
+      queue_other_traffic(round);
+      clear_in_order(lines, $sformatf("store answering after %0d to %0d cycles", u_bs.latency_min,
+                                      u_bs.latency_max));
+      quiesce();
+    end
+    u_bs.latency_min = 4;
+    u_bs.latency_max = 12;
+  endtask
+
+  // Clears of instance 0 with one dirty line in each of its 16 sets in bank 0, while the sector
+  // writes of instance 5 stream into bank 0. They keep the bank's evict queue full, so each
+  // FLUSH enters the pipeline between requests that add evict records, and the queue must not
+  // take more records than it holds.
+  task automatic clear_evict_room();
+    bit [23:0] lines [$];
+    note("flushes into bank 0 while its evict queue is full");
+    for (int round = 0; round < 10; round++) begin
+      program_instance(0, 8'h00, 4'd6);
+      lines.delete();
+      for (int g = 0; g < 16; g++)
+        lines.push_back(24'(((16'h0180 + round) << 8) | (4 * g)));
+      dirty_lines(lines);
+      queue_other_traffic(6 + round, 192);
+      clear_in_order(lines, "sector writes streaming into bank 0");
+      quiesce();
+    end
+  endtask
+
   // Writes of instance 6 that hit during clears of instance 7, then reads of their sectors,
   // eight sets of every bank in each clear and all 64 sets in eight clears. Each write pins its
-  // line, and the later read of it is parked and sees the write.
+  // line, and the later read of it is parked and sees the write. Every line of instance 6 sits
+  // in way 0, so two reads of unpinned sets of the same bank go just ahead of each of those
+  // reads, and a pin that takes another set's state shows.
   task automatic pins_all_sets();
     bit [5:0] sectors [8];
     bit started;
@@ -1794,8 +1868,11 @@ module cmc_tb;
           sectors[k] = 6'(rnd(64));
           send(make(b, OP_WRITE, 6, 24'((16'h0200 << 8) | (4 * (8 * round + k) + b)), sectors[k], 4'(rnd(16))));
         end
-        for (int k = 0; k < 8; k++)
+        for (int k = 0; k < 8; k++) begin
+          for (int other = 4; other < 6; other++)
+            send(make(b, OP_READ, 6, 24'((16'h0200 << 8) | (4 * (8 * ((round + other) % 8) + k) + b)), 6'(rnd(64)), 0));
           send(make(b, OP_READ, 6, 24'((16'h0200 << 8) | (4 * (8 * round + k) + b)), sectors[k], 0));
+        end
       end
       if (started)
         clear_wait();
