@@ -458,10 +458,14 @@ proc slow_path_buffers {hold_margin setup_keep} {
       set kept $original
       set best_hold [get_property $end_pin slack_min]
       set wns_floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
+      set slew_misses [sta::max_slew_violation_count]
       foreach step $steps {
         replace_cell $name $step
         set out [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
         if {[sta::worst_slack_cmd max] < $wns_floor || [get_property $out slack_max] < $setup_keep} break
+        # Stop before a slow cell that breaks the slew limit: an HB cell on the bank's scan_in[0]
+        # input buffer drove its 20 fF wire at 389 ps against 320 (run 049)
+        if {[sta::max_slew_violation_count] > $slew_misses} break
         set hold [get_property $end_pin slack_min]
         if {$hold > $best_hold} {
           set kept $step
