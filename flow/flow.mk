@@ -67,8 +67,9 @@ FLOW_FINAL_FROM_cmc_writeback := 6_4_swap
 # That route of every net also moves the wires that the repair's slew margin of 2% was set on:
 # net2461's four pins, 312.3 ps behind an SLVT driver on the detailed route's wires, read 326.6 to
 # 334.6 ps with four more pins on the new ones (run 044, limit 320 ps at SS). Where the clock plan
-# already costs that route, a buffer costs nothing more, so the repair keeps the 5% margin of the
-# other levels.
+# already costs that route, a buffer costs nothing more. The margin is 20%, as in the top's second
+# repair: with 5%, run 049's partition left two buffered nets of 53 and 88 pins that sign-off read
+# at up to 336 ps at SS and 354 ps at FF against 320, where the repair had seen none over 304.
 
 # Rebuild a stage when the content of its inputs changes, or the settings that a recipe passes
 # and FLOW_STAMP_ARGS names: the stamp is rewritten only then. FLOW_STAMP_ARGS is set private to
@@ -142,7 +143,7 @@ build/$(1)/6_2_droute.odb: build/$(1)/6_2_droute.stamp
 	@$$(FLOW_EARLY) LEVEL=$(1) OUT=build/$(1) $$(OPENROAD_RUN) flow/detail_route.tcl > build/$(1)/6_2_droute.log 2>&1 || (grep -v STA-1212 build/$(1)/6_2_droute.log | tail -20; exit 1)
 	@grep -E "DRT-0198|Number of violations" build/$(1)/6_2_droute.log | tail -2
 
-build/$(1)/6_3_eco.stamp: private FLOW_STAMP_ARGS = $$(if $$(FLOW_ECO_CLOCK_$(1)),clock plan with $$(FLOW_ECO_CLOCK_$(1)) and a slew margin of 5%)
+build/$(1)/6_3_eco.stamp: private FLOW_STAMP_ARGS = $$(if $$(FLOW_ECO_CLOCK_$(1)),clock plan with $$(FLOW_ECO_CLOCK_$(1)) and a slew margin of 20%)
 build/$(1)/6_3_eco.stamp: FORCE build/$(1)/6_2_droute.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/route_grid.tcl $$(if $$(FLOW_ECO_CLOCK_$(1)),flow/eco_clock_plan.tcl) $$(FLOW_COMMON) flow/config/$(1).tcl flow/sdc/$(1).func.sdc $$(FLOW_FINAL_VIEWS_$(1))
 	$$(flow_stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
@@ -152,7 +153,7 @@ build/$(1)/6_3_eco.odb: build/$(1)/6_3_eco.stamp
 	$$(if $$(FLOW_ECO_CLOCK_$(1)),@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) CORNER=ss DB=build/$(1)/6_2_droute.odb SPEF=build/$(1)/6_2_droute.spef PLAN=build/$(1)/6_3_clock_plan.txt \
 	  $$(OPENROAD_RUN) flow/eco_clock_plan.tcl > build/$(1)/6_3_clock_plan.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_clock_plan.log | tail -20; exit 1))
 	$$(if $$(FLOW_ECO_CLOCK_$(1)),@grep -E "FLW-0195" build/$(1)/6_3_clock_plan.log)
-	@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1)) ECO_SLEW_MARGIN=5) \
+	@$$(FLOW_ROUTED) LEVEL=$(1) OUT=build/$(1) $$(if $$(FLOW_ECO_CLOCK_$(1)),ECO_CLOCK_PLAN=build/$(1)/6_3_clock_plan.txt ECO_CLOCK_STRONG=$$(FLOW_ECO_CLOCK_$(1)) ECO_SLEW_MARGIN=20) \
 	  $$(OPENROAD_RUN) flow/eco.tcl > build/$(1)/6_3_eco.log 2>&1 || (grep -v STA-1212 build/$(1)/6_3_eco.log | tail -20; exit 1)
 	@grep -E "^6_3_ECO|FLW-0161|FLW-0190" build/$(1)/6_3_eco.log
 
