@@ -31,5 +31,47 @@ Time      Commit      Event
                       at the fast corner alone; it now searches both
 18:55     e10bd6a     The bank's sign-off then failed electrical: the repair had slowed the port's
                       input buffer to a hold cell, 402 ps of slew at the SI pin against 320. Buffer
-                      slowing now stops before a step that adds a pin over the slew limit
+                      slowing now stops before a step that adds a pin over the slew limit; the
+                      repair put an HB4 at the SI pin instead (hold +8.5 ps there)
+19:50     d5f1a5b     The writeback partition's sign-off failed electrical on two buffered nets of 53
+                      and 88 pins, up to 336 ps at SS and 354 ps at FF against 320, where its repair
+                      at a 5% margin had seen none over 304. Its repair now takes a 20% margin and
+                      routed 45 nets again. The top's repairs were already running, so its first
+                      three routed repairs (6_3 to 6_6) were timed on the partition's views from
+                      before this repair, and the later stages on the new ones
 ========  ==========  ================================================================================
+
+The first make stopped the writeback partition's detailed route at 17:56 by starting the bank's
+repair beside it and the top's detailed route: three routing sessions of 18, 14 and 13 GB do not
+fit in 47 GB. Every later step kept to two.
+
+Partitions
+----------
+
+Both partitions were signed off at d5f1a5b's flow, with the testbench of 58b943b::
+
+    SIGNOFF PASS cmc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS cmc_writeback: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ==================  ==================  ==================  ==================
+Figure                     cmc_bank, run 048   cmc_bank, run 049   writeback, run 048  writeback, run 049
+=========================  ==================  ==================  ==================  ==================
+Cells at synthesis         29,070              29,715              40,237              40,831
+Global route, repaired     +1.9 / -12.8 ps     +1.1 / -7.8 ps      +0.5 / +6.7 ps      -0.5 / +7.4 ps
+Detailed route             30 min              45 min              50 min              53 min
+Sign-off, setup / hold     +12.1 / +1.9 ps     +10.1 / +1.9 ps     +13.5 / +3.5 ps     +11.1 / +8.0 ps
+Power (TT)                 35.308 mW           35.779 mW           10.935 mW           10.36 mW
+=========================  ==================  ==================  ==================  ==================
+
+The bank's routed repair now finds the slow corner's hold misses on its input ports, which the
+fast corner's search had left::
+
+    [INFO FLW-0193] holdpad_0 (HB4xp67_ASAP7_75t_L) put ahead of evict_data[17]$_DFF_P_/SI, hold slack now 8.5 ps, setup slack 130.1 ps.
+    [INFO FLW-0192] 4 buffers slowed and 1 hold cells put at endpoints; hold WNS 1.6 ps.
+
+The writeback partition's global route read -68.5 ps before the walker's credit was registered
+and -0.5 ps after it::
+
+    Startpoint: fill_credit[3] (input port clocked by clk)
+    Endpoint: u_walker.order_state[1]$_SDFFE_PN0P_
+                             -68.5   slack (VIOLATED)

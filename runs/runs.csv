@@ -82,3 +82,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 048,flat,flat timing func FF (stitched parasitics),218.2,0.0,-9.2,,,,
 048,cmc_writeback,rebuilt from the tree with d720dc2: final,13.5,0.0,3.4,,0,,
 048,cmc_writeback,rebuilt with d720dc2: sign-off (27 passed; FAIL on record only: power 10.935 mW against 9.7318 recorded),13.5,,3.5,,0,,
+049,cmc_bank,global route (mended RTL),1.1,0.0,-7.8,0,,,
+049,cmc_bank,sign-off at e10bd6a (SIGNOFF PASS; first at 38c63f4 failed slack hold -1.6 ps at SS; then electrical),10.1,0.0,1.9,,0,4585,29715
+049,cmc_writeback,global route at 38c63f4 (fill_credit into the walker's order logic),-68.5,-211.8,4.4,0,,,
+049,cmc_writeback,global route at 1dc6e44,-0.5,-0.5,7.4,0,,,
+049,cmc_writeback,sign-off at d5f1a5b (SIGNOFF PASS; at 1dc6e44 failed electrical on two nets up to 354 ps),11.1,0.0,8.0,,0,7617,40831

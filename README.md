@@ -52,7 +52,7 @@ Closed on the RTL: the twelve testbench runs pass at every level, `double_reset`
 
 ### Since release 1.0
 
-The RTL was mended for nine defects at the ports, each with a testbench case that fails on the RTL of release 1.0 (doc/design_review.rst, P1 to P9): the fence count after a power-up with the core released first and after a short reset of both domains, a registered `bs_req_valid` counted from its own handshake, an enable refused during the instance's own clear, a read after a clear that aborted its line's fill, a CLEAR around a core reset reported as aborted with its own instance, a clear's writebacks in walk order at the backing store, and the bank arbitration that kept 3,200 lookups per 1,000 cycles after a write-buffer hold. The workload run now reports the lowest of 16 windows of 1,000 cycles (3,980), and `same_macro` measures 3,824. Run 049 (runs/049-mended-rtl.rst) lays every level out again from an empty build folder: `cmc_bank` gives **SIGNOFF PASS** (27 passed, setup +10.1 ps, hold +1.9 ps, 35.779 mW); the writeback partition's final timing reads +11.5 ps setup and +7.9 ps hold, and its sign-off and the top's layout were still running when this was written. The release 1.0 figures below are not yet replaced.
+The RTL was mended for nine defects at the ports, each with a testbench case that fails on the RTL of release 1.0 (doc/design_review.rst, P1 to P9): the fence count after a power-up with the core released first and after a short reset of both domains, a registered `bs_req_valid` counted from its own handshake, an enable refused during the instance's own clear, a read after a clear that aborted its line's fill, a CLEAR around a core reset reported as aborted with its own instance, a clear's writebacks in walk order at the backing store, and the bank arbitration that kept 3,200 lookups per 1,000 cycles after a write-buffer hold. The workload run now reports the lowest of 16 windows of 1,000 cycles (3,980), and `same_macro` measures 3,824. Run 049 (runs/049-mended-rtl.rst) lays every level out again from an empty build folder. Both partitions of the mended RTL give **SIGNOFF PASS** with 27 checks passed: `cmc_bank` at setup +10.1 ps, hold +1.9 ps, 35.779 mW and 29,715 cells synthesized; `cmc_writeback` at setup +11.1 ps, hold +8.0 ps, 10.36 mW and 40,831 cells synthesized, where gatesim passes 24 of 24 runs and mutants pass at both levels. The top of the mended RTL had not finished its routed repairs when this was written, so it has no sign-off yet, and the release 1.0 figures below are not yet replaced.
 
 The flow after release 1.0 is not a release yet: no `make signoff` from an empty build folder has run with it, and the table above is still release 1.0's. Run 048 (runs/048-writeback-tree-and-incremental-route.rst) built every level stage by stage from an empty build folder with it:
 
