@@ -75,3 +75,50 @@ and -0.5 ps after it::
     Startpoint: fill_credit[3] (input port clocked by clk)
     Endpoint: u_walker.order_state[1]$_SDFFE_PN0P_
                              -68.5   slack (VIOLATED)
+
+The top
+-------
+
+The top was placed, clocked and routed on the partitions' early views of 1dc6e44 and repaired
+on their routed views. Its slew repair stage put two buffers in and routed every net again
+(27,580 nets, 0 markers), since that stage still goes to a route of every net::
+
+    6_1_GROUTE: setup WNS -13.9 ps, TNS -16.1 ps, hold WNS 10.0 ps
+    6_3_ECO: setup WNS 13.9 ps, TNS 0.0 ps, hold WNS -44.1 ps
+    6_7_SWAP: setup WNS 14.7 ps, TNS 0.0 ps, hold WNS 2.1 ps
+    6_FINAL: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS -3.4 ps
+
+Its sign-off was started with make's ``-o`` on the top's final database, because the stamps of
+its first three repairs hold the writeback views from before d5f1a5b; ``make signoff`` at that
+commit repeats the top's routed repairs from 6_3. The run had not ended when this was written.
+These checks had::
+
+    FAIL  slack        24 of 30 items passed
+            fail hold/func/SS: -0.001641 ns (at least 0), req0_data[42] to u_port0.request0[23]$_DFFE_PP_/D; 2 of 12542 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 172.68 ps (at most 60), u_apb.snap_range_lost[1]$_SDFFE_PN0P_/CLK; 46 of 4467 pins over
+    PASS  crossings    10 of 10 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+
+Every other check that had ended passed (lock, size, placement, structure, design, grid, equiv,
+parasitics, electrical, corners, bench, macros, power, constrained, exceptions, coverage, sdc,
+routing, ir). The crossings check takes the registered ``bs_req_valid`` and the new ``preset_n``
+synchronizer as their entries state.
+
+Flat timing on the partitions' and the top's sign-off netlists and parasitics (the FF sessions;
+the SS sessions had not ended)::
+
+    flat-timing: func FF setup worst slack 196.3 ps
+    flat-timing: func FF hold worst slack -15.6 ps
+    flat-timing: shift FF hold worst slack -57.1 ps
+
+The func miss is the top's own hold miss against the flat mean register. The shift miss runs from
+``preset_n`` into ``u_config.u_apb_pin_sync.stage1``, whose input has a hold false path in the func
+constraints and none in the shift ones.
+
+Not done in this run: an ECO for the top's two hold endpoints, the cause of the ``pclk`` tree's
+slew, the shift constraints of the new synchronizer, the own checks, the budget record and the
+flat clock tree check on the new top, and ``signoff run --release`` and ``make handoff``. The
+first make's three dropped stages and the killed route are in runs/049-steps.tsv with exit
+statuses 1, 137 and 143.

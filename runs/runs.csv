@@ -87,3 +87,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 049,cmc_writeback,global route at 38c63f4 (fill_credit into the walker's order logic),-68.5,-211.8,4.4,0,,,
 049,cmc_writeback,global route at 1dc6e44,-0.5,-0.5,7.4,0,,,
 049,cmc_writeback,sign-off at d5f1a5b (SIGNOFF PASS; at 1dc6e44 failed electrical on two nets up to 354 ps),11.1,0.0,8.0,,0,7617,40831
+049,cmc_top,global route,-13.9,-16.1,10.0,0,,,
+049,cmc_top,final (slew stage routed every net; 0 markers),10.2,0.0,-3.4,,0,,
+049,cmc_top,sign-off at d5f1a5b (FAIL slack hold -1.6 ps on 2 endpoints; FAIL clocks pclk slew 172.7 ps; drc/lvs/mutants not ended when recorded),,,-1.6,,,,17219
+049,flat,flat timing func FF (stitched parasitics),196.3,0.0,-15.6,,,,
+049,flat,flat timing shift FF (stitched parasitics),6766.9,0.0,-57.1,,,,
