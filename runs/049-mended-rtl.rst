@@ -106,11 +106,13 @@ parasitics, electrical, corners, bench, macros, power, constrained, exceptions, 
 routing, ir). The crossings check takes the registered ``bs_req_valid`` and the new ``preset_n``
 synchronizer as their entries state.
 
-Flat timing on the partitions' and the top's sign-off netlists and parasitics (the FF sessions;
-the SS sessions had not ended)::
+Flat timing on the partitions' and the top's sign-off netlists and parasitics::
 
+    flat-timing: func SS setup worst slack 6.9 ps
+    flat-timing: func SS hold worst slack -20.4 ps
     flat-timing: func FF setup worst slack 196.3 ps
     flat-timing: func FF hold worst slack -15.6 ps
+    flat-timing: shift SS hold worst slack -62.6 ps
     flat-timing: shift FF hold worst slack -57.1 ps
 
 The func miss is the top's own hold miss against the flat mean register. The shift miss runs from

@@ -92,3 +92,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 049,cmc_top,sign-off at d5f1a5b (FAIL slack hold -1.6 ps on 2 endpoints; FAIL clocks pclk slew 172.7 ps; drc/lvs/mutants not ended when recorded),,,-1.6,,,,17219
 049,flat,flat timing func FF (stitched parasitics),196.3,0.0,-15.6,,,,
 049,flat,flat timing shift FF (stitched parasitics),6766.9,0.0,-57.1,,,,
+049,flat,flat timing func SS (stitched parasitics),6.9,0.0,-20.4,,,,
+049,flat,flat timing shift SS (stitched parasitics),6318.6,0.0,-62.6,,,,
