@@ -90,21 +90,24 @@ on their routed views. Its slew repair stage put two buffers in and routed every
 
 Its sign-off was started with make's ``-o`` on the top's final database, because the stamps of
 its first three repairs hold the writeback views from before d5f1a5b; ``make signoff`` at that
-commit repeats the top's routed repairs from 6_3. The run had not ended when this was written.
-These checks had::
+commit repeats the top's routed repairs from 6_3::
 
+    SIGNOFF FAIL cmc_top (not signed off): 25 passed; failed: slack, clocks, goals; open: drc
     FAIL  slack        24 of 30 items passed
             fail hold/func/SS: -0.001641 ns (at least 0), req0_data[42] to u_port0.request0[23]$_DFFE_PP_/D; 2 of 12542 endpoints miss
+            fail hold/shift/SS: -0.062587 ns (at least 0), preset_n to u_config.u_apb_pin_sync.stage1$_DFF_P_/D; 3 of 12545 endpoints miss
     FAIL  clocks       14 of 16 items passed
             fail slew/func/TT: 172.68 ps (at most 60), u_apb.snap_range_lost[1]$_SDFFE_PN0P_/CLK; 46 of 4467 pins over
-    PASS  crossings    10 of 10 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  gatesim      24 of 24 items passed
+    FAIL  goals        2 of 3 items passed
+            fail die_area_um2: 1.1627e+05 (at most 1.1525e+05)
+    OPEN  drc          3 of 4 items passed (895 M4.W.3 markers, on the 'tool:' row)
 
-Every other check that had ended passed (lock, size, placement, structure, design, grid, equiv,
-parasitics, electrical, corners, bench, macros, power, constrained, exceptions, coverage, sdc,
-routing, ir). The crossings check takes the registered ``bs_req_valid`` and the new ``preset_n``
-synchronizer as their entries state.
+The crossings check passes and takes the registered ``bs_req_valid`` and the new ``preset_n``
+synchronizer as their entries state; rtl, equiv, lvs, gatesim (24 of 24), mutants, power
+(162.43 mW) and ir pass. The shift miss is the new synchronizer's input, which has a hold false
+path in the func constraints and none in the shift ones. The die grew because the floorplan
+sizes the top's outline from the partitions and the bands (FLW-0121), and the writeback
+partition of the mended RTL is larger at its 56% starting utilization.
 
 Flat timing on the partitions' and the top's sign-off netlists and parasitics::
 
@@ -120,7 +123,8 @@ The func miss is the top's own hold miss against the flat mean register. The shi
 constraints and none in the shift ones.
 
 Not done in this run: an ECO for the top's two hold endpoints, the cause of the ``pclk`` tree's
-slew, the shift constraints of the new synchronizer, the own checks, the budget record and the
+slew, the shift constraints of the new synchronizer, holding the partitions to the frozen
+outline, the own checks, the budget record and the
 flat clock tree check on the new top, and ``signoff run --release`` and ``make handoff``. The
 first make's three dropped stages and the killed route are in runs/049-steps.tsv with exit
 statuses 1, 137 and 143.

@@ -15,23 +15,23 @@ cmc_bank,setup_slack_ns,0.010069
 cmc_bank,synth_cells,29715
 cmc_bank,timed_endpoints,22074
 cmc_bank,wire_length_um,213642
-cmc_top,bench_cycles,7862
+cmc_top,bench_cycles,21902
 cmc_top,bench_hit_latency_cycles,7
-cmc_top,bench_lookups_per_kcycle,4000
-cmc_top,bench_same_macro_lookups_per_kcycle,3200
-cmc_top,cell_area_um2,3625.11
-cmc_top,core_area_um2,112173
-cmc_top,die_area_um2,115249
-cmc_top,excepted_endpoints,1850
-cmc_top,exceptions,18
-cmc_top,hold_slack_ns,0.002165
+cmc_top,bench_lookups_per_kcycle,3980
+cmc_top,bench_same_macro_lookups_per_kcycle,3824
+cmc_top,cell_area_um2,3727.2
+cmc_top,core_area_um2,113184
+cmc_top,die_area_um2,116269
+cmc_top,excepted_endpoints,1852
+cmc_top,exceptions,20
+cmc_top,hold_slack_ns,-0.062587
 cmc_top,max_delays_ns,10.943
 cmc_top,period_ns,0.943
-cmc_top,power_mw,159.302
-cmc_top,setup_slack_ns,0.005435
-cmc_top,synth_cells,16973
-cmc_top,timed_endpoints,26282
-cmc_top,wire_length_um,455680
+cmc_top,power_mw,162.432
+cmc_top,setup_slack_ns,0.010234
+cmc_top,synth_cells,17214
+cmc_top,timed_endpoints,26546
+cmc_top,wire_length_um,455542
 cmc_writeback,bench_cycles,21902
 cmc_writeback,bench_hit_latency_cycles,7
 cmc_writeback,bench_lookups_per_kcycle,3980
