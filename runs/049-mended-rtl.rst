@@ -122,6 +122,15 @@ The func miss is the top's own hold miss against the flat mean register. The shi
 ``preset_n`` into ``u_config.u_apb_pin_sync.stage1``, whose input has a hold false path in the func
 constraints and none in the shift ones.
 
+``make check-sims`` (with ``-o`` on the top's final database) passes on run 049's netlists: the
+four-state reset simulation of every level, and the scan flush of both partitions and of the
+top's chains through the partitions' netlists::
+
+    xprop: PASS
+    scan_flush: cmc_bank PASS
+    scan_flush: cmc_writeback PASS
+    scan_flush: cmc_top PASS
+
 Not done in this run: an ECO for the top's two hold endpoints, the cause of the ``pclk`` tree's
 slew, the shift constraints of the new synchronizer, holding the partitions to the frozen
 outline, the own checks, the budget record and the

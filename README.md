@@ -52,7 +52,7 @@ Closed on the RTL: the twelve testbench runs pass at every level, `double_reset`
 
 ### Since release 1.0
 
-The RTL was mended for nine defects at the ports, each with a testbench case that fails on the RTL of release 1.0 (doc/design_review.rst, P1 to P9): the fence count after a power-up with the core released first and after a short reset of both domains, a registered `bs_req_valid` counted from its own handshake, an enable refused during the instance's own clear, a read after a clear that aborted its line's fill, a CLEAR around a core reset reported as aborted with its own instance, a clear's writebacks in walk order at the backing store, and the bank arbitration that kept 3,200 lookups per 1,000 cycles after a write-buffer hold. The workload run now reports the lowest of 16 windows of 1,000 cycles (3,980), and `same_macro` measures 3,824. Run 049 (runs/049-mended-rtl.rst) lays every level out again from an empty build folder. Both partitions of the mended RTL give **SIGNOFF PASS** with 27 checks passed: `cmc_bank` at setup +10.1 ps, hold +1.9 ps, 35.779 mW and 29,715 cells synthesized; `cmc_writeback` at setup +11.1 ps, hold +8.0 ps, 10.36 mW and 40,831 cells synthesized, where gatesim passes 24 of 24 runs and mutants pass at both levels. The top of the mended RTL is routed (0 markers; final timing +10.2 ps setup, -3.4 ps hold) and **not signed off**: `signoff run` gives SIGNOFF FAIL with 25 checks passed (crossings, rtl, equiv, electrical, lvs, gatesim 24 of 24, mutants, power 162.43 mW and ir among them), drc open on its 'tool:' row (895 M4.W.3 markers), and three failures, each in signoff/pending: slack (hold -1.6 ps in func on 2 endpoints from `req0_data[42]`, and -62.6 ps in shift on the input of the new `preset_n` synchronizer, which the shift constraints do not yet exempt), clocks (46 pins of the `pclk` tree over the 60 ps clock slew limit at TT, worst 172.7 ps) and goals (a die of 116,270 um2 against the frozen outline's 115,250 um2, because the floorplan sized the outline from the larger writeback partition). Flat timing on run 049's levels meets setup (+6.9 ps at SS) and misses hold (-20.4 ps in func at SS on the same endpoint, -62.6 ps in shift). The own checks and the budget record were not rerun on run 049's top, and the table below still gives release 1.0's figures.
+The RTL was mended for nine defects at the ports, each with a testbench case that fails on the RTL of release 1.0 (doc/design_review.rst, P1 to P9): the fence count after a power-up with the core released first and after a short reset of both domains, a registered `bs_req_valid` counted from its own handshake, an enable refused during the instance's own clear, a read after a clear that aborted its line's fill, a CLEAR around a core reset reported as aborted with its own instance, a clear's writebacks in walk order at the backing store, and the bank arbitration that kept 3,200 lookups per 1,000 cycles after a write-buffer hold. The workload run now reports the lowest of 16 windows of 1,000 cycles (3,980), and `same_macro` measures 3,824. Run 049 (runs/049-mended-rtl.rst) lays every level out again from an empty build folder. Both partitions of the mended RTL give **SIGNOFF PASS** with 27 checks passed: `cmc_bank` at setup +10.1 ps, hold +1.9 ps, 35.779 mW and 29,715 cells synthesized; `cmc_writeback` at setup +11.1 ps, hold +8.0 ps, 10.36 mW and 40,831 cells synthesized, where gatesim passes 24 of 24 runs and mutants pass at both levels. The top of the mended RTL is routed (0 markers; final timing +10.2 ps setup, -3.4 ps hold) and **not signed off**: `signoff run` gives SIGNOFF FAIL with 25 checks passed (crossings, rtl, equiv, electrical, lvs, gatesim 24 of 24, mutants, power 162.43 mW and ir among them), drc open on its 'tool:' row (895 M4.W.3 markers), and three failures, each in signoff/pending: slack (hold -1.6 ps in func on 2 endpoints from `req0_data[42]`, and -62.6 ps in shift on the input of the new `preset_n` synchronizer, which the shift constraints do not yet exempt), clocks (46 pins of the `pclk` tree over the 60 ps clock slew limit at TT, worst 172.7 ps) and goals (a die of 116,270 um2 against the frozen outline's 115,250 um2, because the floorplan sized the outline from the larger writeback partition). Flat timing on run 049's levels meets setup (+6.9 ps at SS) and misses hold (-20.4 ps in func at SS on the same endpoint, -62.6 ps in shift). The four-state reset simulation and the scan flushes pass on run 049's netlists (`make check-sims`); the own checks and the budget record were not rerun on run 049's top, and the table below still gives release 1.0's figures.
 
 The flow after release 1.0 is not a release yet: no `make signoff` from an empty build folder has run with it, and the table above is still release 1.0's. Run 048 (runs/048-writeback-tree-and-incremental-route.rst) built every level stage by stage from an empty build folder with it:
 
