@@ -1,6 +1,8 @@
 # Fill, final views and extracted timing
 
 source flow/load.tcl
+# Time the layout on the constraints alone, without the flow's input hold margin
+unset -nocomplain input_hold_margin_ps
 source flow/config/backend.tcl
 set final_from 6_3_eco
 if {[info exists ::env(FINAL_FROM)]} { set final_from $::env(FINAL_FROM) }

@@ -1,6 +1,7 @@
 # Plain constraints of one mode
 
 source flow/load.tcl
+unset -nocomplain input_hold_margin_ps
 read_stage $out/6_final.odb
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef

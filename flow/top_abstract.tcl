@@ -1,6 +1,7 @@
 # Abstract views of the top, one corner a session
 
 source flow/load.tcl
+unset -nocomplain input_hold_margin_ps
 read_stage $out/6_final.odb
 
 # Write the outline, pins and obstructions

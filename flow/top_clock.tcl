@@ -239,8 +239,54 @@ foreach {tap_x net} $taps {
 }
 set taps $kept
 
-# Build the leaves below the taps and the gates, and the APB clock's own tree
-set leaf_nets [list pclk]
+# APB clock tree. The builder's H-tree hung APB registers up to 90 um from their leaf buffers,
+# since they stand in three groups (the west edge, the channel between banks 0 and 1 and the
+# ingress band), and their clock pins read up to 172.7 ps at TT against 60 ps (run 049). Each
+# 20 um square of registers gets its own leaf BUFx12 at their centre instead, at most 24
+# registers a leaf, and one root BUFx12 at the leaves' centre drives them all.
+set pclk [$block findNet pclk]
+set squares {}
+foreach term [$pclk getITerms] {
+  if {![$term isInputSignal]} continue
+  lassign [$term getAvgXY] found x y
+  dict lappend squares [list [expr {int($x / 20000)}] [expr {int($y / 20000)}]] [list $x $y $term]
+}
+set pclk_leaves {}
+dict for {square sinks} [lsort -stride 2 -index 0 $squares] {
+  set sinks [lsort -integer -index 0 $sinks]
+  set count [expr {int(ceil([llength $sinks] / 24.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($count)))}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / 1000.0}]
+    set index [expr {[llength $pclk_leaves] / 4}]
+    set leaf [odb::dbInst_create $block $trunk_master pclk_leaf_$index]
+    set net [odb::dbNet_create $block pclk_leaf_${index}_net]
+    $net setSigType CLOCK
+    $leaf setLocation [expr {round(round($x / $site_width) * $site_width * 1000)}] \
+      [expr {round(round($y / $row_height) * $row_height * 1000)}]
+    $leaf setPlacementStatus PLACED
+    foreach sink $group {
+      set term [lindex $sink 2]
+      $term disconnect
+      $term connect $net
+    }
+    [$leaf findITerm Y] connect $net
+    lappend pclk_leaves $leaf $x $y [llength $group]
+  }
+}
+set root_x [expr {[tcl::mathop::+ {*}[lmap {leaf x y count} $pclk_leaves {set x}]] / ([llength $pclk_leaves] / 4)}]
+set root_y [expr {[tcl::mathop::+ {*}[lmap {leaf x y count} $pclk_leaves {set y}]] / ([llength $pclk_leaves] / 4)}]
+set pclk_root [trunk_buffer $root_x $root_y $pclk]
+foreach {leaf x y count} $pclk_leaves {
+  [$leaf findITerm A] connect $pclk_root
+  utl::info FLW 180 [format "APB clock leaf %s at %.1f %.1f um: %d registers." [$leaf getName] $x $y $count]
+}
+utl::info FLW 181 [format "APB clock root at %.1f %.1f um drives %d leaves." $root_x $root_y [expr {[llength $pclk_leaves] / 4}]]
+
+# Build the leaves below the taps and the gates
+set leaf_nets {}
 foreach net $strip_taps { lappend leaf_nets [$net getName] }
 foreach {tap_x net} $taps { lappend leaf_nets [$net getName] }
 foreach term $gates {

@@ -53,6 +53,8 @@ set clock_pin {clk top 233.928}
 set place_density 0.70
 set setup_margin_ps 0
 set hold_margin_ps 10
+# Extra hold margin at the core-domain inputs, read by the top's functional constraints
+set input_hold_margin_ps 20
 set scan_chains {
   clk  {{scan_in[10] scan_out[10]} {scan_in[11] scan_out[11]} {scan_in[12] scan_out[12]}
         {scan_in[13] scan_out[13]} {scan_in[14] scan_out[14]}}

@@ -1,9 +1,12 @@
 # Top outline from the partitions and the bands
 
+# The die is fixed at 472.176 x 244.080 um, a core of 467.856 x 239.760 um inside the margins
+set frozen_outline {467.856 239.760}
+
 # Band heights in um. Every east-west top wire runs on M4 or M6 in a band, which gives about
-# 36 tracks per um, 70% of them usable (25 per um).
-set planned_outline {350.0 190.0}
-set ingress_band 18.0
+# 36 tracks per um, 70% of them usable (25 per um). The crossbar and responses need about 430
+# wires at the ingress band's middle, so eight rows (17.28 um) serve.
+set ingress_band 17.28
 set channel 8.0
 set store_strip 10.0
 set side_band 5.0
@@ -26,12 +29,11 @@ set row_width [expr {4 * $bank_width + 3 * $channel}]
 set width [expr {max($row_width, $writeback_width + 2 * $channel) + 2 * $side_band}]
 # Round the height up to whole rows, since the rows that rounding takes come out of the spine
 set height [expr {ceil(($ingress_band + $bank_height + $spine_band + $writeback_height + $store_strip) / 2.16) * 2.16}]
-lassign $planned_outline planned_width planned_height
-utl::info FLW 120 [format "Banks %.1f x %.1f um, writeback %.1f x %.1f um: the bands need %.1f x %.1f um, the plan gives %.1f x %.1f um." \
-  $bank_width $bank_height $writeback_width $writeback_height $width $height $planned_width $planned_height]
-if {$width <= $planned_width && $height <= $planned_height} {
-  set width $planned_width
-  set height $planned_height
-} else {
-  utl::warn FLW 121 "The partitions do not fit the planned outline; the outline grows to the bands' size."
+lassign $frozen_outline frozen_width frozen_height
+utl::info FLW 120 [format "Banks %.1f x %.1f um, writeback %.1f x %.1f um: the bands need %.1f x %.1f um of the %.1f x %.1f um core." \
+  $bank_width $bank_height $writeback_width $writeback_height $width $height $frozen_width $frozen_height]
+if {$width > $frozen_width + 1e-6 || $height > $frozen_height + 1e-6} {
+  utl::error FLW 121 "The partitions and bands do not fit the fixed outline."
 }
+set width $frozen_width
+set height $frozen_height

@@ -11,7 +11,7 @@ set grid 0.432
 set index 0
 foreach bank $banks {
   set x [expr {round(($row_left + $index * ($bank_width + $channel)) / $grid) * $grid}]
-  set y [expr {floor($row_bottom / 2.16) * 2.16}]
+  set y [expr {floor($row_bottom / 2.16 + 1e-6) * 2.16}]
   place_macro_at $bank $x $y R0
   set bank_from($index) $x
   set bank_to($index) [expr {$x + $bank_width}]

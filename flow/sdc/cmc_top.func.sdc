@@ -73,6 +73,13 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 380 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
+# The flow's repairs hold the core-domain inputs 20 ps ahead of their minimum delay. Sign-off
+# measures them against the mean clock arrival of the top's own registers, and flat timing
+# against that of every register, the partitions' too, which came 16 to 20 ps earlier in run 049.
+if {[info exists ::input_hold_margin_ps]} {
+  set_input_delay {*}$core -min [expr {-$::input_hold_margin_ps}] [concat $request_inputs $store_inputs $core_scan_inputs]
+}
+
 # Resets are asynchronous at the pins and enter only two-stage synchronizers, preset_n one in each
 # domain.
 # Bound the wire to the first stage to one period of its clock; hold is meaningless there.

@@ -43,6 +43,11 @@ set_input_delay {*}$apb -min 0 [concat $apb_inputs [get_ports preset_n]]
 set_output_delay {*}$apb -max 2500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
+# preset_n also enters a synchronizer in the core domain, where it arrives against pclk. Bound it
+# to one shift period, as in functional mode to one core period; hold is meaningless there.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports preset_n] -to [get_pins u_config.u_apb_pin_sync.stage1*/D]
+set_false_path -hold -from [get_ports preset_n] -to [get_pins u_config.u_apb_pin_sync.stage1*/D]
+
 # Clock crossings keep their functional structure in shift: synchronizer first stages and held
 # handshake data, bounded to one shift period; hold is meaningless on them.
 set apb_to_core [get_pins {u_config.u_apb_up_sync.stage1*/D u_config.u_table_req_sync.stage1*/D
