@@ -799,7 +799,19 @@ more than about 180 um of trunk away. A partition's clock pin likewise stands
 where the top's trunk reaches it, and its own tree is rooted there: the bank's
 on its north edge under its station, and the writeback partition's under the
 spine's middle. On its west edge the writeback partition's pin had lain
-120 um from its tree's root (run 037). The SRAMs' clock pins are taken off the clock net while the tree is
+120 um from its tree's root (run 037).
+
+The APB clock has a tree of its own. Its registers stand in three groups, at
+the west edge by the APB pins, in the channel between banks 0 and 1 and in the
+ingress band beside the instance table, and the tree builder's H-tree over
+them hung registers up to 90 um from their leaf buffers, whose clock pins read
+up to 172.7 ps at TT against the 60 ps limit (run 049). The flow instead gives
+each 20 um square of ``pclk`` registers its own leaf BUFx12 at their centre,
+with at most 24 registers a leaf, and drives every leaf from one root BUFx12 at
+the leaves' centre. The skew between leaves matters little at 10 MHz, and hold
+repair covers it.
+
+The SRAMs' clock pins are taken off the clock net while the tree is
 built and are then hung on the nearest leaf of the register tree, so that an
 SRAM is clocked with the registers that feed it rather than on a tree of its
 own. In the writeback partition the park register file gets a BUFx12 of its
@@ -1009,6 +1021,16 @@ arrival at the port registers.
 The port registers stand next to their pins (the ingress band under the north
 pins, the strip over the south pins), so the inside share is a short wire and
 the register.
+
+The minimum delay of 0 ps at these inputs is measured from the mean clock
+arrival of the registers that the timer sees. At the top, on the partitions'
+views, these are the top's own registers. Flat timing also sees the
+partitions' registers, whose mean arrived 16 to 20 ps earlier in run 049, and
+there the request inputs missed hold by up to 20.4 ps at SS. The top's repairs
+therefore hold its core-domain inputs 20 ps ahead of the minimum delay
+(``input_hold_margin_ps`` in the top's settings, read by its functional
+constraints). The final timing, sign-off and the hand-off constraints leave the
+margin out.
 
 One constraint set for ``cmc_bank`` must hold in all four placed contexts.
 The first budgets came from the floorplan: 300 ps outside for every bank port,
@@ -1263,6 +1285,11 @@ gates, 5% OCV and 30 ps of uncertainty.
      - 16,957
      - +18.4
      - 015
+
+The mends after release 1.0 made the bank one row taller (108.4 x 131.8 um at
+56%, run 050). The die stays as fixed at RTL freeze, so the ingress band gives
+up a row and is 17.28 um high, which still holds its 430 wires at 25 a um, and
+the spine keeps 19.44 um.
 
 The spine is 20 um rather than the 10 um of the first estimate. The fill bus is
 one broadcast from the writeback partition's north edge, so its wires to banks

@@ -20,11 +20,15 @@ define handoff_copy
 	@cp $< $@.tmp && mv $@.tmp $@
 endef
 
-# Run one OpenROAD session that writes $@ through $@.tmp: $(1) environment, $(2) script
+# Run one OpenROAD session that writes $@ through $@.tmp: $(1) environment, $(2) script. The
+# session always loads the partitions' routed views, so that `make handoff PARTITION_VIEWS=early`
+# after the release run finds the top's stamps as that run left them and builds no stage again.
+# Without the setting there, the early views' stamps differ, and make rebuilt the top from its
+# floorplan (run 050).
 define handoff_openroad
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $(@F) from $<"
-	@$(1) $(OPENROAD_RUN) $(2) > $(HANDOFF_LOGS)/$(@F).log 2>&1 || \
+	@$(FLOW_ROUTED) $(1) $(OPENROAD_RUN) $(2) > $(HANDOFF_LOGS)/$(@F).log 2>&1 || \
 	  (grep -v STA-1212 $(HANDOFF_LOGS)/$(@F).log | tail -20; rm -f $@.tmp; exit 1)
 	@mv $@.tmp $@
 endef

@@ -94,3 +94,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 049,flat,flat timing shift FF (stitched parasitics),6766.9,0.0,-57.1,,,,
 049,flat,flat timing func SS (stitched parasitics),6.9,0.0,-20.4,,,,
 049,flat,flat timing shift SS (stitched parasitics),6318.6,0.0,-62.6,,,,
+050,cmc_top,placement (fixed die),13.8,0.0,-81.5,,,,
+050,cmc_top,global route,0.5,0.0,9.9,0,,,
+050,cmc_top,final (0 markers),12.6,0.0,3.7,,0,,
+050,cmc_top,sign-off at 7210cf0 (SIGNOFF OPEN; drc on its tool row; die 115249 um2),12.6,0.0,3.7,,824,3711,17214
+050,cmc_bank,sign-off of run 049's layout at 7210cf0 (SIGNOFF PASS; --release PASS),10.1,0.0,1.9,,0,4585,29715
+050,cmc_writeback,sign-off of run 049's layout at 7210cf0 (SIGNOFF PASS; --release PASS),11.1,0.0,8.0,,0,7617,40831
+050,flat,flat timing func SS (stitched parasitics),3.6,0.0,15.9,,,,
+050,flat,flat timing func FF (stitched parasitics),201.2,0.0,1.4,,,,
+050,flat,flat timing shift SS (stitched parasitics),6444.0,0.0,15.9,,,,
+050,flat,flat timing shift FF (stitched parasitics),6831.3,0.0,3.7,,,,
