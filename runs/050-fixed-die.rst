@@ -141,6 +141,7 @@ Flat clock tree              FAIL at SS: 215 of 19,884 port registers beyond 47.
 Workload figures             PASS: hit latency 7 cycles, 3,980 lookups per 1,000 cycles
 Top power and IR             PASS: 188.03 mW with the partitions, VDD 2.03%, VSS 1.72% (limit 2.4%)
 Top drc on SRAM pins         PASS: 824 of 824 M4.W.3 markers on the tag SRAMs' supply pins
+Top registers against RTL    PASS: 4,480 of 4,480 register bits have the RTL's next state (SAT proof)
 ===========================  ==============================================================================
 
 The flat clock tree miss is the top's own: its tree spreads 94.8 ps at SS, and the ingress taps of
