@@ -89,6 +89,11 @@ Sign-off of the top, with the three rows taken off signoff/pending (14a5123)::
             fail rule/M4.W.3: 824 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (125.90, 219.89) in cmc_top, ...
     figures: ... die_area_um2=1.1525e+05 ... power_mw=162.39 period_ns=0.943 setup_slack_ns=0.012636 hold_slack_ns=0.003699
 
+With ``--release`` (``signoff run signoff/cmc_top.toml --release -j 8``), where nothing may be
+open::
+
+    SIGNOFF FAIL cmc_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
 A first sign-off run, started by the make with the three rows still listed, failed slack, clocks
 and goals only on the rule that a pending row must be removed once nothing fails under it; it
 was stopped at 01:09 and started again.

@@ -12,7 +12,7 @@ The RTL of this commit, mended after release 1.0 (below), was laid out in run 05
 
 - `cmc_bank`: **SIGNOFF PASS** (27 checks passed), setup +10.1 ps, hold +1.9 ps, 35.779 mW; `signoff run --release` SIGNOFF PASS (28 passed).
 - `cmc_writeback`: **SIGNOFF PASS** (27 checks passed), setup +11.1 ps, hold +8.0 ps, 10.36 mW; `signoff run --release` SIGNOFF PASS (28 passed).
-- `cmc_top`: **SIGNOFF OPEN**, so the top, and with it the block, is **not signed off**. 28 checks passed, and drc is open on a 'tool:' row. Setup +12.6 ps (func, SS) and hold +3.7 ps (FF) in every mode and corner, on partition views that carry the partitions' on-chip variation; electrical, crossings, clocks, rtl, equiv, lvs, routing, gatesim (24 of 24), mutants, goals (die 115,249 um2), power (162.39 mW) and ir (1.31% VDD, 1.54% VSS) pass. `signoff run --release` of the top cannot pass while a row is open.
+- `cmc_top`: **SIGNOFF OPEN**, so the top, and with it the block, is **not signed off**. 28 checks passed, and drc is open on a 'tool:' row. Setup +12.6 ps (func, SS) and hold +3.7 ps (FF) in every mode and corner, on partition views that carry the partitions' on-chip variation; electrical, crossings, clocks, rtl, equiv, lvs, routing, gatesim (24 of 24), mutants, goals (die 115,249 um2), power (162.39 mW) and ir (1.31% VDD, 1.54% VSS) pass. `signoff run --release` of the top gives SIGNOFF FAIL (29 passed; failed: drc), since a release allows no open row.
 
 The open row is a fault of `signoff` 1.6d itself, listed as 'tool:' in signoff/pending with an own check standing in. Sign-off draws the kit's SRAMs only at the level that places them, not inside a hardened partition at the top, and all 824 M4.W.3 markers lie on the M4 supply pins of the tag SRAMs inside banks 0 to 2 (232, 536 and 56). `make check-top-drc-sram` stands in.
 
