@@ -318,7 +318,7 @@ domain, so you need not synchronize them. ``rst_n`` also clears the flop of
 backing-store request that is waiting then is either taken at that edge or
 never issued. At power-up ``bs_req_valid`` and the request fields are undefined
 until the first rising edge of ``clk`` with ``rst_n`` low. The backing store
-must take no request before that edge, for example by holding
+must take no request up to and including that edge, for example by holding
 ``bs_req_ready`` low while its own power-up reset lasts.
 
 You can reset either domain alone. What each reset does at the ports and

@@ -361,12 +361,15 @@ read. A write that misses is acknowledged when the fill arrives and the write
 is applied.
 
 Each bank takes one lookup per cycle, four per cycle for the whole cache. The
-testbench's ``workload`` run offers a request on every port in every cycle,
-spread so that every bank gets one per cycle, with three reads to each write,
-random sectors and only hits after warm-up. It counts the lookups in 16
-windows of 1,000 cycles in a row and reports the lowest count as
+testbench's ``workload`` run offers a request on every port in every cycle:
+port P sends to bank (P + cycle) mod 4, and each request is a write with
+chance 1/4, with random sectors and only hits after warm-up. It counts the
+lookups in 16 windows of 1,000 cycles in a row and reports the lowest count as
 ``FIGURE lookups_per_kcycle``. The specification's goal is at least 3,960
-(4,000 at one lookup per cycle per bank), and it must hold in every window.
+(4,000 at one lookup per cycle per bank), and for this traffic it must hold in
+every window. Other spreads of the same load keep about the same mean, but
+single windows can fall to about 3,300 when ports meet at one bank (Plan of
+porpoise-cmc, Known limitations).
 
 The data memories of a bank are two single-port macros, and a line's 64
 sectors are split between them by ``sector[0] ^ set[0] ^ way[0]``. A read
@@ -772,7 +775,7 @@ is waiting when the pin falls is taken at that edge if ``bs_req_ready`` is high
 then, and is otherwise withdrawn and never issued. At power-up,
 ``bs_req_valid`` and the request fields are undefined until the first rising
 edge of ``clk`` with ``rst_n`` low, and the backing store must ignore them
-until then. The other ``clk`` ports
+up to and including that edge. The other ``clk`` ports
 follow the synchronized reset and are low from the fourth ``clk`` edge after
 the pin falls. Before that they can still show the state from before the
 reset, or an arbitrary state at power-up, and a request taken then gets no

@@ -1340,8 +1340,15 @@ in five cycles from the first such hold on.
 
 The workload run offers its traffic for 16 windows of 1,000 cycles after
 warm-up, long enough for such holds, and reports the lowest window (3,980 at
-commit 38c63f4 with seed 1). A mix that is not the specification's workload
-does less well. With one write in every cycle from a port that changes each
+commit 38c63f4 with seed 1). Other spreads of the same load do less well in
+single windows. With one write in every cycle from a port that changes each
 cycle, banks 0 and 2 take every write and hold more often, and a simulation
 of that mix over 25,000 cycles, outside the testbench's runs, had its lowest
-window at 3,952, four lookups for each hold at those banks.
+window at 3,952, four lookups for each hold at those banks. With a new random
+permutation of the banks over the ports in every cycle, the two ports that
+meet at a holding bank stay together for as long as the permutations keep them
+there. Variants of the workload run with that spread and 40 windows, outside
+the testbench's runs (commit 38eb49d, seeds 1 to 4), had their lowest windows
+at 3,632 to 3,788 with each request a write with chance 1/4, and at 3,319 to
+3,869 with one random port writing in each cycle. Their means over the 40,000
+cycles stayed at 3,966 to 3,994.

@@ -44,7 +44,7 @@ Every figure below comes from run 050 unless the row names another run.
 
 ### RTL freeze
 
-The RTL was frozen at commit 9508dd6. The freeze fixes the top's outline at a die of 472.176 x 244.080 um (115,249 um2, 1.93:1), with a core of 467.856 x 239.760 um, which the partitions' sizes and the bands of the plan set (runs/015, 021), and the specification now holds the outline as a goal of at most 115,250 um2. Two RTL changes went in after the freeze, each with its reason in its commit (6b9d562, 28d8596): the top drops stale backing-store responses across chained core resets, which the new `+test=double_reset` run showed failing (runs/041), and each bank gets its own copy of the instance table registers, after one set drove all four banks' inputs with up to 875 ps of slew (run 037). Neither changes a port.
+The RTL was frozen at commit 9508dd6. The freeze fixes the top's outline at a die of 472.176 x 244.080 um (115,249 um2, 1.93:1), with a core of 467.856 x 239.760 um, which the partitions' sizes and the bands of the plan set (runs/015, 021), and the specification now holds the outline as a goal of at most 115,250 um2. Besides the mends since release 1.0 (below), two RTL changes went in after the freeze, each with its reason in its commit (6b9d562, 28d8596): the top drops stale backing-store responses across chained core resets, which the new `+test=double_reset` run showed failing (runs/041), and each bank gets its own copy of the instance table registers, after one set drove all four banks' inputs with up to 875 ps of slew (run 037). Neither of those two changes a port.
 
 Closed on the RTL: the twelve testbench runs pass at every level, `double_reset` included; coverage reaches 99% of lines and 98% of branches at every level and runs in CI; the mutant checks pass at every level, and the eight survivors of runs/016 that a test can reach are now killed, while four that no test within the specification can reach are listed with their reasons (runs/041); the two Murphi models pass (`make model`, not rerun on the changed top); the four-state reset simulation passes at every level (`make xprop`). On the release layouts (run 047): every bench run passes on each level's synthesis and final netlists (sign-off gatesim, 24 of 24 at the top), the four-state reset simulation passes at every level, and the scan chains flush on the routed netlists: both chains of each partition, and all 16 chains of the top through the partitions' netlists (`make check-sims`).
 
