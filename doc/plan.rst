@@ -811,6 +811,21 @@ with at most 24 registers a leaf, and drives every leaf from one root BUFx12 at
 the leaves' centre. The skew between leaves matters little at 10 MHz, and hold
 repair covers it.
 
+The top's repairs hold its registers to the top's own mean arrival, but the
+flat clock tree check holds every port register to the mean over all levels,
+which the partitions' 30,000 registers set. In run 050 the top's mean at SS
+lay 15.9 ps after the flat mean, and 215 of the top's port registers on the
+ingress taps of ports 1 to 3 arrived up to 60.7 ps after it, against a bar of
+47.2 ps. A last routed repair of the top (flow/top_clock_flat_plan.tcl) takes
+each partition's registers at its clock pin's arrival plus the midpoint of its
+view's insertion delay under the late derate, weighted by its count of
+registers, and swaps the clock buffers above each late port register for their
+SLVT twins, nearest to the register first, until every port register lies
+within 80% of the bar. A swap keeps the footprint and pins, so only the swapped
+buffers' nets are routed again. On run 050's layout the estimate read each
+partition 2 to 9 ps earlier than flat timing had, which moves the plan a
+little earlier than needed.
+
 The SRAMs' clock pins are taken off the clock net while the tree is
 built and are then hung on the nearest leaf of the register tree, so that an
 SRAM is clocked with the registers that feed it rather than on a tree of its

@@ -50,7 +50,7 @@ FLOW_ROUTED := PARTITION_VIEWS=final
 FLOW_CTS_cmc_top := flow/top_clock.tcl
 # The writeback partition's tree is balanced branch by branch at the start of its repair
 FLOW_CTS_cmc_writeback := flow/clock_balance.tcl
-FLOW_FINAL_FROM_cmc_top := 6_9_swap
+FLOW_FINAL_FROM_cmc_top := 6_10_clock
 
 # The writeback partition's routed repair also applies the clock plan, with a BUFx24 SLVT for a
 # slow clock driver: one register clock pin on a branch of its tree read 65.3 ps at TT against
@@ -307,6 +307,27 @@ build/cmc_top/6_9_swap.odb: build/cmc_top/6_9_swap.stamp
 	@grep -E "^6_9_SWAP|FLW-016[01]|FLW-0174" build/cmc_top/6_9_swap.log
 .PHONY: slew-cmc_top
 slew-cmc_top: build/cmc_top/6_9_swap.odb
+
+# The top's clock plan against the whole design's mean (flow/top_clock_flat_plan.tcl) on the
+# wires of the slew repair: the clock buffers of its late port registers swapped for their SLVT
+# twins, then slew, setup and hold once more, with the changed nets routed again. The top's own
+# repairs hold its registers to its own mean, which lay 15.9 ps after the flat mean at SS in run
+# 050, where the flat clock tree check found 215 of the top's port registers late.
+build/cmc_top/6_10_clock.stamp: FORCE build/cmc_top/6_9_swap.odb flow/extract.tcl flow/top_clock_flat_plan.tcl flow/eco.tcl flow/eco_route.tcl flow/route_grid.tcl flow/config/backend.tcl $(FLOW_COMMON) flow/config/cmc_top.tcl flow/sdc/cmc_top.func.sdc $(FLOW_FINAL_VIEWS_cmc_top) $(foreach p,$(FLOW_PARTITIONS),build/$(p)/6_final.v)
+	$(flow_stamp)
+build/cmc_top/6_10_clock.odb: build/cmc_top/6_10_clock.stamp
+	@echo "flow: clock plan of cmc_top against the whole design's mean"
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_9_swap.odb SPEF=build/cmc_top/6_9_swap.spef \
+	  $(OPENROAD_RUN) flow/extract.tcl > build/cmc_top/6_10_extract.log 2>&1 || (tail -20 build/cmc_top/6_10_extract.log; exit 1)
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top CORNER=ss DB=build/cmc_top/6_9_swap.odb SPEF=build/cmc_top/6_9_swap.spef PLAN=build/cmc_top/6_10_clock_plan.txt \
+	  $(OPENROAD_RUN) flow/top_clock_flat_plan.tcl > build/cmc_top/6_10_clock_plan.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_10_clock_plan.log | tail -20; exit 1)
+	@grep -E "FLW-025[58]" build/cmc_top/6_10_clock_plan.log
+	@$(FLOW_ROUTED) LEVEL=cmc_top OUT=build/cmc_top ECO_FROM=6_9_swap ECO_STAGE=6_10_clock ECO_CLOCK_PLAN=build/cmc_top/6_10_clock_plan.txt \
+	  ECO_CLOCK_STRONG=BUFx12_ASAP7_75t_SL ECO_SLEW_MARGIN=10 ECO_MAX_SLEW=320 \
+	  $(OPENROAD_RUN) flow/eco.tcl > build/cmc_top/6_10_clock.log 2>&1 || (grep -v STA-1212 build/cmc_top/6_10_clock.log | tail -20; exit 1)
+	@grep -E "^6_10_CLOCK|FLW-0161|FLW-0190|FLW-0197" build/cmc_top/6_10_clock.log
+.PHONY: clock-cmc_top
+clock-cmc_top: build/cmc_top/6_10_clock.odb
 
 # The writeback partition's SLVT swaps on the wires of its routed repair's route of every net
 build/cmc_writeback/6_4_swap.stamp: FORCE build/cmc_writeback/6_3_eco.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) flow/config/cmc_writeback.tcl flow/sdc/cmc_writeback.func.sdc
