@@ -824,7 +824,9 @@ SLVT twins, nearest to the register first, until every port register lies
 within 80% of the bar. A swap keeps the footprint and pins, so only the swapped
 buffers' nets are routed again. On run 050's layout the estimate read each
 partition 2 to 9 ps earlier than flat timing had, which moves the plan a
-little earlier than needed.
+little earlier than needed. In run 051 it swapped 71 buffers on five ingress
+taps, and the flat check passed: every port register within 44.2 ps of the
+mean at SS (the top's latest at 38.4 ps) and 41.6 ps at FF.
 
 The SRAMs' clock pins are taken off the clock net while the tree is
 built and are then hung on the nearest leaf of the register tree, so that an
@@ -926,10 +928,13 @@ sign-off found 15 pins over the slew limit, on long nets into the banks
 first repair, 1,309 partition pins on 407 long nets read over 320 ps at SS,
 up to 875 ps at the far bank of a configuration bit, where each partition was
 built for a BUFx4 at its inputs. A driver whose own pin still reads over the
-limit on the extracted wires gets a stronger cell. A last stage swaps LVT
+limit on the extracted wires gets a stronger cell. A further stage swaps LVT
 cells for their SLVT twins on the paths that the new buffers left under
 10 ps of setup slack, timed on the second repair's extracted wires; the swaps
-keep every footprint and pin, so no wire moves. An incremental global route, which gives new guides
+keep every footprint and pin, so no wire moves. The top's last routed repair
+(``make clock-cmc_top``) swaps the clock buffers of its late port registers for
+their SLVT twins, planned against the whole design's mean (see the clock tree
+above). An incremental global route, which gives new guides
 only to the changed nets, was tried on the bank (runs/033): the router still
 took a pass over the whole die in each of its first three iterations, and it
 ended with 159 markers on clock nets that the repair had not touched. Fill cells go in next,

@@ -104,3 +104,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 050,flat,flat timing func FF (stitched parasitics),201.2,0.0,1.4,,,,
 050,flat,flat timing shift SS (stitched parasitics),6444.0,0.0,15.9,,,,
 050,flat,flat timing shift FF (stitched parasitics),6831.3,0.0,3.7,,,,
+051,cmc_top,clock plan against the whole design's mean (6_10_clock; 71 SLVT clock buffers; 0 markers),16.9,0.0,2.2,,0,,
+051,cmc_top,final (0 markers),20.6,0.0,6.5,,0,,
+051,cmc_top,sign-off at 136d345 (SIGNOFF OPEN; drc on its tool row; die 115249 um2),20.6,0.0,6.5,,824,3711,17214
+051,flat,flat timing func SS (stitched parasitics),11.4,0.0,19.1,,,,
+051,flat,flat timing func FF (stitched parasitics),200.6,0.0,1.3,,,,
+051,flat,flat timing shift SS (stitched parasitics),6444.1,0.0,19.1,,,,
+051,flat,flat timing shift FF (stitched parasitics),6831.3,0.0,6.5,,,,

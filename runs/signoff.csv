@@ -19,19 +19,19 @@ cmc_top,bench_cycles,21902
 cmc_top,bench_hit_latency_cycles,7
 cmc_top,bench_lookups_per_kcycle,3980
 cmc_top,bench_same_macro_lookups_per_kcycle,3824
-cmc_top,cell_area_um2,3711.11
+cmc_top,cell_area_um2,3711.41
 cmc_top,core_area_um2,112173
 cmc_top,die_area_um2,115249
 cmc_top,excepted_endpoints,1854
 cmc_top,exceptions,22
-cmc_top,hold_slack_ns,0.003699
+cmc_top,hold_slack_ns,0.006491
 cmc_top,max_delays_ns,10.943
 cmc_top,period_ns,0.943
-cmc_top,power_mw,162.389
-cmc_top,setup_slack_ns,0.012636
+cmc_top,power_mw,162.571
+cmc_top,setup_slack_ns,0.020648
 cmc_top,synth_cells,17214
 cmc_top,timed_endpoints,26546
-cmc_top,wire_length_um,455263
+cmc_top,wire_length_um,455325
 cmc_writeback,bench_cycles,21902
 cmc_writeback,bench_hit_latency_cycles,7
 cmc_writeback,bench_lookups_per_kcycle,3980
